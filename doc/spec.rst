@@ -1,0 +1,297 @@
+Sparse weight memory block
+==========================
+
+The sparse weight memory block stores sparse INT8 or FP8 weights for the FPGA
+fabric and plays them back as dense 32-byte blocks. The FPGA carries 32 of
+these blocks in its hard-memory columns, joined by a register ring and a JTAG
+chain that run down each column. The block is built in ASAP7 for 1.0 GHz at
+the slow corner (SS, 0.63 V, 100 C), with hold also closed at the fast corner.
+
+A dense block is 32 byte lanes. It is stored as a 32-bit nonzero bitmap and
+its packed nonzero bytes. The top level packs the blocks that arrive on one
+256-bit load port and steers each to one of ``NUM_PARTITIONS`` identical
+partitions. Each partition keeps 512 descriptors and 16 KB of packed bytes in
+six SRAM macros, and answers one read request per cycle with a dense block
+eight cycles later. What is seen at the ports and registers is specified in
+the interface manual (doc/interface.rst). This manual describes how the block
+is built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - partition
+     - ``smb_partition``
+     - row assembler, descriptor and row macros, read path, MBIST collar,
+       status counters; hardened once and placed N times
+   * - top
+     - ``smb_top``
+     - write packer, load bus, request steering, register ring node, TAP,
+       MBIST sequencer, reset synchronizers, the partition instances
+
+``NUM_PARTITIONS`` (N) is 8. The planned range was 6 to 8, to be set from the
+first synthesis so that the placed total comes nearest 190,000 cells. The
+count and the choice are recorded under Sizes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``clk``
+     - 1.0 ns
+     - packer, load bus, steering, MBIST sequencer, every partition
+   * - ``ring_clk``
+     - 5.0 ns
+     - register ring node and its registers
+   * - ``tck``
+     - 20 ns
+     - TAP controller and its data registers
+
+The clocks are asynchronous to each other. Every crossing goes through a
+two-stage synchronizer wrapper (``smb_sync``) whose stages have no reset.
+Multi-bit values cross only as held words qualified by a synchronized
+handshake or toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - case analysis
+   * - func
+     - 1.0 ns
+     - 5.0 ns
+     - ``test_mode`` 0, ``scan_enable`` 0, MBIST select 0
+   * - shift
+     - 10 ns
+     - 10 ns, same source as ``clk``
+     - ``test_mode`` 1, ``scan_enable`` timed as a 10 ns input
+   * - capture
+     - 1.0 ns
+     - 5.0 ns
+     - ``test_mode`` 1, ``scan_enable`` 0
+   * - mbist
+     - 1.0 ns
+     - 5.0 ns
+     - ``test_mode`` 0, ``scan_enable`` 0, MBIST select 1
+
+``test_mode`` is bit 0 of the TAP's SCAN_SETUP register. It leaves the TAP
+through the kit buffer ``u_test_mode_buf``, and the MBIST select leaves the
+sequencer through ``u_mbist_select_buf``, so each mode's constraints hold
+them by case analysis on the buffers' output pins. In the partition both are
+ports. ``scan_enable`` is never held in shift mode, so its fanout is timed.
+
+Resets
+------
+
+``rst_n`` is synchronized at the top by a two-stage synchronizer and then
+runs through a synchronous reset pipeline, one register for each pair of
+partitions, into each partition's ``rst_n``. In test mode the synchronizer is
+bypassed, so the tester controls the reset directly. Every core flip-flop
+uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
+one, and only control state is reset. ``ring_rst_n`` is synchronized in the
+ring node. The TAP has no TRST and resets through TMS.
+
+After ``rst_n`` each partition writes a zero descriptor with good parity to
+every index, both descriptor macros in parallel, before it takes loads or
+reads. The sweep takes 256 cycles, and the reset-to-ready time (at most 280
+cycles) is the synchronizer, the reset pipeline and the sweep. A partition
+clear repeats the sweep, so a cleared partition reads as empty, exactly as
+after reset or MBIST.
+
+The command crossings (ring CLEAR into the core, TAP MBIST start into the
+core) are toggles. Each side's reset state is synchronized to the other. The
+receiving previous-value flip-flop follows the synchronized toggle while
+either side is in reset, so no edge is seen then. The synchronized toggle is
+delayed by two more core flip-flops than the synchronized reset state of the
+sending side. A reset of the sender that clears its toggle is therefore
+always seen in the core before the toggle's edge, even with the full 1.0 ns
+of skew that the crossing bound allows between the two paths.
+
+Write packer
+------------
+
+The packer takes one block per cycle from the load port in three registered
+stages:
+
+1. input register with a skid buffer, so ``load_ready`` is a register output,
+2. lane zero detection, bitmap and the prefix population count of each lane,
+3. compaction crossbar: each nonzero lane j moves to packed position
+   prefix(j), and packed bytes at and above the count are zero.
+
+The packed block (bytes, count, bitmap, index, flush) goes onto a load bus
+that is broadcast down the west strip, with one pipeline register for each
+pair of partitions and a valid bit for each partition. A partition that
+cannot take more blocks lowers its ``load_ready``. Because that signal is
+seen through registers, a partition takes every block that arrives up to
+four cycles after it last showed ``load_ready`` high, and the top never
+sends later than that. The packer stalls on the target's ready and
+backpressures the load port through its skid buffers.
+
+Partition
+---------
+
+Zones, west to east: the west zone (request input, descriptor register, load
+input, row assembler, MBIST command registers), the descriptor column with
+both 256x64 macros stacked in R0 and facing west, four 256x128 data macros in
+MY each followed by a logic channel of about 12 um, and the east zone
+(expansion and the output register). Every signal that crosses the macro band
+runs on M6 over the macros, which are obstructed on M1 to M4.
+
+Row assembler
+~~~~~~~~~~~~~
+
+A FIFO of packed blocks feeds a 64-byte window that appends up to 32 bytes a
+cycle at the 15-bit write pointer. A row of 256 bits is written whole as soon
+as it fills, to the even or odd bank by the row's parity, because the macros
+have no write mask. A flush writes the partial row with zero padding. Each
+block writes one descriptor (bitmap, base pointer, even parity). Writes wait
+in small buffers for a cycle in which no read uses their macros, since reads
+have priority. The pointer rules, overflow, flush and clear are those of the
+interface manual.
+
+Read path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - where
+   * - 1
+     - request input register
+     - west zone
+   * - 2
+     - descriptor macro read, one macro by index bit 8
+     - descriptor column
+   * - 3
+     - descriptor register and parity check
+     - west zone
+   * - 4
+     - data macro read, only the macros that hold bytes of the block
+     - data macros
+   * - 5
+     - row register, 128 bits for each macro
+     - channel beside each data macro
+   * - 6
+     - window select: each channel rotates its 16 bytes into window position
+       and ORs them into the 256-bit window passing east
+     - channels
+   * - 7
+     - expansion by prefix population count, zero for unset lanes
+     - east zone
+   * - 8
+     - output register
+     - east edge
+
+The population count, start row, offset and span are computed from the
+descriptor macro's output ahead of edge 3, so that edge 3 to 4 only decodes
+the macro enables and addresses. The prefix counts and the replicated window
+controls travel with the request from edge 3 to edge 7. No more than 256 read
+bits cross any macro.
+
+MBIST
+~~~~~
+
+The top's sequencer runs March C- on all 48 macros in parallel and broadcasts
+address, operation and data background through one pipeline register for
+each pair of partitions. Each partition's collar switches its macros' inputs
+when the MBIST select is high, compares every read word with the background
+and keeps a sticky fail bit for each macro. The run takes
+10 x 256 = 2,560 operation cycles. Draining the load path and the read
+pipeline before the first operation, and the last compare after it, add less
+than 100 cycles against the 440 allowed.
+
+Top strip
+---------
+
+The west strip holds the TAP and ring node at its north end, the load input,
+packer, MBIST sequencer and reset synchronizer in the middle beside the load
+pins, and beside each partition row its load bus tap, read request path and
+scan segment. Read requests go straight from the west pins to the
+partition's input register through about 100 ps of strip. The east strip
+holds only the output port buffers.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - derivation
+   * - core period
+     - 1000 ps
+     - 30 ps setup uncertainty and 5% OCV on cells and nets; the macros
+       have a typical-only view and get 10%, so the 218 ps clock-to-output
+       is timed as 240 ps
+   * - west inputs
+     - 450 ps outside
+     - about 100 ps through the strip leaves 420 ps for the partition's
+       input register setup and wire
+   * - east outputs
+     - 400 ps outside
+     - 570 ps from the mean clock arrival for clock-to-output, the partition
+       output pins and the east strip buffers
+   * - ring ports
+     - 2.5 ns in and out
+     - half of the 5 ns ring period; ``ring_out`` crosses about 700 um
+   * - TDI, TMS
+     - 8 ns after falling TCK
+     - half of TCK remains for the capture on the rising edge
+   * - TDO
+     - valid 8 ns after falling TCK
+     - output delay 12 ns against the falling edge
+   * - crossings, asynchronous inputs
+     - 1.0 ns
+     - shortest synchronizer settling that the two-flop delay margin covers
+   * - core skew
+     - 100 ps
+     - over every core flip-flop and latch of both levels, measured flat;
+       the macro clock pins keep their own window, set by hold at FF and
+       checked against setup at SS
+   * - IR drop
+     - 3% at 1.25 times peak power
+     - top 2.5% and partition 0.5%, since the drops add; at sign-off's
+       workload power these are 2.0% and 0.4%
+   * - SLVT
+     - at most 32% of cells
+     - at each level
+   * - scan
+     - 32 chains, none over 1,200 flip-flops, within 5%
+     - each partition's flip-flops form four segments of equal length, and
+       the top's flip-flops are cut into 32 equal segments in placement
+       order along the strip
+   * - MBIST
+     - 3,000 cycles
+     - 2,560 operations plus at most 440 of drain and pipeline
+
+The output budget counts from the mean clock arrival at the port registers,
+as the chip's clock tree balances the block's insertion delay published in
+its timing model. Port registers must lie within 30 ps of that mean.
+
+Peak power is the larger of two workloads: MBIST on every macro, or every
+other partition reading alternating-bitmap blocks while one loads. Macro
+power for IR analysis is 4 mW for each active 256x128 and 2.5 mW for each
+active 256x64 at 1 GHz, so MBIST carries 168 mW of macro power against about
+85 mW in the mixed workload.
+
+Sizes
+-----
+
+The first full-size synthesis is recorded in runs/. Its cell counts set the
+partition outline at 53% utilization (standard cells plus macros over the
+core) with a height of 86.4 um (320 rows of 0.27 um).

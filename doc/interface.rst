@@ -345,10 +345,11 @@ the top's MBIST sequencer:
 Partition load bus rules
 ------------------------
 
-- If ``load_ready`` is high in cycle x, the partition takes a block at its
-  port in each of cycles x to x+4 without loss, even if it writes nothing in
-  that time. The top never presents a block later than 4 cycles after the
-  cycle in which it saw ``load_ready`` high.
+- A block moves into the partition in a cycle in which ``load_valid`` and
+  ``load_ready`` are both high. ``load_ready`` is a register output. While
+  ``load_ready`` is low the top holds ``load_valid`` and the block steady.
+  The partition's input stage is a two-entry skid buffer, so it takes one
+  block per cycle while its row assembler keeps up.
 - ``load_pending`` is high in the cycle after ``load_valid`` is seen at the
   port, and stays high until that block's bytes and descriptor are in the
   macros.
@@ -457,8 +458,9 @@ Load flow control
 -----------------
 
 The top accepts one block per cycle at the load port while the target
-partition keeps up. A partition's FIFO and write buffers are sized so that
-a block in flight on the load bus is never lost. ``load_ready`` at the top
+partition keeps up. Every stage of the load path, from the port through the
+packer and the load bus into the partition, is a valid/ready stage, so a
+stalled partition stalls the path behind it and no block is lost. ``load_ready`` at the top
 falls when the pipeline toward a stalled partition is full, and also while
 ``rst_n`` is active or its synchronized release has not reached the load
 path, and from the start of an MBIST run until it is done.

@@ -132,12 +132,13 @@ stages:
 
 The packed block (bytes, count, bitmap, index, flush) goes onto a load bus
 that is broadcast down the west strip, with one pipeline register for each
-pair of partitions and a valid bit for each partition. A partition that
-cannot take more blocks lowers its ``load_ready``. Because that signal is
-seen through registers, a partition takes every block that arrives up to
-four cycles after it last showed ``load_ready`` high, and the top never
-sends later than that. The packer stalls on the target's ready and
-backpressures the load port through its skid buffers.
+pair of partitions and a valid bit for each partition. Every stage is a
+valid/ready stage. A partition that cannot take more blocks lowers its
+registered ``load_ready``, the stages behind it hold their blocks, and the
+input skid buffer lowers ``load_ready`` at the port. Buffering a stalled
+partition's blocks in the shared strip, and only two entries in each
+partition, keeps the flip-flop count within the scan chain limits
+(32 chains of at most 1,200).
 
 Partition
 ---------
@@ -152,7 +153,7 @@ runs on M6 over the macros, which are obstructed on M1 to M4.
 Row assembler
 ~~~~~~~~~~~~~
 
-A FIFO of packed blocks feeds a 64-byte window that appends up to 32 bytes a
+A two-entry FIFO of packed blocks feeds a 64-byte window that appends up to 32 bytes a
 cycle at the 15-bit write pointer. A row of 256 bits is written whole as soon
 as it fills, to the even or odd bank by the row's parity, because the macros
 have no write mask. A flush writes the partial row with zero padding. Each

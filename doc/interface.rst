@@ -521,8 +521,11 @@ Resets
        the TAP side of the MBIST start crossing
      - every core and ring state; an MBIST run in progress continues
 
-During ``rst_n`` ``load_ready`` is low, ``load_pending`` is all ones,
-``dense_valid`` is all zeros and read requests are ignored. After ``rst_n``
+``load_ready`` falls, ``load_pending`` becomes all ones and read requests
+are ignored at most 4 cycles after ``rst_n`` falls, because the reset is
+synchronized, and they stay so while ``rst_n`` is low. A block accepted in
+those cycles is lost with the reset. ``dense_valid`` is all zeros from the
+second cycle of the partitions' reset until the first request after ready. After ``rst_n``
 rises every partition runs the descriptor sweep. ``load_pending`` falls, and
 the block accepts loads and reads, at most 280 cycles after the first rising
 ``clk`` edge at which ``rst_n`` is high. This is the reset-to-ready time.

@@ -1,0 +1,174 @@
+module smb_mbist_sequencer #(
+  parameter int NUM_PARTITIONS = 8,
+  parameter int NUM_PAIRS      = (NUM_PARTITIONS + 1) / 2
+) (
+  input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             start,
+  input  logic                             load_path_empty,
+  input  logic [NUM_PARTITIONS-1:0]        load_idle,
+  input  logic [NUM_PARTITIONS-1:0]        read_idle,
+  input  logic [NUM_PARTITIONS-1:0][5:0]   partition_fail,
+
+  output logic                             active,
+  output logic                             select,
+  output logic [NUM_PAIRS-1:0]             command_valid,
+  output logic [NUM_PAIRS-1:0]             command_write,
+  output logic [NUM_PAIRS-1:0][7:0]        command_address,
+  output logic [NUM_PAIRS-1:0]             command_data,
+  output logic [NUM_PAIRS-1:0]             command_clear,
+
+  output logic                             done,
+  output logic                             pass,
+  output logic [NUM_PARTITIONS-1:0][5:0]   fail
+);
+
+  // idle must hold this long, so a block or read that was on its way is seen by the partition's own idle flags
+  localparam int DrainCycles = 8;
+  // cycles from the last operation to the last compare reaching the sticky fail bits, with margin
+  localparam int TailCycles = 32;
+
+  typedef enum logic [2:0] {
+    Idle,
+    Drain,
+    Clear,
+    Run,
+    Tail
+  } state_t;
+
+  state_t state;
+  logic [5:0] wait_count;
+  logic [2:0] element;
+  logic [7:0] address;
+  logic phase;
+  logic all_idle;
+  logic last_operation;
+  logic operation_write;
+  logic operation_data;
+  logic [7:0] operation_address;
+
+  logic issue_valid;
+  logic issue_write;
+  logic [7:0] issue_address;
+  logic issue_data;
+  logic issue_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      all_idle <= 1'b0;
+    end else begin
+      all_idle <= load_path_empty && (load_idle == '1) && (read_idle == '1);
+    end
+  end
+
+  // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+  assign operation_write = (element == 3'd0) || phase;
+  assign operation_data = (element == 3'd1 || element == 3'd3) ? phase
+                        : (element == 3'd2 || element == 3'd4) ? !phase
+                        : 1'b0;
+  assign operation_address = (element == 3'd3 || element == 3'd4) ? ~address : address;
+  assign last_operation = (element == 3'd5) && (address == 8'hff);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= Idle;
+      active <= 1'b0;
+      select <= 1'b0;
+      done <= 1'b0;
+      pass <= 1'b0;
+      fail <= '0;
+      wait_count <= '0;
+      element <= '0;
+      address <= '0;
+      phase <= 1'b0;
+      issue_valid <= 1'b0;
+      issue_clear <= 1'b0;
+    end else begin
+      issue_valid <= 1'b0;
+      issue_clear <= 1'b0;
+      case (state)
+        Idle: begin
+          if (start) begin
+            state <= Drain;
+            active <= 1'b1;
+            done <= 1'b0;
+            pass <= 1'b0;
+            wait_count <= '0;
+          end
+        end
+        Drain: begin
+          if (!all_idle) begin
+            wait_count <= '0;
+          end else if (wait_count == 6'(DrainCycles - 1)) begin
+            state <= Clear;
+          end else begin
+            wait_count <= wait_count + 6'd1;
+          end
+        end
+        Clear: begin
+          state <= Run;
+          select <= 1'b1;
+          issue_clear <= 1'b1;
+          element <= '0;
+          address <= '0;
+          phase <= 1'b0;
+        end
+        Run: begin
+          issue_valid <= 1'b1;
+          if (element == 3'd0 || element == 3'd5 || phase) begin
+            phase <= 1'b0;
+            address <= address + 8'd1;
+            if (address == 8'hff) begin
+              element <= element + 3'd1;
+            end
+          end else begin
+            phase <= 1'b1;
+          end
+          if (last_operation) begin
+            state <= Tail;
+            wait_count <= '0;
+          end
+        end
+        Tail: begin
+          if (wait_count == 6'(TailCycles - 1)) begin
+            state <= Idle;
+            active <= 1'b0;
+            select <= 1'b0;
+            done <= 1'b1;
+            pass <= partition_fail == '0;
+            fail <= partition_fail;
+          end else begin
+            wait_count <= wait_count + 6'd1;
+          end
+        end
+        default: begin
+          state <= Idle;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_write <= operation_write;
+    issue_address <= operation_address;
+    issue_data <= operation_data;
+  end
+
+  // broadcast, one register beside each pair
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_valid <= '0;
+      command_clear <= '0;
+    end else begin
+      command_valid <= {NUM_PAIRS{issue_valid}};
+      command_clear <= {NUM_PAIRS{issue_clear}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_write <= {NUM_PAIRS{issue_write}};
+    command_address <= {NUM_PAIRS{issue_address}};
+    command_data <= {NUM_PAIRS{issue_data}};
+  end
+
+endmodule

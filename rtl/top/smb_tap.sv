@@ -1,0 +1,161 @@
+module smb_tap #(
+  parameter int NUM_PARTITIONS = 8
+) (
+  input  logic                            tck,
+  input  logic                            tms,
+  input  logic                            tdi,
+  output logic                            tdo,
+
+  output logic                            test_mode,
+  output logic                            mbist_start_toggle,
+  output logic                            logic_reset,
+  input  logic                            mbist_done,
+  input  logic                            mbist_pass,
+  input  logic [NUM_PARTITIONS-1:0][5:0]  mbist_fail
+);
+
+  typedef enum logic [3:0] {
+    TestLogicReset,
+    RunTestIdle,
+    SelectDrScan,
+    CaptureDr,
+    ShiftDr,
+    Exit1Dr,
+    PauseDr,
+    Exit2Dr,
+    UpdateDr,
+    SelectIrScan,
+    CaptureIr,
+    ShiftIr,
+    Exit1Ir,
+    PauseIr,
+    Exit2Ir,
+    UpdateIr
+  } tap_state_t;
+
+  localparam logic [3:0] Idcode = 4'b0001;
+  localparam logic [3:0] MbistCtrl = 4'b1000;
+  localparam logic [3:0] MbistStatus = 4'b1001;
+  localparam logic [3:0] ScanSetup = 4'b1010;
+  localparam logic [31:0] IdcodeValue = 32'h15B0D001;
+  localparam int StatusLength = 50;
+
+  tap_state_t state;
+  tap_state_t state_next;
+  logic [3:0] instruction;
+  logic [3:0] instruction_shift;
+  logic [StatusLength-1:0] data_shift;
+  logic [StatusLength-1:0] status_capture;
+  logic done_sync;
+
+  // state machine
+  always_comb begin
+    case (state)
+      TestLogicReset: state_next = tms ? TestLogicReset : RunTestIdle;
+      RunTestIdle:    state_next = tms ? SelectDrScan : RunTestIdle;
+      SelectDrScan:   state_next = tms ? SelectIrScan : CaptureDr;
+      CaptureDr:      state_next = tms ? Exit1Dr : ShiftDr;
+      ShiftDr:        state_next = tms ? Exit1Dr : ShiftDr;
+      Exit1Dr:        state_next = tms ? UpdateDr : PauseDr;
+      PauseDr:        state_next = tms ? Exit2Dr : PauseDr;
+      Exit2Dr:        state_next = tms ? UpdateDr : ShiftDr;
+      UpdateDr:       state_next = tms ? SelectDrScan : RunTestIdle;
+      SelectIrScan:   state_next = tms ? TestLogicReset : CaptureIr;
+      CaptureIr:      state_next = tms ? Exit1Ir : ShiftIr;
+      ShiftIr:        state_next = tms ? Exit1Ir : ShiftIr;
+      Exit1Ir:        state_next = tms ? UpdateIr : PauseIr;
+      PauseIr:        state_next = tms ? Exit2Ir : PauseIr;
+      Exit2Ir:        state_next = tms ? UpdateIr : ShiftIr;
+      UpdateIr:       state_next = tms ? SelectDrScan : RunTestIdle;
+      default:        state_next = TestLogicReset;
+    endcase
+  end
+
+  always_ff @(posedge tck) begin
+    state <= state_next;
+  end
+
+  // instruction register
+  always_ff @(posedge tck) begin
+    if (state == CaptureIr) begin
+      instruction_shift <= 4'b0101;
+    end else if (state == ShiftIr) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  always_ff @(negedge tck) begin
+    if (state == TestLogicReset) begin
+      instruction <= Idcode;
+    end else if (state == UpdateIr) begin
+      instruction <= instruction_shift;
+    end
+  end
+
+  // done qualifies the fail bits, which are stable while it is high
+  smb_sync #(
+    .STAGES (2)
+  ) u_done_sync (
+    .clk (tck),
+    .d   (mbist_done),
+    .q   (done_sync)
+  );
+
+  always_comb begin
+    status_capture = '0;
+    status_capture[0] = done_sync;
+    status_capture[1] = done_sync && mbist_pass;
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      status_capture[2 + 6*p +: 6] = done_sync ? mbist_fail[p] : 6'd0;
+    end
+  end
+
+  // data registers share one shift register, tdi enters at the selected length
+  always_ff @(posedge tck) begin
+    if (state == CaptureDr) begin
+      case (instruction)
+        Idcode:      data_shift <= {{(StatusLength-32){1'b0}}, IdcodeValue};
+        MbistStatus: data_shift <= status_capture;
+        ScanSetup:   data_shift <= {{(StatusLength-1){1'b0}}, test_mode};
+        default:     data_shift <= '0;
+      endcase
+    end else if (state == ShiftDr) begin
+      data_shift <= {1'b0, data_shift[StatusLength-1:1]};
+      case (instruction)
+        Idcode:      data_shift[31] <= tdi;
+        MbistStatus: data_shift[StatusLength-1] <= tdi;
+        default:     data_shift[0] <= tdi;
+      endcase
+    end
+  end
+
+  // update and reset act on falling tck
+  always_ff @(negedge tck) begin
+    if (state == TestLogicReset) begin
+      test_mode <= 1'b0;
+      mbist_start_toggle <= 1'b0;
+    end else if (state == UpdateDr) begin
+      if (instruction == ScanSetup) begin
+        test_mode <= data_shift[0];
+      end
+      if (instruction == MbistCtrl && data_shift[0]) begin
+        mbist_start_toggle <= !mbist_start_toggle;
+      end
+    end
+  end
+
+  always_ff @(negedge tck) begin
+    logic_reset <= state == TestLogicReset;
+  end
+
+  always_ff @(negedge tck) begin
+    if (state == ShiftIr) begin
+      tdo <= instruction_shift[0];
+    end else if (state == ShiftDr) begin
+      tdo <= data_shift[0];
+    end else begin
+      tdo <= 1'b1;
+    end
+  end
+
+endmodule

@@ -47,17 +47,27 @@ module smb_mbist_sequencer #(
   logic operation_data;
   logic [7:0] operation_address;
 
-  logic issue_valid;
-  logic issue_write;
-  logic [7:0] issue_address;
-  logic issue_data;
-  logic issue_clear;
+  // the partitions' idle flags are registered beside each pair first, because their AND spans the
+  // full height of the stack. the one cycle of skew against load_path_empty is covered by DrainCycles.
+  logic [NUM_PAIRS-1:0] pair_idle;
+  logic [NUM_PAIRS-1:0] pair_idle_next;
+
+  always_comb begin
+    pair_idle_next = '1;
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (!load_idle[p] || !read_idle[p]) begin
+        pair_idle_next[p/2] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      pair_idle <= '0;
       all_idle <= 1'b0;
     end else begin
-      all_idle <= load_path_empty && (load_idle == '1) && (read_idle == '1);
+      pair_idle <= pair_idle_next;
+      all_idle <= load_path_empty && pair_idle == '1;
     end
   end
 
@@ -81,11 +91,7 @@ module smb_mbist_sequencer #(
       element <= '0;
       address <= '0;
       phase <= 1'b0;
-      issue_valid <= 1'b0;
-      issue_clear <= 1'b0;
     end else begin
-      issue_valid <= 1'b0;
-      issue_clear <= 1'b0;
       case (state)
         Idle: begin
           if (start) begin
@@ -101,20 +107,18 @@ module smb_mbist_sequencer #(
             wait_count <= '0;
           end else if (wait_count == 6'(DrainCycles - 1)) begin
             state <= Clear;
+            select <= 1'b1;
           end else begin
             wait_count <= wait_count + 6'd1;
           end
         end
         Clear: begin
           state <= Run;
-          select <= 1'b1;
-          issue_clear <= 1'b1;
           element <= '0;
           address <= '0;
           phase <= 1'b0;
         end
         Run: begin
-          issue_valid <= 1'b1;
           if (element == 3'd0 || element == 3'd5 || phase) begin
             phase <= 1'b0;
             address <= address + 8'd1;
@@ -148,27 +152,21 @@ module smb_mbist_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    issue_write <= operation_write;
-    issue_address <= operation_address;
-    issue_data <= operation_data;
-  end
-
   // broadcast, one register beside each pair
   always_ff @(posedge clk) begin
     if (reset) begin
       command_valid <= '0;
       command_clear <= '0;
     end else begin
-      command_valid <= {NUM_PAIRS{issue_valid}};
-      command_clear <= {NUM_PAIRS{issue_clear}};
+      command_valid <= {NUM_PAIRS{state == Run}};
+      command_clear <= {NUM_PAIRS{state == Clear}};
     end
   end
 
   always_ff @(posedge clk) begin
-    command_write <= {NUM_PAIRS{issue_write}};
-    command_address <= {NUM_PAIRS{issue_address}};
-    command_data <= {NUM_PAIRS{issue_data}};
+    command_write <= {NUM_PAIRS{operation_write}};
+    command_address <= {NUM_PAIRS{operation_address}};
+    command_data <= {NUM_PAIRS{operation_data}};
   end
 
 endmodule

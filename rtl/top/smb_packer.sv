@@ -3,6 +3,7 @@ module smb_packer #(
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      test_enable,
   input  logic                      block_load,
 
   input  logic                      load_valid,
@@ -13,9 +14,9 @@ module smb_packer #(
   input  logic [8:0]                load_index,
   input  logic                      load_flush,
 
-  input  logic [NUM_PARTITIONS-1:0] target_ready,
   output logic                      out_valid,
-  output logic [NUM_PARTITIONS-1:0] out_target,
+  input  logic                      out_ready,
+  output logic [2:0]                out_partition,
   output logic [255:0]              out_bytes,
   output logic [5:0]                out_count,
   output logic [31:0]               out_bitmap,
@@ -45,43 +46,64 @@ module smb_packer #(
 
   logic         skid_valid;
   logic [255:0] skid_data;
+  logic         skid_fp8;
   logic [31:0]  skid_bitmap;
   logic [2:0]   skid_partition;
   logic [8:0]   skid_index;
   logic         skid_flush;
   logic         skid_valid_next;
 
-  logic                      s1_valid;
-  logic [NUM_PARTITIONS-1:0] s1_target;
-  logic [255:0]              s1_data;
-  logic [31:0]               s1_bitmap;
-  logic [31:0][2:0]          s1_local_shift;
-  logic [3:0][3:0]           s1_group_zeros;
-  logic [8:0]                s1_index;
-  logic                      s1_flush;
+  logic             s1_valid;
+  logic [2:0]       s1_partition;
+  logic [255:0]     s1_data;
+  logic [31:0]      s1_bitmap;
+  logic [31:0][2:0] s1_local_shift;
+  logic [3:0][3:0]  s1_group_zeros;
+  logic [8:0]       s1_index;
+  logic             s1_flush;
 
-  logic                      s2_valid;
-  logic [NUM_PARTITIONS-1:0] s2_target;
-  logic [31:0]               s2_lane_valid;
-  logic [255:0]              s2_data;
-  logic [31:0][4:1]          s2_lane_shift;
-  logic [5:0]                s2_zero_count;
-  logic [31:0]               s2_bitmap;
-  logic [8:0]                s2_index;
-  logic                      s2_flush;
+  logic             s2_valid;
+  logic [2:0]       s2_partition;
+  logic [255:0]     s2_data;
+  logic [31:0][4:1] s2_lane_shift;
+  logic [5:0]       s2_zero_count;
+  logic [31:0]      s2_bitmap;
+  logic [8:0]       s2_index;
+  logic             s2_flush;
 
-  logic                      s3_valid;
-  logic [NUM_PARTITIONS-1:0] s3_target;
-  logic                      advance;
-  logic                      target_hit_next;
-  logic                      target_hit;
+  logic               advance;
+  logic               push;
+  logic               pop;
+  logic               output_valid;
+  logic               output_valid_next;
+  logic               output_load;
+  logic [2:0]         output_partition;
+  logic [255:0]       output_bytes;
+  logic [5:0]         output_count;
+  logic [31:0]        output_bitmap;
+  logic [8:0]         output_index;
+  logic               output_flush;
+  logic               spare_valid;
+  logic               spare_valid_next;
+  logic               spare_load;
+  logic [2:0]         spare_partition;
+  logic [255:0]       spare_bytes;
+  logic [5:0]         spare_count;
+  logic [31:0]        spare_bitmap;
+  logic [8:0]         spare_index;
+  logic               spare_flush;
+  logic [255:0]       compact_bytes;
 
-  // the bitmap is formed ahead of the input register, so the next stage only counts zeros
-  always_comb begin
+  function automatic logic [31:0] nonzero_lanes(logic [255:0] data, logic fp8);
     for (int lane = 0; lane < 32; lane++) begin
-      input_bitmap[lane] = (load_data[8*lane +: 7] != 7'd0) || (load_data[8*lane+7] && !load_fp8);
+      nonzero_lanes[lane] = (data[8*lane +: 7] != 7'd0) || (data[8*lane+7] && !fp8);
     end
-  end
+  endfunction
+
+  // the bitmap is formed ahead of the input register, so the next stage only counts zeros. the skid
+  // keeps the fp8 flag instead and forms its bitmap again from its own register.
+  assign input_bitmap = nonzero_lanes(load_data, load_fp8);
+  assign skid_bitmap = nonzero_lanes(skid_data, skid_fp8);
 
   assign in_range = {1'b0, load_partition} < PartitionLimit;
   assign accept = load_valid && load_ready;
@@ -105,21 +127,38 @@ module smb_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= load_data;
-      skid_bitmap <= input_bitmap;
-      skid_partition <= load_partition;
-      skid_index <= load_index;
-      skid_flush <= load_flush;
-    end
-    if (s0_free) begin
-      s0_data <= skid_valid ? skid_data : load_data;
-      s0_bitmap <= skid_valid ? skid_bitmap : input_bitmap;
-      s0_partition <= skid_valid ? skid_partition : load_partition;
-      s0_index <= skid_valid ? skid_index : load_index;
-      s0_flush <= skid_valid ? skid_flush : load_flush;
-    end
+  // data registers are clock gated by their load enables
+  logic skid_clk;
+  logic s0_clk;
+
+  smb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  smb_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (s0_free),
+    .test_enable (test_enable),
+    .gated_clk   (s0_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= load_data;
+    skid_fp8 <= load_fp8;
+    skid_partition <= load_partition;
+    skid_index <= load_index;
+    skid_flush <= load_flush;
+  end
+
+  always_ff @(posedge s0_clk) begin
+    s0_data <= skid_valid ? skid_data : load_data;
+    s0_bitmap <= skid_valid ? skid_bitmap : input_bitmap;
+    s0_partition <= skid_valid ? skid_partition : load_partition;
+    s0_index <= skid_valid ? skid_index : load_index;
+    s0_flush <= skid_valid ? skid_flush : load_flush;
   end
 
   // dropped partition counter
@@ -134,7 +173,6 @@ module smb_packer #(
   // zero counts within each group of eight lanes
   logic [31:0][2:0] local_shift;
   logic [3:0][3:0] group_zeros;
-  logic [NUM_PARTITIONS-1:0] s0_target;
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
@@ -148,12 +186,6 @@ module smb_packer #(
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      s0_target[p] = s0_partition == 3'(p);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
@@ -162,26 +194,34 @@ module smb_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_target <= s0_target;
-      s1_data <= s0_data;
-      s1_bitmap <= s0_bitmap;
-      s1_local_shift <= local_shift;
-      s1_group_zeros <= group_zeros;
-      s1_index <= s0_index;
-      s1_flush <= s0_flush;
-    end
+  logic stage_clk;
+
+  smb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    s1_partition <= s0_partition;
+    s1_data <= s0_data;
+    s1_bitmap <= s0_bitmap;
+    s1_local_shift <= local_shift;
+    s1_group_zeros <= group_zeros;
+    s1_index <= s0_index;
+    s1_flush <= s0_flush;
   end
 
   // compaction inside each group, then of the groups together. a lane moves down by its zero count
   // one bit at a time, lowest bit first, so no two lanes ever collide. the first bit of the group
-  // step is taken ahead of the S2 register to balance S2 against S3.
+  // step is taken ahead of the S2 register to balance the two stages. from that step on an empty
+  // lane carries zero data and a zero count, so the later steps need no lane valid bits.
   logic [31:0] local_valid [4];
   logic [7:0] local_data [4][32];
   logic [2:0] local_count [4][32];
   logic [3:0][4:0] group_shift;
-  logic [31:0] merge_valid [7];
+  logic [31:0] merge_valid;
   logic [7:0] merge_data [7][32];
   logic [4:0] merge_count [7][32];
   logic [5:0] zero_count;
@@ -225,98 +265,138 @@ module smb_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_target <= s1_target;
-      for (int lane = 0; lane < 32; lane++) begin
-        s2_lane_valid[lane] <= merge_valid[1][lane];
-        s2_data[8*lane +: 8] <= merge_data[1][lane];
-        s2_lane_shift[lane] <= merge_count[1][lane][4:1];
-      end
-      s2_zero_count <= zero_count;
-      s2_bitmap <= s1_bitmap;
-      s2_index <= s1_index;
-      s2_flush <= s1_flush;
+  always_ff @(posedge stage_clk) begin
+    s2_partition <= s1_partition;
+    for (int lane = 0; lane < 32; lane++) begin
+      s2_data[8*lane +: 8] <= merge_data[1][lane];
+      s2_lane_shift[lane] <= merge_count[1][lane][4:1];
     end
+    s2_zero_count <= zero_count;
+    s2_bitmap <= s1_bitmap;
+    s2_index <= s1_index;
+    s2_flush <= s1_flush;
   end
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      merge_valid[0][lane] = local_valid[3][lane];
+      merge_valid[lane] = local_valid[3][lane];
       merge_data[0][lane] = local_data[3][lane];
       merge_count[0][lane] = group_shift[lane / 8];
     end
     for (int lane = 0; lane < 32; lane++) begin
-      merge_valid[2][lane] = s2_lane_valid[lane];
+      logic stay;
+      logic arrive;
+      stay = merge_valid[lane] && !merge_count[0][lane][0];
+      arrive = (lane < 31) && merge_valid[(lane + 1) % 32] && merge_count[0][(lane + 1) % 32][0];
+      merge_data[1][lane] = (merge_data[0][lane] & {8{stay}})
+                          | (merge_data[0][(lane + 1) % 32] & {8{arrive}});
+      merge_count[1][lane] = (merge_count[0][lane] & {5{stay}})
+                           | (merge_count[0][(lane + 1) % 32] & {5{arrive}});
+    end
+    for (int lane = 0; lane < 32; lane++) begin
       merge_data[2][lane] = s2_data[8*lane +: 8];
       merge_count[2][lane] = {s2_lane_shift[lane], 1'b0};
     end
-    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+    for (int bit_index = 1; bit_index < 5; bit_index++) begin
       for (int lane = 0; lane < 32; lane++) begin
         logic stay;
         logic arrive;
-        int step;
         int source;
-        step = (bit_index == 0) ? 0 : bit_index + 1;
         source = lane + (1 << bit_index);
-        stay = merge_valid[step][lane] && !merge_count[step][lane][bit_index];
-        arrive = (source < 32) && merge_valid[step][source % 32] && merge_count[step][source % 32][bit_index];
-        merge_valid[step+1][lane] = stay || arrive;
-        merge_data[step+1][lane] = (merge_data[step][lane] & {8{stay}})
-                                 | (merge_data[step][source % 32] & {8{arrive}});
-        merge_count[step+1][lane] = (merge_count[step][lane] & {5{stay}})
-                                  | (merge_count[step][source % 32] & {5{arrive}});
+        stay = !merge_count[bit_index+1][lane][bit_index];
+        arrive = (source < 32) && merge_count[bit_index+1][source % 32][bit_index];
+        merge_data[bit_index+2][lane] = (merge_data[bit_index+1][lane] & {8{stay}})
+                                      | (merge_data[bit_index+1][source % 32] & {8{arrive}});
+        merge_count[bit_index+2][lane] = (merge_count[bit_index+1][lane] & {5{stay}})
+                                       | (merge_count[bit_index+1][source % 32] & {5{arrive}});
       end
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      compact_bytes[8*lane +: 8] = merge_data[6][lane];
     end
   end
 
-  // the target check is registered one cycle ahead for the block that S3 will hold next, so a block
-  // reaches the partition three cycles after the ready it used, inside the four-cycle window. a
-  // waiting block holds every stage at once, and the common enable is its own register.
-  assign target_hit_next = ((advance ? s2_target : s3_target) & target_ready) != '0;
-  assign out_valid = s3_valid && target_hit;
+  // output register and spare entry
+  // the stage enable is a register, so it is decided one cycle ahead from the occupancy that the
+  // output will have. the spare entry takes the block that is already moving when the load bus stops
+  // taking blocks. the ready from the bus reaches only the valid bits and the two clock gate enables,
+  // and the bus is driven straight from the output register.
+  assign push = advance && s2_valid;
+  assign out_valid = output_valid;
+  assign pop = output_valid && out_ready;
+
+  assign output_load = (pop && (spare_valid || push)) || (!output_valid && push);
+  assign spare_load = push && (pop ? spare_valid : output_valid);
+  assign output_valid_next = pop ? (spare_valid || push) : (output_valid || push);
+  assign spare_valid_next = pop ? (spare_valid && push) : (spare_valid || (output_valid && push));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s3_valid <= 1'b0;
-      target_hit <= 1'b0;
+      output_valid <= 1'b0;
+      spare_valid <= 1'b0;
       advance <= 1'b1;
     end else begin
-      if (advance) begin
-        s3_valid <= s2_valid;
-      end
-      target_hit <= target_hit_next;
-      advance <= !(advance ? s2_valid : s3_valid) || target_hit_next;
+      output_valid <= output_valid_next;
+      spare_valid <= spare_valid_next;
+      advance <= !(advance ? s1_valid : s2_valid) || !spare_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s3_target <= s2_target;
-      for (int lane = 0; lane < 32; lane++) begin
-        out_bytes[8*lane +: 8] <= merge_data[6][lane];
-      end
-      out_count <= 6'd32 - s2_zero_count;
-      out_bitmap <= s2_bitmap;
-      out_index <= s2_index;
-      out_flush <= s2_flush;
-    end
+  logic output_clk;
+  logic spare_clk;
+
+  smb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  smb_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_partition <= s2_partition;
+    spare_bytes <= compact_bytes;
+    spare_count <= 6'd32 - s2_zero_count;
+    spare_bitmap <= s2_bitmap;
+    spare_index <= s2_index;
+    spare_flush <= s2_flush;
   end
 
-  assign out_target = s3_target;
+  always_ff @(posedge output_clk) begin
+    output_partition <= spare_valid ? spare_partition : s2_partition;
+    output_bytes <= spare_valid ? spare_bytes : compact_bytes;
+    output_count <= spare_valid ? spare_count : 6'd32 - s2_zero_count;
+    output_bitmap <= spare_valid ? spare_bitmap : s2_bitmap;
+    output_index <= spare_valid ? spare_index : s2_index;
+    output_flush <= spare_valid ? spare_flush : s2_flush;
+  end
+
+  assign out_partition = output_partition;
+  assign out_bytes = output_bytes;
+  assign out_count = output_count;
+  assign out_bitmap = output_bitmap;
+  assign out_index = output_index;
+  assign out_flush = output_flush;
 
   // blocks still in the packer, by target
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       busy[p] = (keep && load_partition == 3'(p))
              || (skid_valid && skid_partition == 3'(p))
-             || (s0_valid && s0_target[p])
-             || (s1_valid && s1_target[p])
-             || (s2_valid && s2_target[p])
-             || (s3_valid && s3_target[p]);
+             || (s0_valid && s0_partition == 3'(p))
+             || (s1_valid && s1_partition == 3'(p))
+             || (s2_valid && s2_partition == 3'(p))
+             || (output_valid && output_partition == 3'(p))
+             || (spare_valid && spare_partition == 3'(p));
     end
   end
 
-  assign empty = !s0_valid && !skid_valid && !s1_valid && !s2_valid && !s3_valid;
+  assign empty = !skid_valid && !s0_valid && !s1_valid && !s2_valid && !output_valid;
 
 endmodule

@@ -3,6 +3,7 @@ module smb_status_snapshot #(
 ) (
   input  logic                             clk,
   input  logic                             reset,
+  input  logic                             test_enable,
   input  logic [NUM_PARTITIONS-1:0]        core_ready,
   input  logic [NUM_PARTITIONS-1:0]        core_overflow,
   input  logic [NUM_PARTITIONS-1:0]        core_load_pending,
@@ -65,10 +66,19 @@ module smb_status_snapshot #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      holding <= status;
-    end
+  // the holding register has its own clock gate, because a plain enable from one flop to every
+  // holding bit does not close at 1.0 GHz across the strip
+  logic holding_clk;
+
+  smb_clock_gate u_holding_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding <= status;
   end
 
   // ring side, copy on the synchronized acknowledge and ask again as soon as it falls

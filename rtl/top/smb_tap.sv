@@ -51,22 +51,22 @@ module smb_tap #(
   // state machine
   always_comb begin
     case (state)
-      TestLogicReset: state_next = tms ? TestLogicReset : RunTestIdle;
-      RunTestIdle:    state_next = tms ? SelectDrScan : RunTestIdle;
-      SelectDrScan:   state_next = tms ? SelectIrScan : CaptureDr;
-      CaptureDr:      state_next = tms ? Exit1Dr : ShiftDr;
-      ShiftDr:        state_next = tms ? Exit1Dr : ShiftDr;
-      Exit1Dr:        state_next = tms ? UpdateDr : PauseDr;
-      PauseDr:        state_next = tms ? Exit2Dr : PauseDr;
-      Exit2Dr:        state_next = tms ? UpdateDr : ShiftDr;
-      UpdateDr:       state_next = tms ? SelectDrScan : RunTestIdle;
-      SelectIrScan:   state_next = tms ? TestLogicReset : CaptureIr;
-      CaptureIr:      state_next = tms ? Exit1Ir : ShiftIr;
-      ShiftIr:        state_next = tms ? Exit1Ir : ShiftIr;
-      Exit1Ir:        state_next = tms ? UpdateIr : PauseIr;
-      PauseIr:        state_next = tms ? Exit2Ir : PauseIr;
-      Exit2Ir:        state_next = tms ? UpdateIr : ShiftIr;
-      UpdateIr:       state_next = tms ? SelectDrScan : RunTestIdle;
+      TestLogicReset: state_next = tap_state_t'(tms ? TestLogicReset : RunTestIdle);
+      RunTestIdle:    state_next = tap_state_t'(tms ? SelectDrScan : RunTestIdle);
+      SelectDrScan:   state_next = tap_state_t'(tms ? SelectIrScan : CaptureDr);
+      CaptureDr:      state_next = tap_state_t'(tms ? Exit1Dr : ShiftDr);
+      ShiftDr:        state_next = tap_state_t'(tms ? Exit1Dr : ShiftDr);
+      Exit1Dr:        state_next = tap_state_t'(tms ? UpdateDr : PauseDr);
+      PauseDr:        state_next = tap_state_t'(tms ? Exit2Dr : PauseDr);
+      Exit2Dr:        state_next = tap_state_t'(tms ? UpdateDr : ShiftDr);
+      UpdateDr:       state_next = tap_state_t'(tms ? SelectDrScan : RunTestIdle);
+      SelectIrScan:   state_next = tap_state_t'(tms ? TestLogicReset : CaptureIr);
+      CaptureIr:      state_next = tap_state_t'(tms ? Exit1Ir : ShiftIr);
+      ShiftIr:        state_next = tap_state_t'(tms ? Exit1Ir : ShiftIr);
+      Exit1Ir:        state_next = tap_state_t'(tms ? UpdateIr : PauseIr);
+      PauseIr:        state_next = tap_state_t'(tms ? Exit2Ir : PauseIr);
+      Exit2Ir:        state_next = tap_state_t'(tms ? UpdateIr : ShiftIr);
+      UpdateIr:       state_next = tap_state_t'(tms ? SelectDrScan : RunTestIdle);
       default:        state_next = TestLogicReset;
     endcase
   end

@@ -59,7 +59,8 @@ module smb_top #(
   logic [NumPairs-1:0] mbist_command_clear;
 
   logic packer_valid;
-  logic [NUM_PARTITIONS-1:0] packer_target;
+  logic packer_ready;
+  logic [2:0] packer_partition;
   logic [255:0] packer_bytes;
   logic [5:0] packer_count;
   logic [31:0] packer_bitmap;
@@ -68,7 +69,6 @@ module smb_top #(
   logic [NUM_PARTITIONS-1:0] packer_busy;
   logic packer_empty;
   logic bus_empty;
-  logic [NUM_PARTITIONS-1:0] target_ready;
   logic [15:0] dropped_partition;
 
   logic [NUM_PARTITIONS-1:0] bus_valid;
@@ -152,6 +152,7 @@ module smb_top #(
   ) u_packer (
     .clk            (clk),
     .reset          (core_reset),
+    .test_enable    (scan_enable),
     .block_load     (mbist_active),
     .load_valid     (load_valid),
     .load_ready     (load_ready),
@@ -160,9 +161,9 @@ module smb_top #(
     .load_partition (load_partition),
     .load_index     (load_index),
     .load_flush     (load_flush),
-    .target_ready   (target_ready),
     .out_valid      (packer_valid),
-    .out_target     (packer_target),
+    .out_ready      (packer_ready),
+    .out_partition  (packer_partition),
     .out_bytes      (packer_bytes),
     .out_count      (packer_count),
     .out_bitmap     (packer_bitmap),
@@ -178,15 +179,16 @@ module smb_top #(
   ) u_load_bus (
     .clk                    (clk),
     .reset                  (core_reset),
+    .test_enable            (scan_enable),
     .in_valid               (packer_valid),
-    .in_target              (packer_target),
+    .in_ready               (packer_ready),
+    .in_partition           (packer_partition),
     .in_bytes               (packer_bytes),
     .in_count               (packer_count),
     .in_bitmap              (packer_bitmap),
     .in_index               (packer_index),
     .in_flush               (packer_flush),
     .packer_busy            (packer_busy),
-    .target_ready           (target_ready),
     .empty                  (bus_empty),
     .bus_valid              (bus_valid),
     .bus_bytes              (bus_bytes),
@@ -282,6 +284,7 @@ module smb_top #(
   ) u_status_snapshot (
     .clk                    (clk),
     .reset                  (core_reset),
+    .test_enable            (scan_enable),
     .core_ready             (partition_ready),
     .core_overflow          (partition_overflow),
     .core_load_pending      (load_pending),

@@ -122,23 +122,33 @@ of skew that the crossing bound allows between the two paths.
 Write packer
 ------------
 
-The packer takes one block per cycle from the load port in three registered
+The packer takes one block per cycle from the load port in four registered
 stages:
 
-1. input register with a skid buffer, so ``load_ready`` is a register output,
-2. lane zero detection, bitmap and the prefix population count of each lane,
-3. compaction crossbar: each nonzero lane j moves to packed position
-   prefix(j), and packed bytes at and above the count are zero.
+1. input register with a skid buffer, so ``load_ready`` is a register
+   output; the lane zero detection is done ahead of it,
+2. the prefix population count of each lane, in two steps,
+3. the first merge steps of the compaction crossbar,
+4. the last merge steps into the output register, which has one spare entry
+   that catches the block already moving when the bus stops.
 
-The packed block (bytes, count, bitmap, index, flush) goes onto a load bus
-that is broadcast down the west strip, with one pipeline register for each
-pair of partitions and a valid bit for each partition. Every stage is a
-valid/ready stage. A partition that cannot take more blocks lowers its
-registered ``load_ready``, the stages behind it hold their blocks, and the
-input skid buffer lowers ``load_ready`` at the port. Buffering a stalled
-partition's blocks in the shared strip, and only two entries in each
-partition, keeps the flip-flop count within the scan chain limits
-(32 chains of at most 1,200).
+Each nonzero lane j ends at packed position prefix(j), and packed bytes at
+and above the count are zero. The packed block (bytes, count, bitmap, index,
+flush) goes onto a load bus that is broadcast down the west strip, with one
+register for each pair of partitions and a valid bit for each partition.
+Every stage is a valid/ready stage. A partition that cannot take more blocks
+lowers its registered ``load_ready``. The pair register holds its block, and
+its ready, which is combinational from the partition's ready, stops the
+packer's output register. The packer's common stage enable is a register,
+so the spare entry takes the one block in flight, and the input skid buffer
+lowers ``load_ready`` at the port. Blocks are never lost or reordered, and a
+block for another partition queued behind a stalled one waits, because the
+port is in order.
+
+Keeping the buffering for a stalled partition in the shared strip, with two
+entries in each partition, holds the flip-flop count within the scan chain
+limit (32 chains of at most 1,200). The wide data registers of the packer,
+the pair registers and the status holding register are clock gated.
 
 Partition
 ---------

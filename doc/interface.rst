@@ -525,15 +525,20 @@ Resets
 are ignored at most 4 cycles after ``rst_n`` falls, because the reset is
 synchronized, and they stay so while ``rst_n`` is low. A block accepted in
 those cycles is lost with the reset. ``dense_valid`` is all zeros from the
-second cycle of the partitions' reset until the first request after ready. After ``rst_n``
-rises every partition runs the descriptor sweep. ``load_pending`` falls, and
-the block accepts loads and reads, at most 280 cycles after the first rising
-``clk`` edge at which ``rst_n`` is high. This is the reset-to-ready time.
+second cycle of the partitions' reset until the first request after ready.
 
-During ``ring_rst_n`` ``ring_out_valid`` is low and ring input words are
-discarded. The first ring word after ``ring_rst_n`` rises that the node
-takes is the one present at the fourth rising ``ring_clk`` edge with
-``ring_rst_n`` high.
+After ``rst_n`` rises every partition runs the descriptor sweep.
+``load_pending`` falls at most 280 cycles after the first rising ``clk``
+edge at which ``rst_n`` is high. This is the reset-to-ready time. The load
+port can raise ``load_ready`` before then, and the blocks it takes wait in
+the top until their partition is ready. A partition serves reads from the
+cycle in which its sweep ends, which can be up to 2 cycles before its
+``load_pending`` falls, and such reads return all-zero blocks.
+
+``ring_out_valid`` falls at most 3 ``ring_clk`` cycles after ``ring_rst_n``
+falls, and ring input words are discarded while the ring node is in reset.
+The first ring word after ``ring_rst_n`` rises that the node takes is the
+one present at the fourth rising ``ring_clk`` edge with ``ring_rst_n`` high.
 
 A reset of one side of a crossing neither repeats, invents nor loses a
 command that the other side has answered without error:
@@ -623,7 +628,8 @@ cycle without ``ring_in_valid`` gives a cycle without ``ring_out_valid``.
    * - 0x20 + p
      - READS_p
      - read
-     - read requests accepted by partition p, 32 bits, wrapping
+     - read requests accepted by partition p, 32 bits, wrapping; requests
+       ignored during reset, clear, sweep or MBIST are not counted
    * - 0x30 + p
      - POINTER_p
      - read
@@ -706,7 +712,8 @@ core is in reset or a run is active. The sequencer then:
    up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
    which is 10 x 256 = 2560 operations,
 5. waits for the last compare, then sets done, and accepts loads and reads
-   again.
+   again. The read gate can open up to 4 cycles before ``load_ready`` rises,
+   and reads then return all-zero blocks.
 
 A run takes at most 3000 cycles from the Update-DR edge's synchronized start
 to done. Every macro ends at zero, which is the empty state: every index

@@ -209,8 +209,8 @@ partition before use, and outputs leave from registers.
    * - ``load_ready``
      - out
      - 1
-     - the partition can take at least the blocks that the load bus can
-       still deliver after this cycle (see Load flow control)
+     - the partition takes the block on the load inputs in this cycle if
+       ``load_valid`` is high (a register output)
    * - ``load_bytes``
      - in
      - 256
@@ -335,7 +335,7 @@ the top's MBIST sequencer:
    * - ``status_load_idle``
      - out
      - 1
-     - no block in the input register or FIFO and no row or descriptor write
+     - no block in the input skid buffer and no row or descriptor write
        waiting; a partial row may remain
    * - ``status_read_idle``
      - out
@@ -479,7 +479,7 @@ Partition clear
 ---------------
 
 A write of bit p to the ring register CLEAR clears partition p. The partition
-discards its FIFO, its partial row and its waiting writes, sets P to 0,
+discards its input buffer, its partial row and its waiting writes, sets P to 0,
 clears ``status_overflow``, ``status_dropped_count`` and
 ``status_parity_count``, and runs the descriptor sweep. The sweep writes a
 zero descriptor with good parity to every index, both descriptor macros in
@@ -506,7 +506,7 @@ Resets
      - what it leaves
    * - ``rst_n`` low
      - 32 ``clk`` cycles with ``clk`` running
-     - packer, load bus, every partition's FIFO, pointer, counters and read
+     - packer, load bus, every partition's input buffer, pointer, counters and read
        pipeline, request steering counters, MBIST sequencer and fail bits,
        the core side of every crossing
      - stored rows (unreachable after the sweep), ring registers, TAP
@@ -524,8 +524,9 @@ Resets
 ``load_ready`` falls, ``load_pending`` becomes all ones and read requests
 are ignored at most 4 cycles after ``rst_n`` falls, because the reset is
 synchronized, and they stay so while ``rst_n`` is low. A block accepted in
-those cycles is lost with the reset. ``dense_valid`` is all zeros from the
-second cycle of the partitions' reset until the first request after ready.
+those cycles is lost with the reset. Blocks of requests accepted before
+the reset can still be delivered up to 12 cycles after ``rst_n`` falls.
+From then ``dense_valid`` stays low until the first request after ready.
 
 After ``rst_n`` rises every partition runs the descriptor sweep.
 ``load_pending`` falls at most 280 cycles after the first rising ``clk``
@@ -706,7 +707,7 @@ core is in reset or a run is active. The sequencer then:
 1. drops ``load_ready`` and ignores new read requests,
 2. waits until every accepted block has been written and every read in
    flight has delivered its block,
-3. clears the load state of every partition (FIFO, partial row, pointer,
+3. clears the load state of every partition (input buffer, partial row, pointer,
    overflow flag) and its sticky fail bits,
 4. runs March C- on all 48 macros in parallel, one operation per cycle:
    up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,

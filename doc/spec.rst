@@ -163,14 +163,16 @@ runs on M6 over the macros, which are obstructed on M1 to M4.
 Row assembler
 ~~~~~~~~~~~~~
 
-A two-entry FIFO of packed blocks feeds a 64-byte window that appends up to 32 bytes a
-cycle at the 15-bit write pointer. A row of 256 bits is written whole as soon
-as it fills, to the even or odd bank by the row's parity, because the macros
-have no write mask. A flush writes the partial row with zero padding. Each
-block writes one descriptor (bitmap, base pointer, even parity). Writes wait
-in small buffers for a cycle in which no read uses their macros, since reads
-have priority. The pointer rules, overflow, flush and clear are those of the
-interface manual.
+A two-entry skid buffer of packed blocks feeds a 31-byte window of pending
+bytes that takes up to 32 new bytes a cycle at the 15-bit write pointer. A
+row of 256 bits is written whole as soon as it fills, to the even or odd bank
+by the row's parity, because the macros have no write mask. A flush writes
+the partial row with zero padding. A block that fills one row and also
+flushes the next takes one extra cycle. Each block writes one descriptor
+(bitmap, base pointer, even parity). One row buffer, the register ahead of
+the macro band, and one descriptor write entry wait for a cycle in which no
+read uses their macros, since reads have priority. The pointer rules,
+overflow, flush and clear are those of the interface manual.
 
 Read path
 ~~~~~~~~~
@@ -191,27 +193,29 @@ Read path
      - descriptor register and parity check
      - west zone
    * - 4
+     - decode register: data macro enables and addresses, offset, bitmap
+     - west zone
+   * - 5
      - data macro read, only the macros that hold bytes of the block
      - data macros
-   * - 5
-     - row register, 128 bits for each macro
-     - channel beside each data macro
    * - 6
-     - window select: each channel rotates its 16 bytes into window position
-       and ORs them into the 256-bit window passing east
-     - channels
+     - row register, 128 bits for each macro, clock gated on a read
+     - channel beside each data macro
    * - 7
-     - expansion by prefix population count, zero for unset lanes
-     - east zone
+     - window register: each channel rotates its 16 bytes into window
+       position and ORs them into the 256-bit window passing east
+     - channels, into the east zone
    * - 8
-     - output register
-     - east edge
+     - expansion by prefix population count into the output register
+     - east zone, at the east edge
 
-The population count, start row, offset and span are computed from the
-descriptor macro's output ahead of edge 3, so that edge 3 to 4 only decodes
-the macro enables and addresses. The prefix counts and the replicated window
-controls travel with the request from edge 3 to edge 7. No more than 256 read
-bits cross any macro.
+The decode register between the descriptor and the data macros gives the
+macro enables and the write grant a full cycle, and the window select and
+the expansion each get a cycle of their own. Only the bitmap travels down the
+pipeline, and the expansion controls are computed one stage before they are
+used. Bytes from a macro that the block does not span land only in window
+positions that the expansion never selects. No more than 256 read bits cross
+any macro.
 
 MBIST
 ~~~~~

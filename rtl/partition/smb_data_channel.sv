@@ -13,7 +13,6 @@ module smb_data_channel #(
   input  logic         window_first_bank,
 
   input  logic         write_grant,
-  input  logic         write_load,
   input  logic [7:0]   write_address,
   input  logic [127:0] write_data,
 
@@ -52,23 +51,6 @@ module smb_data_channel #(
     collar_data <= mbist_data;
   end
 
-  // row write held beside the macro
-  logic         hold_clk;
-  logic [127:0] hold_data;
-  logic [7:0]   hold_address;
-
-  smb_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (write_load),
-    .test_enable (scan_enable),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_data <= write_data;
-    hold_address <= write_address;
-  end
-
   // macro inputs
   logic         chip_enable;
   logic         write_enable;
@@ -85,8 +67,8 @@ module smb_data_channel #(
     end else begin
       chip_enable = read_enable || write_grant;
       write_enable = write_grant;
-      address = write_grant ? hold_address : read_address;
-      macro_write_data = hold_data;
+      address = write_grant ? write_address : read_address;
+      macro_write_data = write_data;
     end
   end
 
@@ -99,8 +81,11 @@ module smb_data_channel #(
     .read_data    (read_data)
   );
 
-  // row register, zero unless the macro was read
+  // row register, loaded only by a read. Bytes of a macro that the block
+  // does not span land in window bytes at or above the block's count, which
+  // the expansion never selects, so they need no clearing.
   logic         read_taken;
+  logic         row_clk;
   logic [127:0] row_data;
 
   always_ff @(posedge clk) begin
@@ -111,8 +96,15 @@ module smb_data_channel #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    row_data <= read_taken ? read_data : 128'd0;
+  smb_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_data <= read_data;
   end
 
   // local copies of the window controls

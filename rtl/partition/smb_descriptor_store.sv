@@ -1,6 +1,7 @@
 module smb_descriptor_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        discard,
   input  logic        sweep_start,
   input  logic        macro_block,
@@ -15,7 +16,7 @@ module smb_descriptor_store (
   input  logic        push,
   input  logic [8:0]  push_index,
   input  logic [46:0] push_word,
-  output logic [1:0]  free,
+  output logic        free,
   output logic        writes_waiting,
 
   input  logic        mbist_select,
@@ -86,55 +87,45 @@ module smb_descriptor_store (
     compare_data <= collar_data;
   end
 
-  logic [1:0] waiting;
+  // write buffer, one entry for both macros
+  logic        entry_valid;
+  logic        entry_clk;
+  logic [8:0]  entry_index;
+  logic [46:0] entry_word;
+  logic        entry_blocked;
+  logic        pop;
+
+  assign entry_blocked = request_valid && request_index[8] == entry_index[8];
+  assign pop = entry_valid && !entry_blocked && !sweeping && !collar_select;
+  assign free = !entry_valid || pop;
+  assign writes_waiting = entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || discard) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= push || !free;
+    end
+  end
+
+  // the entry captures every offered block, even one that is dropped, so the
+  // late overflow decision reaches only the valid bit
+  smb_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (offer),
+    .test_enable (scan_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_index <= push_index;
+    entry_word <= push_word;
+  end
 
   for (genvar k = 0; k < 2; k++) begin : gen_macro
-    // two-entry write buffer
-    logic        head_valid;
-    logic        tail_valid;
-    logic [54:0] head_entry;
-    logic [54:0] tail_entry;
-    logic        push_here;
-    logic        pop;
-    logic        read_here;
+    logic read_here;
 
     assign read_here = request_valid && request_index[8] == 1'(k);
-    assign push_here = push && push_index[8] == 1'(k);
-    assign pop = head_valid && !read_here && !sweeping && !collar_select;
-    assign free[k] = !tail_valid;
-    assign waiting[k] = head_valid;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || discard) begin
-        head_valid <= 1'b0;
-        tail_valid <= 1'b0;
-      end else begin
-        if (pop) begin
-          head_valid <= tail_valid || push_here;
-          tail_valid <= tail_valid && push_here;
-        end else if (push_here) begin
-          head_valid <= 1'b1;
-          tail_valid <= head_valid;
-        end
-      end
-    end
-
-    // the entries capture every offered block, even one that is dropped, so
-    // the late overflow decision reaches only the valid bits
-    logic offer_here;
-
-    assign offer_here = offer && push_index[8] == 1'(k);
-
-    always_ff @(posedge clk) begin
-      if (pop) begin
-        head_entry <= tail_valid ? tail_entry : {push_index[7:0], push_word};
-      end else if (offer_here && !head_valid) begin
-        head_entry <= {push_index[7:0], push_word};
-      end
-      if (offer_here && (pop ? tail_valid : head_valid)) begin
-        tail_entry <= {push_index[7:0], push_word};
-      end
-    end
 
     // macro inputs
     logic        chip_enable;
@@ -155,17 +146,17 @@ module smb_descriptor_store (
         chip_enable = 1'b1;
         write_enable = 1'b0;
         address = request_index[7:0];
-        write_data = {17'd0, head_entry[46:0]};
+        write_data = {17'd0, entry_word};
       end else if (sweeping && !collar_select) begin
         chip_enable = 1'b1;
         write_enable = 1'b1;
         address = sweep_address;
         write_data = 64'd0;
       end else begin
-        chip_enable = pop;
+        chip_enable = pop && entry_index[8] == 1'(k);
         write_enable = 1'b1;
-        address = head_entry[54:47];
-        write_data = {17'd0, head_entry[46:0]};
+        address = entry_index[7:0];
+        write_data = {17'd0, entry_word};
       end
     end
 
@@ -191,7 +182,5 @@ module smb_descriptor_store (
       end
     end
   end
-
-  assign writes_waiting = |waiting;
 
 endmodule

@@ -17,13 +17,9 @@ module smb_expander (
   // 8 and 16 in turn, with the compaction run on the control alone and its
   // moves driving five mux stages on the window in reverse order
 
-  // zero counts within groups of eight lanes
+  // bitmap beside the data macro read, cleared for bad parity
   logic        valid_macro;
   logic [31:0] bitmap_macro;
-  logic [2:0]  local_macro [32];
-  logic [3:0]  group_total [4];
-  logic [2:0]  local_count [32];
-  logic [3:0]  group_count [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -33,31 +29,34 @@ module smb_expander (
     end
   end
 
+  always_ff @(posedge clk) begin
+    bitmap_macro <= block_good ? block_bitmap : 32'd0;
+  end
+
+  // zero counts within groups of eight lanes, and group bases
+  logic [2:0] local_count [32];
+  logic [3:0] group_count [4];
+  logic [4:0] base_count [4];
+
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       group_count[g] = 4'd0;
       for (int j = 0; j < 8; j++) begin
         local_count[8 * g + j] = group_count[g][2:0];
-        group_count[g] = group_count[g] + 4'(!block_bitmap[8 * g + j]);
+        group_count[g] = group_count[g] + 4'(!bitmap_macro[8 * g + j]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    bitmap_macro <= block_good ? block_bitmap : 32'd0;
-    for (int j = 0; j < 32; j++) begin
-      local_macro[j] <= local_count[j];
-    end
-    for (int g = 0; g < 4; g++) begin
-      group_total[g] <= group_count[g];
-    end
-  end
+  assign base_count[0] = 5'd0;
+  assign base_count[1] = 5'(group_count[0]);
+  assign base_count[2] = 5'(group_count[0]) + 5'(group_count[1]);
+  assign base_count[3] = 5'(group_count[0]) + 5'(group_count[1]) + 5'(group_count[2]);
 
-  // group bases
   logic        valid_row;
   logic [31:0] bitmap_row;
   logic [2:0]  local_row [32];
-  logic [4:0]  group_base [4];
+  logic [4:0]  base_row [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,12 +69,11 @@ module smb_expander (
   always_ff @(posedge clk) begin
     bitmap_row <= bitmap_macro;
     for (int j = 0; j < 32; j++) begin
-      local_row[j] <= local_macro[j];
+      local_row[j] <= local_count[j];
     end
-    group_base[0] <= 5'd0;
-    group_base[1] <= 5'(group_total[0]);
-    group_base[2] <= 5'(group_total[0]) + 5'(group_total[1]);
-    group_base[3] <= 5'(group_total[0]) + 5'(group_total[1]) + 5'(group_total[2]);
+    for (int g = 0; g < 4; g++) begin
+      base_row[g] <= base_count[g];
+    end
   end
 
   // compaction of the control, lsb first
@@ -86,7 +84,7 @@ module smb_expander (
   always_comb begin
     present[0] = bitmap_row;
     for (int j = 0; j < 32; j++) begin
-      distance[0][j] = group_base[j / 8] + 5'(local_row[j]);
+      distance[0][j] = base_row[j / 8] + 5'(local_row[j]);
     end
     for (int s = 0; s < 5; s++) begin
       for (int r = 0; r < 32; r++) begin
@@ -107,10 +105,10 @@ module smb_expander (
   end
 
   // moves registered with the window
-  logic         valid_window;
-  logic [31:0]  bitmap_window;
-  logic [31:0]  move_window [5];
-  logic [7:0]   window_byte [32];
+  logic        valid_window;
+  logic [31:0] bitmap_window;
+  logic [31:0] move_window [5];
+  logic [7:0]  window_byte [32];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,7 +128,7 @@ module smb_expander (
     end
   end
 
-  // expansion, msb first
+  // expansion, msb first, into the output register
   logic [7:0] stage_byte [6][32];
 
   always_comb begin
@@ -148,40 +146,20 @@ module smb_expander (
     end
   end
 
-  logic        valid_expand;
-  logic [31:0] bitmap_expand;
-  logic [7:0]  expanded [32];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_expand <= 1'b0;
-    end else begin
-      valid_expand <= valid_window;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    bitmap_expand <= bitmap_window;
-    for (int j = 0; j < 32; j++) begin
-      expanded[j] <= stage_byte[0][j];
-    end
-  end
-
-  // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dense_valid <= 1'b0;
     end else begin
-      dense_valid <= valid_expand;
+      dense_valid <= valid_window;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 32; j++) begin
-      dense_data[8 * j +: 8] <= bitmap_expand[j] ? expanded[j] : 8'd0;
+      dense_data[8 * j +: 8] <= bitmap_window[j] ? stage_byte[0][j] : 8'd0;
     end
   end
 
-  assign busy = valid_macro || valid_row || valid_window || valid_expand;
+  assign busy = valid_macro || valid_row || valid_window;
 
 endmodule

@@ -24,96 +24,54 @@ module smb_load_queue (
   output logic         busy
 );
 
-  // ready only while at most three blocks are held (input register counted,
-  // a pop in the same cycle ignored) leaves room in the eight entries and the
-  // head register for the six blocks that can still arrive, one in the cycle
-  // before x and five in x to x+4
-  localparam int DEPTH = 8;
-  localparam int READY_LIMIT = 3;
   localparam int WIDTH = 256 + 6 + 32 + 9 + 1;
 
-  // port register, captured every cycle and valid on a transfer
-  logic             input_valid;
-  logic [WIDTH-1:0] input_block;
+  // skid buffer control
+  logic transfer;
+  logic skid_valid;
+  logic head_free;
+  logic head_load;
+  logic skid_load;
+  logic skid_valid_next;
 
+  assign transfer = load_valid && load_ready;
+  assign head_free = !head_valid || head_pop;
+  assign head_load = head_free && (skid_valid || transfer);
+  assign skid_load = !head_free && transfer;
+  assign skid_valid_next = !head_free && (skid_valid || transfer);
+
+  // ready is a register, high while the skid entry stays empty
   always_ff @(posedge clk) begin
     if (!rst_n || discard) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= load_valid && load_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    input_block <= {load_flush, load_index, load_bitmap, load_count, load_bytes};
-  end
-
-  // storage pointers and occupancy
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
-  logic [3:0] stored;
-  logic [3:0] stored_next;
-  logic       head_load;
-  logic       head_from_storage;
-  logic       head_bypass;
-  logic       push;
-
-  assign head_load = (!head_valid || head_pop) && (stored != 4'd0 || input_valid);
-  assign head_from_storage = head_load && stored != 4'd0;
-  assign head_bypass = head_load && stored == 4'd0;
-  assign push = input_valid && !head_bypass;
-
-  always_comb begin
-    stored_next = stored;
-    if (push && !head_from_storage) begin
-      stored_next = stored + 4'd1;
-    end else if (head_from_storage && !push) begin
-      stored_next = stored - 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || discard) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      stored <= 4'd0;
       head_valid <= 1'b0;
+      skid_valid <= 1'b0;
       load_ready <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
-      if (head_from_storage) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
-      stored <= stored_next;
-      head_valid <= head_load || (head_valid && !head_pop);
-      load_ready <= accept_enable && (stored + 4'(head_valid) + 4'(input_valid) <= 4'(READY_LIMIT));
+      head_valid <= !head_free || skid_valid || transfer;
+      skid_valid <= skid_valid_next;
+      load_ready <= accept_enable && !skid_valid_next;
     end
   end
 
-  // storage entries
-  logic [WIDTH-1:0] entry [DEPTH];
+  // skid entry
+  logic             skid_clk;
+  logic [WIDTH-1:0] port_block;
+  logic [WIDTH-1:0] skid_block;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic             entry_clk;
-    logic [WIDTH-1:0] stored_block;
+  assign port_block = {load_flush, load_index, load_bitmap, load_count, load_bytes};
 
-    smb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push && write_pointer == 3'(i)),
-      .test_enable (scan_enable),
-      .gated_clk   (entry_clk)
-    );
+  smb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_enable),
+    .gated_clk   (skid_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      stored_block <= input_block;
-    end
-
-    assign entry[i] = stored_block;
+  always_ff @(posedge skid_clk) begin
+    skid_block <= port_block;
   end
 
-  // head register feeding the assembler
+  // head entry feeding the row assembler
   logic             head_clk;
   logic [WIDTH-1:0] head_block;
 
@@ -125,11 +83,11 @@ module smb_load_queue (
   );
 
   always_ff @(posedge head_clk) begin
-    head_block <= head_bypass ? input_block : entry[read_pointer];
+    head_block <= skid_valid ? skid_block : port_block;
   end
 
   assign {head_flush, head_index, head_bitmap, head_count, head_bytes} = head_block;
 
-  assign busy = input_valid || head_valid || stored != 4'd0;
+  assign busy = head_valid || skid_valid;
 
 endmodule

@@ -123,10 +123,9 @@ module smb_partition (
   // row assembler
   logic [1:0]   bank_read;
   logic [1:0]   bank_grant;
-  logic [1:0]   bank_load;
-  logic [7:0]   bank_address [2];
-  logic [255:0] bank_data [2];
-  logic [1:0]   descriptor_free;
+  logic [7:0]   bank_address;
+  logic [255:0] bank_data;
+  logic         descriptor_free;
   logic         descriptor_offer;
   logic         descriptor_push;
   logic [8:0]   descriptor_index;
@@ -151,7 +150,6 @@ module smb_partition (
     .bank_read        (bank_read),
     .collar_active    (collar_active),
     .bank_grant       (bank_grant),
-    .bank_load        (bank_load),
     .bank_address     (bank_address),
     .bank_data        (bank_data),
     .descriptor_free  (descriptor_free),
@@ -179,6 +177,7 @@ module smb_partition (
   smb_descriptor_store u_descriptor_store (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
     .discard          (discard),
     .sweep_start      (clear_request),
     .macro_block      (macro_block),
@@ -256,9 +255,8 @@ module smb_partition (
       .window_offset     (window_offset),
       .window_first_bank (window_first_bank),
       .write_grant       (bank_grant[BANK]),
-      .write_load        (bank_load[BANK]),
-      .write_address     (bank_address[BANK]),
-      .write_data        (bank_data[BANK][128 * HALF +: 128]),
+      .write_address     (bank_address),
+      .write_data        (bank_data[128 * HALF +: 128]),
       .window_in         (window[c]),
       .window_out        (window[c + 1]),
       .mbist_select      (mbist_select_west),

@@ -56,11 +56,9 @@ module smb_read_decode (
   // decode ahead of the descriptor register
   logic [46:0] word;
   logic [31:0] bitmap;
-  logic [8:0]  row;
 
   assign word = access_select ? read_word[1] : read_word[0];
   assign bitmap = word[31:0];
-  assign row = word[45:37];
 
   // each half of the bitmap is counted by a carry-save tree of full adders,
   // about nine gates deep, and the halves are added in the next cycle,
@@ -107,45 +105,35 @@ module smb_read_decode (
   assign half_count[1] = count16(bitmap[31:16]);
 
   // descriptor register
-  logic       block_parity;
-  logic       block_nonempty;
-  logic [4:0] block_half_count [2];
+  logic        descriptor_valid;
+  logic [31:0] descriptor_bitmap;
+  logic [13:0] descriptor_base;
+  logic        descriptor_parity;
+  logic [4:0]  descriptor_half_count [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_valid <= 1'b0;
+      descriptor_valid <= 1'b0;
     end else begin
-      block_valid <= access_valid;
+      descriptor_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    block_bitmap <= bitmap;
-    block_parity <= ^word[46:32];
-    block_nonempty <= bitmap != 32'd0;
-    block_half_count[0] <= half_count[0];
-    block_half_count[1] <= half_count[1];
-    data_address[0] <= row[8:1] + 8'(row[0]);
-    data_address[1] <= row[8:1];
-    window_offset <= word[36:32];
-    window_first_bank <= row[0];
+    descriptor_bitmap <= bitmap;
+    descriptor_base <= word[45:32];
+    descriptor_parity <= ^word[46:32];
+    descriptor_half_count[0] <= half_count[0];
+    descriptor_half_count[1] <= half_count[1];
   end
 
   // the bitmap parity is the low bit of the two half counts, so only the
   // base and parity bits are folded ahead of the register
   logic parity_good;
-  logic parity_error;
+  logic good;
 
-  assign parity_good = ~(block_parity ^ block_half_count[0][0] ^ block_half_count[1][0]);
-  assign block_good = block_valid && parity_good;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parity_error <= 1'b0;
-    end else begin
-      parity_error <= block_valid && !parity_good;
-    end
-  end
+  assign parity_good = ~(descriptor_parity ^ descriptor_half_count[0][0] ^ descriptor_half_count[1][0]);
+  assign good = descriptor_valid && parity_good;
 
   // data macros spanned by the block, offset plus count against a limit as
   // one carry-save step and a carry-out
@@ -158,29 +146,49 @@ module smb_read_decode (
     return sum_bits + carry_bits + {1'b0, ~limit} >= 7'd64;
   endfunction
 
-  logic block_read;
-  logic first_low;
-  logic first_high;
-  logic second_low;
-  logic second_high;
+  logic [4:0] offset;
+  logic [8:0] row;
+  logic       block_read;
+  logic       first_low;
+  logic       first_high;
+  logic       second_low;
+  logic       second_high;
 
-  assign block_read = block_good && block_nonempty;
-  assign first_low = block_read && !window_offset[4];
-  assign first_high = block_read && span_exceeds(window_offset, block_half_count[0], block_half_count[1], 6'd16);
-  assign second_low = block_read && span_exceeds(window_offset, block_half_count[0], block_half_count[1], 6'd32);
-  assign second_high = block_read && span_exceeds(window_offset, block_half_count[0], block_half_count[1], 6'd48);
+  assign offset = descriptor_base[4:0];
+  assign row = descriptor_base[13:5];
+  assign block_read = good && descriptor_bitmap != 32'd0;
+  assign first_low = block_read && !offset[4];
+  assign first_high = block_read && span_exceeds(offset, descriptor_half_count[0], descriptor_half_count[1], 6'd16);
+  assign second_low = block_read && span_exceeds(offset, descriptor_half_count[0], descriptor_half_count[1], 6'd32);
+  assign second_high = block_read && span_exceeds(offset, descriptor_half_count[0], descriptor_half_count[1], 6'd48);
 
-  assign data_enable = window_first_bank ? {first_high, first_low, second_high, second_low}
-                                         : {second_high, second_low, first_high, first_low};
+  // fetch register, drives the data macros directly
+  logic parity_error;
 
-  // the write grant sees a superset of the read enables from the descriptor
-  // register alone, with the other bank counted as read for every block with
-  // a nonzero offset, so the span test stays off the grant, the macro address
-  // select and the hold register enable
-  logic second_use;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid <= 1'b0;
+      data_enable <= 4'd0;
+      parity_error <= 1'b0;
+    end else begin
+      block_valid <= descriptor_valid;
+      data_enable <= row[0] ? {first_high, first_low, second_high, second_low}
+                            : {second_high, second_low, first_high, first_low};
+      parity_error <= descriptor_valid && !parity_good;
+    end
+  end
 
-  assign second_use = block_read && window_offset != 5'd0;
-  assign bank_read = window_first_bank ? {block_read, second_use} : {second_use, block_read};
+  always_ff @(posedge clk) begin
+    block_good <= good;
+    block_bitmap <= descriptor_bitmap;
+    data_address[0] <= row[8:1] + 8'(row[0]);
+    data_address[1] <= row[8:1];
+    window_offset <= offset;
+    window_first_bank <= row[0];
+  end
+
+  assign bank_read[0] = data_enable[0] || data_enable[1];
+  assign bank_read[1] = data_enable[2] || data_enable[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear_counters) begin
@@ -190,6 +198,6 @@ module smb_read_decode (
     end
   end
 
-  assign busy = request_valid || access_valid || block_valid;
+  assign busy = request_valid || access_valid || descriptor_valid || block_valid;
 
 endmodule

@@ -17,11 +17,10 @@ module smb_row_assembler (
   input  logic [1:0]   bank_read,
   input  logic         collar_active,
   output logic [1:0]   bank_grant,
-  output logic [1:0]   bank_load,
-  output logic [7:0]   bank_address [2],
-  output logic [255:0] bank_data [2],
+  output logic [7:0]   bank_address,
+  output logic [255:0] bank_data,
 
-  input  logic [1:0]   descriptor_free,
+  input  logic         descriptor_free,
   output logic         descriptor_offer,
   output logic         descriptor_push,
   output logic [8:0]   descriptor_index,
@@ -38,82 +37,88 @@ module smb_row_assembler (
   logic [4:0] offset;
   logic [9:0] row;
   logic [9:0] row_plus_one;
-  logic [9:0] row_plus_two;
 
   assign offset = write_pointer[4:0];
   assign row = write_pointer[14:5];
   assign row_plus_one = row + 10'd1;
-  assign row_plus_two = row + 10'd2;
 
   // only the last row can overflow a non-empty block, and a pointer at 16384
   // overflows on any byte, so no 15-bit adder is needed
   logic [5:0] fill_end;
-  logic       dropped;
-  logic       fill_full;
-  logic       fill_partial;
-  logic       drop_partial;
-  logic       row_full;
-  logic       partial_write;
+  logic       block_dropped;
+  logic       block_full;
+  logic       block_partial;
 
   assign fill_end = {1'b0, offset} + head_count;
-  assign dropped = (write_pointer[14] && head_count != 6'd0)
-                || (write_pointer[13:5] == 9'h1ff && fill_end[5] && fill_end[4:0] != 5'd0);
-  assign fill_full = fill_end[5];
-  assign fill_partial = head_flush && fill_end[4:0] != 5'd0;
+  assign block_dropped = (write_pointer[14] && head_count != 6'd0)
+                      || (write_pointer[13:5] == 9'h1ff && fill_end[5] && fill_end[4:0] != 5'd0);
+  assign block_full = fill_end[5];
+  assign block_partial = head_flush && fill_end[4:0] != 5'd0;
+
+  // a block that fills one row and flushes the next is split, and its flush
+  // runs in a later step as a block of no bytes, so one row buffer suffices.
+  // The pending flush overrides the block terms late, off the adder path.
+  logic flush_pending;
+  logic dropped;
+  logic fill_full;
+  logic drop_partial;
+  logic row_full;
+  logic partial_write;
+  logic split;
+  logic masked;
+
+  assign dropped = !flush_pending && block_dropped;
+  assign fill_full = !flush_pending && block_full;
   assign drop_partial = head_flush && offset != 5'd0;
-  assign row_full = fill_full && !dropped;
-  assign partial_write = dropped ? drop_partial : fill_partial;
+  assign row_full = fill_full && !block_dropped;
+  assign partial_write = flush_pending || (block_dropped ? drop_partial : (block_partial && !block_full));
+  assign split = row_full && block_partial;
+  assign masked = flush_pending || block_dropped;
 
   // append the packed bytes at the offset
-  logic [255:0] window;
+  logic [247:0] window;
   logic [511:0] shifted;
   logic [255:0] combined_low;
-  logic [255:0] combined_high;
+  logic [247:0] combined_high;
 
   assign shifted = {256'd0, head_bytes} << {offset, 3'b000};
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 31; i++) begin
       combined_low[8*i +: 8] = ((5'(i) < offset) ? window[8*i +: 8] : 8'd0)
-                             | (dropped ? 8'd0 : shifted[8*i +: 8]);
+                             | (masked ? 8'd0 : shifted[8*i +: 8]);
     end
+    combined_low[255:248] = masked ? 8'd0 : shifted[255:248];
   end
 
-  assign combined_high = shifted[511:256];
+  assign combined_high = shifted[503:256];
 
-  // advance
-  logic go;
-  logic first_bank;
-  logic first_write;
-  logic second_write;
-  logic [1:0] bank_free;
+  // step: one block, or the flush left by a split block
+  logic buffer_valid;
+  logic buffer_free;
+  logic row_grant;
+  logic step;
+  logic row_write;
 
-  assign first_bank = write_pointer[5];
-  assign first_write = row_full || partial_write;
-  assign second_write = partial_write && row_full;
+  assign step = run_enable && buffer_free && (flush_pending || (head_valid && descriptor_free));
+  assign head_pop = step && !flush_pending;
+  assign row_write = row_full || partial_write;
 
-  assign go = head_valid && run_enable && (&bank_free) && descriptor_free[head_index[8]];
-  assign head_pop = go;
-
-  // and-or select of precomputed rows, so that synthesis cannot merge the
-  // increments into one adder behind the select
   logic       keep_row;
-  logic       next_row;
-  logic       skip_row;
   logic [4:0] next_offset;
   logic [9:0] row_next;
 
-  assign keep_row = dropped ? !drop_partial : (!fill_full && !fill_partial);
-  assign next_row = dropped ? drop_partial : (fill_full != fill_partial);
-  assign skip_row = !dropped && fill_full && fill_partial;
+  assign keep_row = !partial_write && !row_full;
   assign next_offset = partial_write ? 5'd0 : (dropped ? offset : fill_end[4:0]);
-  assign row_next = ({10{keep_row}} & row) | ({10{next_row}} & row_plus_one) | ({10{skip_row}} & row_plus_two);
+  assign row_next = keep_row ? row : row_plus_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n || discard) begin
       write_pointer <= 15'd0;
-    end else if (go) begin
+      flush_pending <= 1'b0;
+    end else if (step) begin
       write_pointer <= {row_next, next_offset};
+      flush_pending <= split;
     end
   end
 
@@ -121,13 +126,13 @@ module smb_row_assembler (
 
   smb_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (go),
+    .enable      (step),
     .test_enable (scan_enable),
     .gated_clk   (window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    window <= row_full ? combined_high : combined_low;
+    window <= row_full ? combined_high : combined_low[247:0];
   end
 
   // overflow status, one cycle after the drop
@@ -137,7 +142,7 @@ module smb_row_assembler (
     if (!rst_n || discard) begin
       drop_event <= 1'b0;
     end else begin
-      drop_event <= go && dropped;
+      drop_event <= head_pop && dropped;
     end
   end
 
@@ -158,59 +163,53 @@ module smb_row_assembler (
   end
 
   // descriptor of an accepted block
-  assign descriptor_offer = go;
-  assign descriptor_push = go && !dropped;
+  assign descriptor_offer = head_pop;
+  assign descriptor_push = head_pop && !dropped;
   assign descriptor_index = head_index;
   assign descriptor_word = {^{write_pointer[13:0], head_bitmap}, write_pointer[13:0], head_bitmap};
 
-  // bank write buffers, stage a here and stage b in the channels
-  logic [1:0] stage_a_valid;
-  logic [1:0] stage_b_valid;
-  logic [1:0] stage_a_load;
-  logic [7:0] second_address;
+  // row buffer, the one register ahead of the macro band
+  logic       buffer_clk;
+  logic [7:0] buffer_row;
 
-  assign second_address = row_plus_one[8:1];
+  // one valid bit per bank keeps the bank select off the grant
+  logic [1:0] buffer_waiting;
+  logic [1:0] bank_write;
 
-  for (genvar b = 0; b < 2; b++) begin : gen_bank
-    logic stage_a_clk;
-    logic first_here;
+  assign bank_write[0] = buffer_waiting[0] && !bank_read[0];
+  assign bank_write[1] = buffer_waiting[1] && !bank_read[1];
+  assign buffer_valid = |buffer_waiting;
+  assign row_grant = (|bank_write) && !collar_active;
+  assign buffer_free = !buffer_valid || row_grant;
 
-    assign first_here = first_bank == 1'(b);
-    assign bank_grant[b] = stage_b_valid[b] && !bank_read[b] && !collar_active;
-    assign bank_load[b] = stage_a_valid[b] && (!stage_b_valid[b] || bank_grant[b]);
-    assign bank_free[b] = !stage_a_valid[b] || !stage_b_valid[b];
-    assign stage_a_load[b] = go && (first_here ? first_write : second_write);
-
-    smb_clock_gate u_stage_a_gate (
-      .clk         (clk),
-      .enable      (stage_a_load[b]),
-      .test_enable (scan_enable),
-      .gated_clk   (stage_a_clk)
-    );
-
-    logic [255:0] stage_a_data;
-    logic [7:0]   stage_a_address;
-
-    always_ff @(posedge stage_a_clk) begin
-      stage_a_data <= first_here ? combined_low : combined_high;
-      stage_a_address <= first_here ? write_pointer[13:6] : second_address;
-    end
-
-    assign bank_data[b] = stage_a_data;
-    assign bank_address[b] = stage_a_address;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || discard) begin
-        stage_a_valid[b] <= 1'b0;
-        stage_b_valid[b] <= 1'b0;
-      end else begin
-        stage_a_valid[b] <= stage_a_load[b] || (stage_a_valid[b] && !bank_load[b]);
-        stage_b_valid[b] <= bank_load[b] || (stage_b_valid[b] && !bank_grant[b]);
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n || discard) begin
+      buffer_waiting <= 2'd0;
+    end else if (step && row_write) begin
+      buffer_waiting[0] <= !row[0];
+      buffer_waiting[1] <= row[0];
+    end else if (row_grant) begin
+      buffer_waiting <= 2'd0;
     end
   end
 
+  smb_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (step && row_write),
+    .test_enable (scan_enable),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    bank_data <= combined_low;
+    buffer_row <= row[8:1];
+  end
+
+  assign bank_grant[0] = bank_write[0] && !collar_active;
+  assign bank_grant[1] = bank_write[1] && !collar_active;
+  assign bank_address = buffer_row;
+
   assign partial_row = offset != 5'd0;
-  assign writes_waiting = |{stage_a_valid, stage_b_valid};
+  assign writes_waiting = buffer_valid || flush_pending;
 
 endmodule

@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] ports.sdc]
 # scan_enable and test_mode stay free here so that placement and the tree also repair hold on the shift paths
 
 # scan_enable only switches on the 10 ns shift clock, so its setup gets ten core cycles and its hold check
-# stays on the launch edge
+# stays on the launch edge. The sign-off shift mode times the same paths at 10 ns with no exception, so this
+# relaxation lives in the flow alone
 set_multicycle_path 10 -setup -from [get_ports scan_enable]
 set_multicycle_path 9 -hold -from [get_ports scan_enable]
 

@@ -1,0 +1,261 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/3_place.odb
+read_timing_views {ss ff}
+set_flow_rc
+set_dont_use $dont_use_cells
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $build/reports
+
+# macro clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own that runs far from the registers. Their pins
+# are hung on the register tree afterwards, at a point that clocks them a set time ahead of the flops.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend sram_pins $inst
+  [$inst findITerm clk] disconnect
+}
+
+# register tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# leaf balancing
+# The tree builder leaves the leaves near the trunk up to 60 ps early against those at the ends of the
+# partition. Each early leaf buffer gets BUFx12 stages ahead of it until every leaf lies within
+# leaf_tolerance of the latest one.
+proc leaf_arrivals {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaves [dict create]
+  dict for {pin corners} $pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {![string match BUFx12* [[$inst getMaster] getName]]} continue
+    dict lappend leaves $inst [dict get $corners ss]
+  }
+  set means {}
+  dict for {inst times} $leaves {
+    dict set means $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+proc insert_stage {inst master name} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set parent [$input getNet]
+  set stage [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $input disconnect
+  [$stage findITerm A] connect $parent
+  [$stage findITerm Y] connect $net
+  $input connect $net
+  lassign [$inst getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+}
+
+set stage_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set stage_delay    20e-12
+set leaf_tolerance 12e-12
+set stage_index 0
+set touched {}
+for {set round 0} {$round < 5} {incr round} {
+  set leaves [leaf_arrivals]
+
+  # stage delay as measured on the leaves of the last round
+  set measured {}
+  foreach {inst before stages} $touched {
+    lappend measured [expr {([dict get $leaves $inst] - $before) / $stages}]
+  }
+  if {[llength $measured] > 0} {
+    set stage_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+  }
+
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set touched {}
+  set inserted 0
+  dict for {inst mean} $leaves {
+    set gap [expr {$latest - $mean}]
+    if {$gap <= $leaf_tolerance} continue
+    set stages [expr {min(2, max(1, int(floor($gap / $stage_delay))))}]
+    for {set i 0} {$i < $stages} {incr i} {
+      insert_stage $inst $stage_master clock_balance_$stage_index
+      incr stage_index
+      incr inserted
+    }
+    lappend touched $inst $mean $stages
+  }
+  estimate_parasitics -placement
+  puts [format "leaf balancing round %d: latest leaf %.1f ps, stage delay %.1f ps, %d stages" $round \
+          [expr {$latest * 1e12}] [expr {$stage_delay * 1e12}] $inserted]
+  if {$inserted == 0} break
+}
+
+# tree taps for the macros
+# Every macro gets its own BUFx12 beside its clock pin, fed from the tree net that puts the pin sram_advance
+# ahead of the mean flop arrival at SS. Buffer delay at FF is about half, so the advance there is about
+# 35 ps, which covers most of the macros' 50 ps hold against flops clocked at the mean arrival. The
+# advance also comes off the setup of the paths into the macros at SS.
+set sram_advance 70e-12
+set sram_window  {50e-12 95e-12}
+lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match BUFx12* [[$inst getMaster] getName]] || [string match sram_clock_tap* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0] rise 1]
+  if {![dict exists $arrival clk ss]} continue
+  lassign [$output getAvgXY] found x y
+  lappend candidates [list $net [dict get $arrival clk ss] $x $y]
+}
+if {[llength $candidates] == 0} {
+  error "no clock buffer output found to tap for the macros"
+}
+
+proc pick_tap {candidates target pin_x pin_y} {
+  set best ""
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    # 1 ps of arrival error weighs as much as 4 um of wire
+    set cost [expr {abs($arrival - $target) * 4e12 + (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+proc sram_arrival {inst corner} {
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0] rise 1]
+  return [dict get $arrival clk $corner]
+}
+
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tap_index 0
+set taps {}
+foreach inst $sram_pins {
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set target [expr {[dict get $flop_mean ss] - $sram_advance - 20e-12}]
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block sram_clock_tap_$tap_index]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect [pick_tap $candidates $target $pin_x $pin_y]
+  [$buffer findITerm Y] connect $tap_net
+  $iterm connect $tap_net
+  set macro_box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x [expr {[$macro_box xMax] + 2 * $dbu}]
+  } else {
+    set x [expr {[$macro_box xMin] - 2 * $dbu - [$tap_master getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend taps [list $inst $buffer $target $pin_x $pin_y]
+  incr tap_index
+}
+
+# two rounds move each tap by its measured error
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
+  set moved {}
+  foreach tap $taps {
+    lassign $tap inst buffer target pin_x pin_y
+    set advance [expr {[dict get $flop_mean ss] - [sram_arrival $inst ss]}]
+    set error [expr {$advance - $sram_advance}]
+    if {abs($error) > 8e-12} {
+      set target [expr {$target + $error}]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [pick_tap $candidates $target $pin_x $pin_y]
+    }
+    lappend moved [list $inst $buffer $target $pin_x $pin_y]
+  }
+  set taps $moved
+}
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# timing repair, SS setup and FF hold
+# Hold inside the partition reads 4 to 6 ps worse in flat timing across the hierarchy, so the block repairs
+# to a 10 ps margin.
+repair_design
+repair_timing -setup -skip_last_gasp -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# clock report
+set clock_report [open $reports/cts_clock.rpt w]
+lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
+foreach corner {ss ff} {
+  set times {}
+  dict for {pin corners} $flop_pins {
+    lappend times [dict get $corners $corner]
+  }
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [dict get $flop_mean $corner]
+  puts $clock_report [format "%s insertion delay over %d registers: min %.1f max %.1f mean %.1f ps, spread %.1f ps" \
+                        $corner [llength $times] [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$mean * 1e12}] \
+                        [expr {($high - $low) * 1e12}]]
+}
+foreach inst $sram_pins {
+  set line [format "%-50s" [$inst getName]]
+  foreach corner {ss ff} {
+    set advance [expr {[dict get $flop_mean $corner] - [sram_arrival $inst $corner]}]
+    append line [format "  %s advance %5.1f ps" $corner [expr {$advance * 1e12}]]
+    if {$corner eq "ss"} {
+      set ss_advance $advance
+    }
+  }
+  lassign $sram_window window_low window_high
+  if {$ss_advance < $window_low || $ss_advance > $window_high} {
+    append line "  outside the window"
+  }
+  puts $clock_report $line
+}
+close $clock_report
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner >> $reports/cts_clock.rpt
+  report_clock_skew -hold -scenes $corner >> $reports/cts_clock.rpt
+}
+
+# timing at both corners
+set timing [open $reports/cts_timing.rpt w]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  puts $timing [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+                  [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+                  [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+                  [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+                  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+close $timing
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > $reports/cts_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/cts_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area
+
+write_db $build/4_cts.odb

@@ -1,0 +1,107 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/4_cts.odb
+read_timing_views {ss ff}
+set_flow_rc
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $build/reports
+
+# routing layers
+# The partition routes on M1 to M6, and M1 is left to the cells' own pins as the platform does.
+# After placement M2 and M3 carried about 21% and M6 about 32%, so only M2 keeps a large reserve for pin
+# access, which the detailed router needs most.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M6 0.20
+
+# first route
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -max_utilization 72
+repair_timing -hold -hold_margin 10 -max_utilization 72
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+append route_log [utl::teeStringEnd]
+
+# antennas
+# The ASAP7 technology LEF states no antenna rules, so check_antennas has nothing to judge and
+# repair_antennas, which needs a diode cell that the library does not have, is not run.
+check_antennas -report_file $reports/grt_antennas.rpt
+check_placement -verbose
+global_connect
+
+# overflow of the last route that printed one
+set overflow "unknown"
+foreach {line value} [regexp -all -inline {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log] {
+  set overflow $value
+}
+
+# M6 over the macro band
+set m6 [[ord::get_db_tech] findLayer M6]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set band [open $reports/grt_m6_band.rpt w]
+puts $band "total overflow $overflow"
+foreach inst $macros {
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set crossing 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $m6} continue
+      set guide_box [$guide getBox]
+      if {[$guide_box xMin] < $center && [$guide_box xMax] > $center \
+            && [$guide_box yMax] > [$box yMin] && [$guide_box yMin] < [$box yMax]} {
+        incr crossing
+        break
+      }
+    }
+  }
+  set tracks [expr {[$box dy] / [$m6 getPitch]}]
+  puts $band [format "%-50s x %7.2f um  M6 nets %4d of %4d tracks over the macro (%.0f %%)" [$inst getName] \
+                [expr {double($center) / $dbu}] $crossing $tracks [expr {100.0 * $crossing / $tracks}]]
+}
+close $band
+
+# timing on global route parasitics
+estimate_parasitics -global_routing
+set timing [open $reports/grt_timing.rpt w]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  puts $timing [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+                  [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+                  [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+                  [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+                  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+close $timing
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > $reports/grt_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/grt_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_design_area
+
+write_db $build/5_1_grt.odb

@@ -1,0 +1,295 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/2_floorplan.odb
+read_timing_views {ss ff}
+set_flow_rc
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $build/reports
+set failures {}
+file delete -force $reports/place_failures.rpt
+
+# constraints, failing on any that match nothing
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_log [utl::teeStringEnd]
+foreach line [split $sdc_log "\n"] {
+  if {[regexp -nocase {not found|no objects|no valid objects|matched no|matches no|no matching} $line]} {
+    lappend failures "constraint: $line"
+  }
+}
+
+# scan flops
+# The TCK domain stays unscanned. SI is left open through global placement and tied after it, so
+# the ties do not pull flops together.
+set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_enable] getNet]
+set unscanned {}
+if {[llength [get_clocks -quiet tck]] > 0} {
+  foreach cell [all_registers -cells -clock tck] {
+    dict set unscanned [string map {\\ {}} [get_full_name $cell]] 1
+  }
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match DFFHQNx1_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+  if {[dict exists $unscanned [string map {\\ {}} $name]]} continue
+  set connections {}
+  foreach pin {CLK D QN} {
+    lappend connections $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  lappend scan_flops $flop
+}
+puts "scan flops: [llength $scan_flops], unscanned TCK flops: [dict size $unscanned]"
+
+# output port buffers of the top
+# Each buffer is set beside its pin and held there through global placement, because the placer
+# otherwise left some of the 2,000 east strip buffers over the partitions.
+set port_buffers {}
+if {$top eq "smb_top"} {
+  buffer_ports -outputs
+  set die [$block getDieArea]
+  set inset [expr {2 * $dbu}]
+  set column 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match output* [$driver getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set stagger [expr {($column % 4) * 600}]
+    incr column
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMax] >= [$die xMax]} {
+      set x [expr {[$die xMax] - $inset - $stagger - [[$driver getMaster] getWidth]}]
+    } elseif {[$pin xMin] <= [$die xMin]} {
+      set x [expr {[$die xMin] + $inset + $stagger}]
+    } elseif {[$pin yMin] <= [$die yMin]} {
+      set y [expr {[$die yMin] + $inset + $stagger}]
+    } else {
+      set y [expr {[$die yMax] - $inset - $stagger}]
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus FIRM
+    lappend port_buffers $driver
+  }
+  puts "port buffers held beside their pins: [llength $port_buffers]"
+}
+
+# global placement
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+# On the top the placer stalls near 13% overflow in the narrow strips, so it stops at 15% and
+# legalization finishes the spreading.
+set overflow_target [expr {$top eq "smb_top" ? 0.15 : 0.1}]
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow $overflow_target \
+  -pad_left 1 -pad_right 1
+
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus PLACED
+}
+
+# SI ties, one per 10 um tile of flops
+set tile [expr {10 * $dbu}]
+set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+set tiles [dict create]
+foreach flop $scan_flops {
+  lassign [$flop getLocation] x y
+  dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $flop
+}
+set tie_index 0
+dict for {key flops} $tiles {
+  set tie [odb::dbInst_create $block $tie_master scan_tie_$tie_index]
+  set net [odb::dbNet_create $block scan_tie_$tie_index]
+  [$tie findITerm L] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $tie setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $tie setPlacementStatus PLACED
+  incr tie_index
+}
+puts "scan ties: $tie_index"
+global_connect
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# timing at both corners
+utl::teeStringBegin
+check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [utl::teeStringEnd]
+foreach line [split $setup_log "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend failures "check_setup: $line"
+  }
+}
+
+set timing [open $reports/place_timing.rpt w]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  set setup_wns [sta::worst_slack_scene $scene max]
+  set hold_wns  [sta::worst_slack_scene $scene min]
+  set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
+  set hold_tns  [sta::total_negative_slack_scene_cmd $scene min]
+  puts $timing [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+                  [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] \
+                  [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}]]
+}
+close $timing
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > $reports/place_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+  > $reports/place_hold_ff.rpt
+report_checks -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 -format end \
+  > $reports/place_setup_endpoints_ss.rpt
+with_output_to_variable design_area { report_design_area }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+# cells by threshold voltage
+set counts [dict create R 0 L 0 SL 0 other 0]
+set total 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr total
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  } else {
+    dict incr counts other
+  }
+}
+set area_report [open $reports/place_area.rpt w]
+puts $area_report [string trim $design_area]
+dict for {vt count} $counts {
+  puts $area_report [format "cells %-5s %6d  %5.1f %%" $vt $count [expr {100.0 * $count / $total}]]
+}
+puts $area_report "cells total $total, scan flops [llength $scan_flops]"
+close $area_report
+
+# blocks: inside the die, on their grid, apart and upright or mirrored
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks $inst
+  }
+}
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] \
+        || [$box yMax] > [$die yMax]} {
+    lappend failures "macro [$inst getName] outside the die"
+  }
+  # fakeram pins land on M4 tracks, partition pins on the top's M6 tracks
+  lassign [$inst getLocation] x y
+  set grid [expr {[[$inst getMaster] getName] eq "smb_partition" ? {1728 64} : {54 48}}]
+  if {$x % [lindex $grid 0] != 0 || $y % [lindex $grid 1] != 0 \
+        || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro [$inst getName] not fixed on the grid"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend failures "macro [$inst getName] in orientation [$inst getOrient]"
+  }
+  foreach other $blocks {
+    if {$other eq $inst || [$other getName] <= [$inst getName]} continue
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] \
+          && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      lappend failures "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $reports/power_grid_$net.rpt} message]} {
+    lappend failures "power grid $net: $message"
+  }
+}
+
+write_db $build/3_place.odb
+write_verilog $build/3_place.v
+write_def $build/3_place.def
+
+# M6 use over the macro band from a global route
+# The clock net is left to the tree, and ten rounds bound the runtime, since only an estimate is needed.
+set start [clock seconds]
+utl::teeStringBegin
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 -verbose \
+  -congestion_report_file $reports/place_congestion.rpt
+set route_log [utl::teeStringEnd]
+set route_seconds [expr {[clock seconds] - $start}]
+set overflow "unknown"
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+set m6 [[ord::get_db_tech] findLayer M6]
+set centers {}
+foreach inst $blocks {
+  lappend centers [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+}
+set crossings [lrepeat [llength $blocks] 0]
+foreach net [$block getNets] {
+  set seen [lrepeat [llength $blocks] 0]
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] ne $m6} continue
+    set box [$guide getBox]
+    for {set i 0} {$i < [llength $centers]} {incr i} {
+      set center [lindex $centers $i]
+      if {![lindex $seen $i] && [$box xMin] < $center && [$box xMax] > $center} {
+        lset seen $i 1
+        lset crossings $i [expr {[lindex $crossings $i] + 1}]
+      }
+    }
+  }
+}
+set tracks [expr {[$core dy] / [$m6 getPitch]}]
+set band [open $reports/place_m6_band.rpt w]
+puts $band "global route in $route_seconds s, total overflow $overflow"
+for {set i 0} {$i < [llength $blocks]} {incr i} {
+  puts $band [format "%-50s x %8.2f um  M6 nets %5d of %5d tracks" [[lindex $blocks $i] getName] \
+                [expr {double([lindex $centers $i]) / $dbu}] [lindex $crossings $i] $tracks]
+}
+close $band
+
+if {[llength $failures] > 0} {
+  set failure_report [open $reports/place_failures.rpt w]
+  puts $failure_report [join $failures "\n"]
+  close $failure_report
+  puts [join $failures "\n"]
+  error "placement of $top failed [llength $failures] checks"
+}

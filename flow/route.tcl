@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/5_1_grt.odb
+set reports $build/reports
+
+# Detailed routing is the longest stage, so it may take more threads than the other stages.
+set_thread_count $::env(ROUTE_THREADS)
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+
+# violations left by the router
+set violations 0
+set drc_report [open $reports/route_drc.rpt]
+foreach line [split [read $drc_report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $drc_report
+set summary [open $reports/route_summary.rpt w]
+puts $summary "router violations $violations"
+close $summary
+
+check_antennas -report_file $reports/route_antennas.rpt
+report_design_area
+
+write_db $build/5_route.odb

@@ -51,7 +51,7 @@ module smb_tb;
   localparam int MBIST_LIMIT = 3000;
 
   // cycles after an asserting reset edge before the outputs must show it
-  localparam int RESET_ACT = 12;
+  localparam int RESET_ACT = 4;
   localparam int RING_RESET_ACT = 3;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -213,6 +213,7 @@ module smb_tb;
   int parity_count [N];
   longint reads_count [N];
   longint reads_ignored [N];
+  int clears [N];
   bit model_known [N];
 
   function automatic int popcount32(logic [31:0] value);
@@ -275,7 +276,7 @@ module smb_tb;
   // a fault that targets every descriptor macro is known to the model, one on a single macro is not
   function automatic logic [255:0] model_read(int p, int index, output bit bad_parity);
     logic [63:0] word = descriptor_word(desc_bitmap[p][index], desc_base[p][index]);
-    if (fault_kind != FAULT_NONE && fault_macro < 0 && fault_width == 64 && fault_address == index % 256) begin
+    if (fault_kind != FAULT_NONE && fault_macro < 0 && fault_width != 128 && fault_address == index % 256) begin
       word[fault_bit] = faulty_bit(word[fault_bit]);
     end
     bad_parity = ^word[46:0];
@@ -288,6 +289,7 @@ module smb_tb;
     overflow[p] = 0;
     dropped[p] = 0;
     parity_count[p] = 0;
+    clears[p]++;
     for (int i = 0; i < INDEXES; i++) begin
       desc_bitmap[p][i] = '0;
       desc_base[p][i] = '0;
@@ -300,6 +302,7 @@ module smb_tb;
       model_clear(p);
       reads_count[p] = 0;
       reads_ignored[p] = 0;
+      clears[p] = 0;
     end
   endfunction
 
@@ -363,6 +366,7 @@ module smb_tb;
   longint delivered_total [N];
   bit pending_expect [N];
   longint accepted_total = 0;
+  longint stall_cycles = 0;
 
   bit mbist_window = 0;
   bit mbist_low_seen = 0;
@@ -419,7 +423,10 @@ module smb_tb;
       end
       rst_low_cycles++;
       rst_high_cycles = 0;
-      if (rst_low_cycles >= RESET_ACT) monitor_on = 1;
+      if (rst_low_cycles >= RESET_ACT) begin
+        monitor_on = 1;
+        check_writes = 1;
+      end
     end else begin
       if (rst_low_cycles > 0) begin
         release_cycle = cycle;
@@ -436,7 +443,7 @@ module smb_tb;
       if (!rst_n && rst_low_cycles > RESET_ACT) begin
         assert (s_load_ready == 1'b0) else $error("load_ready high during rst_n");
         assert (&s_load_pending) else $error("load_pending %b is not all ones during rst_n", s_load_pending);
-        assert (s_dense_valid == '0) else $error("dense_valid %b during rst_n", s_dense_valid);
+        if (rst_low_cycles > RESET_ACT + 1) assert (s_dense_valid == '0) else $error("dense_valid %b during rst_n", s_dense_valid);
       end
 
       // reset-to-ready time, where a partition that took blocks during its sweep may stay pending for them
@@ -555,7 +562,7 @@ module smb_tb;
             req_check[p][slot] = 0;
           end else if (avail[p] == SWEEP) begin
             req_must[p][slot] = 0;
-            req_must_not[p][slot] = 1;
+            req_must_not[p][slot] = !loaded_since_release[p];
             req_check[p][slot] = 0;
           end else begin
             req_must[p][slot] = avail[p] == AVAIL;
@@ -567,17 +574,32 @@ module smb_tb;
       end
 
       // accepted load blocks
+      if (rst_n && load_valid && !s_load_ready) stall_cycles++;
       if (load_valid && s_load_ready) begin
         accepted_total++;
         if (rst_n && int'(load_partition) < N) begin
           model_load(int'(load_partition), int'(load_index), load_data, load_fp8, load_flush);
           pending_expect[load_partition] = 1;
           loaded_since_release[load_partition] = 1'b1;
+          if (chase_on[load_partition]) begin
+            chase_list[load_partition].push_front(int'(load_index));
+            if (chase_list[load_partition].size() > 4) void'(chase_list[load_partition].pop_back());
+          end
         end
       end
     end
 
     cycle++;
+  end
+
+  // no chain is stitched in the RTL
+  bit scan_out_reported = 0;
+
+  always @(negedge clk) begin
+    if (monitor_on && scan_out !== '0 && !scan_out_reported) begin
+      fail($sformatf("scan_out is %h", scan_out));
+      scan_out_reported = 1;
+    end
   end
 
   // port trace for a window of cycles
@@ -834,6 +856,10 @@ module smb_tb;
   int read_position [N];
   bit read_driver_on = 0;
 
+  // reads that follow each fall of load_pending with the blocks last accepted for the partition
+  bit chase_on [N];
+  int chase_list [N][$];
+
   always @(negedge clk) begin : read_driver
     if (read_driver_on) begin
       for (int p = 0; p < N; p++) begin
@@ -841,6 +867,9 @@ module smb_tb;
         index = -1;
         if (read_queue[p].size() > 0) begin
           index = read_queue[p].pop_front();
+        end else if (chase_on[p] && !load_pending[p] && chase_list[p].size() > 0) begin
+          index = chase_list[p][read_position[p] % chase_list[p].size()];
+          read_position[p]++;
         end else if (read_rate[p] > 0 && random_below(100) < read_rate[p]) begin
           if (read_list[p].size() > 0) begin
             index = read_list[p][read_position[p] % read_list[p].size()];
@@ -980,10 +1009,13 @@ module smb_tb;
         if (value[31:16] != 16'(dropped[p])) fail($sformatf("ERRORS_%0d dropped count %0d, expected %0d", p, value[31:16], dropped[p]));
         ring_read(REG_POINTER + 8'(p), value);
         if (value[14:0] != 15'(pointer[p])) fail($sformatf("POINTER_%0d reads %0d, expected %0d", p, value[14:0], pointer[p]));
-        // requests that a clear or an MBIST run ignored may or may not be counted
+        // the count must equal the blocks delivered since rst_n, but a request in the first cycle of a
+        // clear is still counted by the steering while the partition ignores it, so one per clear is allowed
         ring_read(REG_READS + 8'(p), value);
-        if (value < 32'(reads_count[p]) || value > 32'(reads_count[p] + reads_ignored[p])) begin
-          fail($sformatf("READS_%0d reads %0d, expected %0d delivered reads plus up to %0d ignored ones", p, value, reads_count[p], reads_ignored[p]));
+        if (value < 32'(reads_count[p]) || value > 32'(reads_count[p] + (reads_ignored[p] < clears[p] ? reads_ignored[p] : clears[p]))) begin
+          fail($sformatf("READS_%0d reads %0d, expected %0d (%0d requests ignored, %0d clears)", p, value, reads_count[p], reads_ignored[p], clears[p]));
+        end else if (value != 32'(reads_count[p])) begin
+          note($sformatf("READS_%0d counts %0d ignored requests at the start of a clear", p, value - 32'(reads_count[p])));
         end
         ring_read(REG_STATUS, value);
         if (value[8 + p] != overflow[p]) fail($sformatf("STATUS overflow bit of partition %0d is %b, expected %b", p, value[8 + p], overflow[p]));
@@ -1372,6 +1404,7 @@ module smb_tb;
     localparam int TARGET = 2;
     int fell_at = -1;
     int recovered = -1;
+    longint stalls;
     logic [255:0] data;
     bit delivered;
 
@@ -1436,9 +1469,43 @@ module smb_tb;
     read_all(1 << TARGET);
     check_partition_registers(TARGET);
     check_partition_registers(4);
+
+    // repeated stalls on partition 2 with blocks for the others queued behind it in the top, each of
+    // which is read in the cycle after its load_pending falls
+    push_load(TARGET, 119, make_block(bitmap_with_count(16, 7), 119, 0), 0, 0);
+    for (int i = 0; i < 16; i++) push_load(TARGET, 120 + i, make_block(32'hFFFF_FFFF, 120 + i, 0), 0, i == 15);
+    wait_idle();
+    for (int p = 0; p < N; p++) chase_on[p] = p != TARGET;
+    read_list[TARGET].delete();
+    for (int i = 0; i < 16; i++) read_list[TARGET].push_back(120 + i);
+    stalls = stall_cycles;
+    for (int round = 0; round < 12; round++) begin
+      int blocks = 40 + random_below(40);
+      read_rate[TARGET] = 100;
+      for (int i = 0; i < blocks; i++) begin
+        int p = random_below(3) == 0 ? TARGET : random_below(N);
+        int index = p == TARGET ? 300 + random_below(200) : random_below(INDEXES);
+        push_load(p, index, make_block(bitmap_with_count(1 + random_below(32), round * 100 + i), 3000 + round * 100 + i, 0), 0, random_below(4) == 0);
+      end
+      wait_cycles(150 + random_below(100));
+      read_rate[TARGET] = 0;
+      wait_cycles(20 + random_below(60));
+    end
+    read_rate[TARGET] = 0;
+    for (int p = 0; p < N; p++) push_load(p, 511, '0, 0, 1);
+    wait_idle(4000);
+    for (int p = 0; p < N; p++) chase_on[p] = 0;
+    note($sformatf("load port stalled in %0d cycles while partition 2 was read", stall_cycles - stalls));
+    if (stall_cycles - stalls < 500) fail($sformatf("load port stalled in only %0d cycles, too few to queue blocks in the top", stall_cycles - stalls));
+    stop_reads();
+    wait_reads_done();
+    read_all('1);
+    for (int p = 0; p < N; p++) check_partition_registers(p);
   endtask
 
   // descriptor parity
+  localparam int SATURATION_BLOCKS = 65600;
+
   task automatic test_parity();
     int bits [7] = '{0, 13, 31, 32, 40, 45, 46};
     logic [255:0] data;
@@ -1475,6 +1542,36 @@ module smb_tb;
     check_partition_registers(1);
     ring_clear(1);
     check_partition_registers(1);
+
+    // both counters past 65535, with a bad descriptor read on every partition in every cycle and
+    // one-byte blocks offered to a full partition 6 in every cycle
+    for (int i = 0; i < INDEXES; i++) push_load(6, i, make_block(32'hFFFF_FFFF, 6000 + i, 0), 0, 0);
+    wait_idle();
+    fault_macro = -1;
+    fault_width = 64;
+    fault_address = 7;
+    fault_bit = 40;
+    fault_kind = FAULT_FLIP;
+    for (int p = 0; p < N; p++) begin
+      read_list[p].push_back(7);
+      read_rate[p] = 100;
+    end
+    for (int i = 0; i < SATURATION_BLOCKS; i++) begin
+      while (load_queue.size() >= 64) @(negedge clk);
+      push_load(6, 1 + i % 500, make_block(32'h0000_0100, i, 0), 0, 0);
+    end
+    wait_loads_sent(200);
+    while (parity_count[0] < 65535 || delivered_total[0] < SATURATION_BLOCKS + 600) @(negedge clk);
+    stop_reads();
+    wait_reads_done();
+    fault_kind = FAULT_NONE;
+    wait_idle();
+    for (int p = 0; p < N; p++) begin
+      if (parity_count[p] != 65535) fail($sformatf("bench model parity count of partition %0d is %0d, expected 65535", p, parity_count[p]));
+      check_partition_registers(p);
+    end
+    if (dropped[6] != 65535) fail($sformatf("bench model dropped count %0d, expected 65535", dropped[6]));
+    note($sformatf("saturation: %0d reads of partition 0, %0d blocks dropped by partition 6", reads_count[0], SATURATION_BLOCKS));
   endtask
 
   function automatic logic [47:0] ring_word(bit request, int hop, bit write, bit error, logic [7:0] address, logic [31:0] data);
@@ -1630,13 +1727,48 @@ module smb_tb;
     wait_cycles(400);
     read_all(1);
 
-    // SCRATCH and the snapshot after a ring reset
+    // snapshot registers after a ring reset, with the core changed while the ring was in reset
     ring_write(REG_SCRATCH, 32'h1234_5678, error);
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1;
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
+    for (int i = 0; i < 9; i++) push_load(3, 40 + i, make_block(bitmap_with_count(9 + i, i), 340 + i, 0), 0, i == 8);
+    for (int i = 0; i < 5; i++) read_queue[3].push_back(40 + i);
+    wait_idle();
+    wait_reads_done();
     repeat (8) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    repeat (4) @(negedge ring_clk);
+    first = ring_log.size();
+    for (int i = 0; i < 30; i++) begin
+      logic [7:0] address [3] = '{REG_POINTER + 3, REG_READS + 3, REG_STATUS};
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_word(1, 0, 0, 0, address[i % 3], 32'h0);
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_busy = 0;
+    begin
+      logic [31:0] current [3];
+      bit arrived [3] = '{0, 0, 0};
+      current[0] = 32'(pointer[3]);
+      current[1] = 32'(reads_count[3]);
+      current[2] = 32'h0000_00FF;
+      for (int p = 0; p < N; p++) current[2][8 + p] = overflow[p];
+      if (ring_log.size() - first < 20) fail($sformatf("%0d responses to 30 snapshot reads after ring_rst_n", ring_log.size() - first));
+      else if (ring_log[first][31:0] != 0) fail($sformatf("first read after ring_rst_n returns %h, expected 0 before the first snapshot", ring_log[first]));
+      for (int i = first; i < ring_log.size(); i++) begin
+        int r;
+        logic [31:0] seen = ring_log[i][31:0];
+        r = ring_log[i][39:32] == REG_POINTER + 3 ? 0 : ring_log[i][39:32] == REG_READS + 3 ? 1 : 2;
+        if (seen == current[r] && seen != 0) arrived[r] = 1;
+        else if (seen != 0 || arrived[r]) fail($sformatf("register %h reads %h after ring_rst_n, expected 0 and then %h", ring_log[i][39:32], seen, current[r]));
+      end
+      if (!arrived[0] || !arrived[1] || !arrived[2]) fail("a snapshot register still read 0 30 ring cycles after ring_rst_n");
+    end
     check_register(REG_SCRATCH, 0, "SCRATCH after ring_rst_n");
     check_register(REG_IDENT, IDENT, "IDENT after ring_rst_n");
     for (int p = 0; p < N; p++) check_partition_registers(p);
@@ -1746,6 +1878,34 @@ module smb_tb;
       tap_clock(0, 0, bit_out);
       if (seen != IDCODE) fail($sformatf("IDCODE read through Pause-DR is %h", seen));
     end
+
+    // with test_mode set and scan_enable low the block works as in functional mode, except that
+    // rst_n bypasses its synchronizer
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd1, out);
+    tap_data(1, 128'd1, out);
+    if (out[0] != 1'b1) fail("SCAN_SETUP does not hold test_mode");
+    for (int p = 0; p < N; p++) begin
+      for (int i = 0; i < 6; i++) push_load(p, 20 * p + i, make_block(bitmap_with_count(3 * i + p, i), 800 + 8 * p + i, i[0]), i[0], i == 5);
+    end
+    wait_idle();
+    read_all('1);
+    for (int p = 0; p < N; p++) check_partition_registers(p);
+    core_traffic(8'hF0, 1, 60, 30);
+    wait_cycles(30);
+    scan_in = random32();
+    pulse_rst_n();
+    wait_ready();
+    note($sformatf("test_mode: ready %0d cycles after rst_n", ready_time));
+    wait_cycles(60);
+    stop_reads();
+    wait_idle();
+    wait_reads_done();
+    read_all('1);
+    for (int p = 0; p < N; p++) check_partition_registers(p);
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd0, out);
+    scan_in = '0;
   endtask
 
   // one MBIST run through the TAP, timed by polling STATUS on the ring
@@ -1805,6 +1965,12 @@ module smb_tb;
     bit bad;
 
     power_on();
+
+    // done and fail bits low before any run
+    ring_read_settled(REG_STATUS, value);
+    if (value[27:24] != 4'b0000) fail($sformatf("STATUS bits 27:24 read %b before any MBIST run", value[27:24]));
+    read_mbist_status(status);
+    if (status != '0) fail($sformatf("MBIST_STATUS before any run reads %h", status));
     preload_all(12, 300);
 
     // clean run
@@ -1862,6 +2028,17 @@ module smb_tb;
     if (status != expected) fail($sformatf("MBIST_STATUS with a stuck bit reads %h, expected %h", status, expected));
     ring_read_settled(REG_STATUS, value);
     if (value[27:24] != 4'b1100) fail($sformatf("STATUS bits 27:24 read %b after a failing run, expected 1100", value[27:24]));
+
+    // a stuck bit in every macro sets every fail bit, so every collar must run and compare
+    fault_macro = -1;
+    fault_width = 0;
+    fault_address = 8'h5A;
+    fault_bit = 61;
+    fault_kind = FAULT_STUCK_1;
+    mbist_run(cycles_seen, status);
+    fault_kind = FAULT_NONE;
+    expected = {{6 * N{1'b1}}, 2'b01};
+    if (status != expected) fail($sformatf("MBIST_STATUS with a stuck bit in every macro reads %h, expected %h", status, expected));
 
     // start with reads and loads in flight
     for (int p = 0; p < N - 1; p++) begin
@@ -2083,14 +2260,31 @@ module smb_tb;
     read_all('1);
     for (int p = 0; p < N; p++) check_partition_registers(p);
 
-    // rst_n alone in mid-traffic
-    preload_readers(readers, 100);
+    // every partition with a pointer, a parity count, an overflow and read counts before rst_n
+    preload_readers('1, 100);
+    for (int i = 0; i < 504; i++) push_load(6, 16 + i, make_block(32'hFFFF_FFFF, 4000 + i, 0), 0, 0);
+    for (int i = 0; i < 3; i++) push_load(6, i, make_block(32'hFFFF_FFFF, 4600 + i, 0), 0, 0);
+    wait_idle();
+    fault_macro = -1;
+    fault_width = 64;
+    fault_address = 5;
+    fault_bit = 13;
+    fault_kind = FAULT_FLIP;
+    for (int p = 0; p < N; p++) repeat (p + 1) read_queue[p].push_back(5);
+    wait_reads_done();
+    fault_kind = FAULT_NONE;
+    for (int p = 0; p < N; p++) check_partition_registers(p);
+    if (dropped[6] != 3 || parity_count[7] != 8) fail($sformatf("bench model holds %0d drops and %0d parity counts before rst_n", dropped[6], parity_count[7]));
+
+    // rst_n alone in mid-traffic, with every partition read and two loaded
+    readers = '1;
     traffic_on = 1;
     fork
       ring_traffic();
       tap_traffic();
     join_none
     core_traffic(readers, 2, 80, 40);
+    for (int i = 0; i < 40; i++) push_load(5, 100 + i, make_block(bitmap_with_count(i % 33, i), 5100 + i, 0), 0, i == 39);
     wait_cycles(40);
     pulse_rst_n();
     wait_ready();
@@ -2386,6 +2580,7 @@ module smb_tb;
       read_rate[p] = 0;
       read_position[p] = 0;
       locked[p] = 0;
+      chase_on[p] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

@@ -7,12 +7,15 @@ package smb_tb_fault_pkg;
 
   int macro_count = 0;
 
-  // a target of -1 selects every macro of the given width
+  // a target of -1 selects every macro of the given width, and a width of 0 every macro
   int fault_kind = FAULT_NONE;
   int fault_macro = -1;
   int fault_width = 64;
   int fault_address = 0;
   int fault_bit = 0;
+
+  // set by the bench once the core reset has acted
+  bit check_writes = 0;
 
   function automatic int register_macro();
     macro_count = macro_count + 1;
@@ -23,7 +26,7 @@ package smb_tb_fault_pkg;
     if (fault_kind == FAULT_NONE) return 0;
     if (address != fault_address) return 0;
     if (fault_macro >= 0) return id == fault_macro;
-    return width == fault_width;
+    return fault_width == 0 || width == fault_width;
   endfunction
 
   function automatic bit faulty_bit(bit stored);

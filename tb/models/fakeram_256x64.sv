@@ -32,6 +32,11 @@ module fakeram_256x64 (
       rd_out <= word;
       if (we_in) begin
         mem[addr_in] <= wd_in;
+
+        // a descriptor has zero in bits 63:47, and an MBIST background is all ones or all zeros
+        if (smb_tb_fault_pkg::check_writes && wd_in != '1 && wd_in[63:47] != '0) begin
+          $error("descriptor write %h to address %0d has bits 63:47 set", wd_in, addr_in);
+        end
       end
     end else begin
       // the output of a disabled macro is undefined, so it is scrambled to expose any use of it

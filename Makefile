@@ -1,22 +1,25 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
-.PHONY: ci model-test function early-partition early-top
+include flow/flow.mk
 
--include flow/flow.mk
+.PHONY: ci model-test function mutants early-partition early-top
 
-ci: model-test function partition-global-place early-partition early-top floorplan-check
+ci: model-test function mutants partition-check early-partition early-top
 
 model-test:
-	python3 -m unittest discover -s model -p 'test_*.py' -v
+	python3 -m unittest discover -s model -p 'test_*.py'
 
 function:
 	signoff run signoff/smb_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/function
 
-early-partition: partition-global-place
-	signoff run signoff/smb_partition.toml --early build/smb_partition/3_1_place_gp.odb --out build/ci/early_partition
+mutants:
+	signoff run signoff/smb_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/ci/mutants
 
-early-top: top-synth
-	signoff run signoff/smb_top.toml --early build/smb_top/1_synth.v --out build/ci/early_top
+early-partition: $(PARTITION_DIR)/3_place.odb
+	signoff run signoff/smb_partition.toml --early $(PARTITION_DIR)/3_place.odb --out build/ci/early_partition
+
+early-top: $(TOP_DIR)/1_synth.v
+	signoff run signoff/smb_top.toml --early $(TOP_DIR)/1_synth.v --out build/ci/early_top

@@ -1009,13 +1009,10 @@ module smb_tb;
         if (value[31:16] != 16'(dropped[p])) fail($sformatf("ERRORS_%0d dropped count %0d, expected %0d", p, value[31:16], dropped[p]));
         ring_read(REG_POINTER + 8'(p), value);
         if (value[14:0] != 15'(pointer[p])) fail($sformatf("POINTER_%0d reads %0d, expected %0d", p, value[14:0], pointer[p]));
-        // the count must equal the blocks delivered since rst_n, but a request in the first cycle of a
-        // clear is still counted by the steering while the partition ignores it, so one per clear is allowed
+        // requests that a clear ignored are not counted
         ring_read(REG_READS + 8'(p), value);
-        if (value < 32'(reads_count[p]) || value > 32'(reads_count[p] + (reads_ignored[p] < clears[p] ? reads_ignored[p] : clears[p]))) begin
+        if (value != 32'(reads_count[p])) begin
           fail($sformatf("READS_%0d reads %0d, expected %0d (%0d requests ignored, %0d clears)", p, value, reads_count[p], reads_ignored[p], clears[p]));
-        end else if (value != 32'(reads_count[p])) begin
-          note($sformatf("READS_%0d counts %0d ignored requests at the start of a clear", p, value - 32'(reads_count[p])));
         end
         ring_read(REG_STATUS, value);
         if (value[8 + p] != overflow[p]) fail($sformatf("STATUS overflow bit of partition %0d is %b, expected %b", p, value[8 + p], overflow[p]));

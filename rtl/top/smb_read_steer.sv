@@ -6,15 +6,27 @@ module smb_read_steer #(
   input  logic [NUM_PARTITIONS-1:0]        read_valid,
   input  logic [NUM_PARTITIONS-1:0]        partition_reset,
   input  logic [NUM_PARTITIONS-1:0]        partition_ready,
+  input  logic [NUM_PARTITIONS-1:0]        partition_clear,
   input  logic                             mbist_active,
   output logic [NUM_PARTITIONS-1:0]        partition_read_valid,
   output logic [NUM_PARTITIONS-1:0][31:0]  read_count
 );
 
   logic [NUM_PARTITIONS-1:0] accepted;
+  logic [NUM_PARTITIONS-1:0] clear_started;
+
+  // the partition ignores reads from the cycle after it sees a clear, one cycle before its ready falls
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_started <= '0;
+    end else begin
+      clear_started <= partition_clear;
+    end
+  end
 
   // no register here, the partition input register is the first stage of the read latency
-  assign partition_read_valid = read_valid & partition_ready & ~partition_reset & {NUM_PARTITIONS{!mbist_active}};
+  assign partition_read_valid = read_valid & partition_ready & ~partition_reset & ~clear_started
+                                & {NUM_PARTITIONS{!mbist_active}};
 
   always_ff @(posedge clk) begin
     if (reset) begin

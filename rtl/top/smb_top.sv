@@ -211,6 +211,7 @@ module smb_top #(
     .read_valid           (read_valid),
     .partition_reset      (partition_reset),
     .partition_ready      (partition_ready),
+    .partition_clear      (control_clear),
     .mbist_active         (mbist_active),
     .partition_read_valid (partition_read_valid),
     .read_count           (read_count)

@@ -179,8 +179,6 @@ Top ports
      - tck, falling
      - test data out, launched on falling ``tck``
 
-Until the scan chains are stitched, ``scan_out`` is driven low.
-
 Partition ports
 ---------------
 
@@ -730,3 +728,10 @@ In test mode (SCAN_SETUP bit 0 set) ``scan_enable`` high shifts every core
 and ring flip-flop along 32 chains from ``scan_in`` to ``scan_out``, with
 ``clk`` and ``ring_clk`` driven from one 100 MHz source. The TAP's own
 flip-flops are not scanned.
+
+In test mode ``rst_n`` and ``ring_rst_n`` bypass their synchronizers, so the
+tester controls the resets directly. With ``scan_enable`` low the block then
+works as in functional operation, with the same reset rules and
+reset-to-ready time. Every macro's chip enable is held low while
+``test_mode`` and ``scan_enable`` are both high, so shifting never writes the
+macros. Until the chains are stitched ``scan_out`` is low.

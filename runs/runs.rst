@@ -1,0 +1,62 @@
+Runs
+====
+
+One line for each run of the flow that decided something. WNS and TNS are
+setup at SS, hold is the worst hold slack at FF, overflow is the global
+route estimate's total overflow, and area is the standard-cell area without
+macros. Figures on paths through the SRAM macros rest on their typical-only
+view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - first synthesis (first_synthesis.rst)
+     - partition
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 31,744
+     - 4,451
+   * - first synthesis (first_synthesis.rst)
+     - top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,017
+     - n/a
+   * - trial placement (trial_placement.rst)
+     - partition
+     - detailed placement
+     - +96.5
+     - 0
+     - -6.3, before the tree
+     - 0
+     - not routed
+     - 16,869
+     - 9,449 with macros
+   * - trial placement (trial_placement.rst)
+     - top
+     - detailed placement
+     - +129.5
+     - 0
+     - not valid (flow SDC fault, fixed in d09d27e)
+     - 0
+     - not routed
+     - 19,707
+     - n/a

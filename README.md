@@ -1,0 +1,92 @@
+# Dillenburg-SMB sparse weight memory block
+
+A hard block for the FPGA fabric's hard-memory columns that stores sparse INT8
+or FP8 weights as a 32-bit nonzero bitmap plus packed nonzero bytes, and plays
+them back as dense 32-byte blocks. One 256-bit load port feeds a write packer
+that steers each block to one of eight identical hardened partitions; each
+partition holds 512 descriptors and 16 KB of packed bytes in six SRAM macros
+and returns one dense block per cycle, eight cycles after the request. A
+register ring, a JTAG TAP, an MBIST sequencer and 32 scan chains serve
+integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
+
+![placed partition](runs/trial_placement/smb_partition_place.png)
+
+The block is **not signed off**. The RTL, the testbench, the constraints and
+the flow through placement of both levels are in place; the clock tree,
+routing, GDS and the full sign-off run are open.
+
+## Targets and results
+
+| target | limit | result | run | commit |
+|---|---|---|---|---|
+| read latency, every partition | at most 8 cycles, identical | 8, identical on all 8 | bench `workload` | 4575e06 |
+| read bandwidth | 32 bytes per cycle per partition | 32.0 | bench `workload` | 4575e06 |
+| MBIST March C-, all 48 macros | at most 3,000 cycles | 2,648 | bench `mbist` | 4575e06 |
+| testbench, mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `--only mutants` | 5dd0e7f |
+| coverage (lines, branches) | 90% | passed | `--only coverage` | a7e4124 |
+| partition setup at SS after placement | WNS no worse than -50 ps | +96.5 ps, TNS 0 | trial placement | d09d27e |
+| top's own setup at SS after placement | WNS no worse than -50 ps | +129.5 ps, TNS 0 | trial placement | d09d27e |
+| partition utilization | 53% | 53.19% | trial placement | d09d27e |
+| SLVT share | at most 32% of cells | 0% (partition and top) | trial placement | d09d27e |
+| scan flip-flops per chain | at most 1,200, within 5% | 849 planned, chains not stitched | trial placement | d09d27e |
+| placed cells, whole block | about 190,000 | about 154,700 | trial placement | d09d27e |
+| hold at FF, skew, IR drop, DRC, LVS | see the specification | not run yet | | |
+
+Figures that involve the SRAM macros rest on their typical-only timing view and
+are estimates. The run records are in runs/.
+
+## What is closed and what is open
+
+Closed: the specification (doc/), the reference model, the RTL of both
+levels, the self-checking testbench with its eleven runs, constraints for the
+four modes at both levels, and the flow through placement of both levels with
+a floorplan check.
+
+Open:
+
+- Clock trees, routing, GDS, the partition's hand-off views and the full
+  sign-off run at both levels (timing with extracted parasitics, power, IR
+  drop, DRC, LVS).
+- Scan chain stitching with lockup latches, and the project's own scripts
+  for scan shift simulation, four-state simulation, flat timing and IR drop at
+  1.25 times peak power.
+- The whole block places about 154,700 cells against the planned 190,000,
+  with the partition count at its maximum of 8 (see doc/spec.rst, Sizes).
+- One mutant survives in the packer's spare entry and two in the partition
+  (listed in runs/trial_placement.rst).
+
+## Building and testing
+
+Tools the project needs, as installed on the build machine: `signoff` (the
+project's sign-off command), Yosys with `read_slang`, OpenROAD and OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the reference model's unit tests, `signoff run --only
+lock,design,bench` and the mutants on the top, the partition flow through
+placement with its floorplan check, and `signoff run --early` on the placed
+partition and on the top's synthesized netlist.
+
+Flow stages, one script each in flow/, with databases in build/:
+
+    make partition-synth partition-floorplan partition-place partition-views
+    make top-synth top-floorplan top-place
+    make partition-check top-check
+
+## Repository
+
+| folder | contents |
+|---|---|
+| doc/ | specification, interface, design review |
+| rtl/ | SystemVerilog, one module per file: common wrappers, partition, top |
+| tb/ | testbench and SRAM models with fault injection |
+| model/ | Python reference model and the generator of tests/cases/ |
+| constraints/ | SDC for each level and mode |
+| flow/ | Yosys and OpenROAD scripts, pin orders, make rules |
+| scripts/ | floorplan and scan target check |
+| signoff/ | sign-off configurations and the locked limits |
+| runs/ | run table, run records, layout pictures |

@@ -307,6 +307,46 @@ active 256x64 at 1 GHz, so MBIST carries 168 mW of macro power against about
 Sizes
 -----
 
-The first full-size synthesis is recorded in runs/. Its cell counts set the
-partition outline at 53% utilization (standard cells plus macros over the
-core) with a height of 86.4 um (320 rows of 0.27 um).
+The partition outline follows from its synthesized area at 53%
+utilization, counted as standard cells and macros over the core, with the
+planned height of 86.4 um (320 rows of 0.27 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after synthesis (15,576 cells)
+     - 1,977
+   * - scan flip-flop growth (2,766 flip-flops)
+     - 202
+   * - repair allowance (5%)
+     - 99
+   * - six macros (2 x 16.72 x 42.0, 4 x 16.72 x 84.0)
+     - 7,022
+   * - total
+     - 9,300
+
+At 53% the core needs 17,550 um2, which is 205.6 um by 86.4 um. The
+partition is therefore about 2.4 times as wide as tall, rather than the
+three times first estimated, because its cell area came out at 0.127 um2 a
+cell and 15,600 cells against the 22,000 estimated. The zones were trimmed to
+fit: the west zone is 30.7 um, each of the four channels 12.0 um and the east
+zone 43.4 um. The die is 86.72 um tall, so that the rails stay off the die
+edge and stacked partitions land on the top's M6 tracks.
+
+The top is 240.2 um by 693.8 um: a west strip of 29.4 um, the partition
+column of 205.6 um and an east strip of 5.2 um, with eight partitions of
+86.72 um stacked.
+
+After placement the partition has 16,869 cells and the top 19,707 of its
+own, so eight partitions give about 154,700 placed cells (the trial placement
+in runs/). ``NUM_PARTITIONS`` is 8, the largest allowed, which comes nearest
+the planned 190,000. The shortfall is left as it is, since every cell must
+serve the function.
+
+The flip-flop count follows from the scan target. The whole block holds
+8 x 2,766 + 5,018 = 27,146 scanned flip-flops, so 32 chains come to about 849
+each, under the 1,200 limit. Each partition's flip-flops form four segments
+of about 692, and the top's are cut into 32 segments of about 157 in
+placement order.

@@ -327,7 +327,8 @@ planned height of 86.4 um (320 rows of 0.27 um):
    * - total
      - 9,300
 
-At 53% the core needs 17,550 um2, which is 205.6 um by 86.4 um. The
+At 53% the core needs about 17,550 um2, and with the macro columns on the
+placement grid the core comes to 205.6 um by 86.4 um. The
 partition is therefore about 2.4 times as wide as tall, rather than the
 three times first estimated, because its cell area came out at 0.127 um2 a
 cell and 15,600 cells against the 22,000 estimated. The zones were trimmed to

@@ -21,5 +21,5 @@ mutants:
 early-partition: $(PARTITION_DIR)/3_place.odb
 	signoff run signoff/smb_partition.toml --early $(PARTITION_DIR)/3_place.odb --out build/ci/early_partition
 
-early-top: $(TOP_DIR)/1_synth.v
+early-top: $(TOP_DIR)/1_synth.v partition-views
 	signoff run signoff/smb_top.toml --early $(TOP_DIR)/1_synth.v --out build/ci/early_top

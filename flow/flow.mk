@@ -54,7 +54,7 @@ partition-synth:     $(PARTITION_DIR)/1_synth.v
 partition-floorplan: $(PARTITION_DIR)/2_floorplan.odb
 partition-place:     $(PARTITION_DIR)/3_place.odb $(PARTITION_DIR)/3_place.png
 partition-views:     $(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib \
-                     $(PARTITION_DIR)/smb_partition_ff.lib
+                     $(PARTITION_DIR)/smb_partition_tt.lib $(PARTITION_DIR)/smb_partition_ff.lib
 partition-check:     $(PARTITION_DIR)/reports/check_floorplan.rpt
 top-synth:           $(TOP_DIR)/1_synth.v
 top-floorplan:       $(TOP_DIR)/2_floorplan.odb
@@ -101,6 +101,11 @@ $(PARTITION_DIR)/smb_partition_ff.lib: $(PARTITION_DIR)/3_place.odb $(FLOW_DIR)/
                                        $(PARTITION_SDC) $(PARTITION_SDC_FILES)
 	$(call run_stage,smb_partition,4_views_ff,\
 	  SDC_FILE=$(PARTITION_SDC) CORNER=ff $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
+
+$(PARTITION_DIR)/smb_partition_tt.lib: $(PARTITION_DIR)/3_place.odb $(FLOW_DIR)/views.tcl \
+                                       $(PARTITION_SDC) $(PARTITION_SDC_FILES)
+	$(call run_stage,smb_partition,4_views_tt,\
+	  SDC_FILE=$(PARTITION_SDC) CORNER=tt $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
 
 $(PARTITION_DIR)/reports/check_floorplan.rpt: $(PARTITION_DIR)/3_place.odb scripts/check_floorplan.tcl \
                                               $(FLOW_DIR)/smb_partition.pins

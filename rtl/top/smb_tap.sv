@@ -42,6 +42,7 @@ module smb_tap #(
 
   tap_state_t state;
   tap_state_t state_next;
+  logic [3:0] tms_history;
   logic [3:0] instruction;
   logic [3:0] instruction_shift;
   logic [StatusLength-1:0] data_shift;
@@ -71,8 +72,18 @@ module smb_tap #(
     endcase
   end
 
+  // Five rising edges with tms high reach Test-Logic-Reset from any state. The history register states
+  // that directly, so a four-state simulation that starts from an unknown state settles too.
   always_ff @(posedge tck) begin
-    state <= state_next;
+    tms_history <= {tms_history[2:0], tms};
+  end
+
+  always_ff @(posedge tck) begin
+    if (tms && tms_history == 4'b1111) begin
+      state <= TestLogicReset;
+    end else begin
+      state <= state_next;
+    end
   end
 
   // instruction register

@@ -4,10 +4,11 @@ export TMPDIR := /tmp
 SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
+include tests/four_state/four_state.mk
 
 .PHONY: ci model-test function mutants early-partition early-top
 
-ci: model-test function mutants partition-check early-partition early-top
+ci: model-test function four-state mutants partition-check early-partition early-top
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'

@@ -753,10 +753,13 @@ module smb_tb;
     if (tap_known) assert ($realtime == last_tck_fall) else $error("tdo changed at %0t, away from a falling tck edge", $realtime);
   end
 
+  bit tap_taken [16][2];
+
   always @(posedge tck) begin : tap_monitor
     if (tap_known && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b1) begin
       fail($sformatf("tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, tap_state.name()));
     end
+    if (tap_known && tms !== 1'bx) tap_taken[tap_state][tms] = 1;
     tap_state = tap_next(tap_state, tms);
     tms_high_count = tms ? tms_high_count + 1 : 0;
     if (tms_high_count >= 5) begin
@@ -1045,6 +1048,11 @@ module smb_tb;
     tdi = data;
     @(posedge tck);
     out = tap_out;
+  endtask
+
+  task automatic tap_moves(int count, logic [15:0] select);
+    logic out;
+    for (int i = 0; i < count; i++) tap_clock(select[i], 0, out);
   endtask
 
   task automatic tap_reset();
@@ -1364,6 +1372,23 @@ module smb_tb;
     read_all(1 << 6);
     check_partition_registers(6);
 
+    // every partition filled to exactly 16,384 bytes, then a dropped block and an empty one,
+    // neither of which may write a row, so the first rows must still read back
+    for (int p = 0; p < N; p++) ring_clear(p);
+    for (int i = 0; i < INDEXES; i++) begin
+      for (int p = 0; p < N; p++) push_load(p, i, make_block(32'hFFFF_FFFF, 20000 + 512 * p + i, 0), 0, 0);
+    end
+    for (int p = 0; p < N; p++) begin
+      push_load(p, 17, make_block(bitmap_with_count(1 + 4 * p, p), 25000 + p, 0), 0, 0);
+      push_load(p, 18, '0, 0, p[0]);
+    end
+    wait_idle(6000);
+    read_all('1);
+    for (int p = 0; p < N; p++) begin
+      if (pointer[p] != CAPACITY || dropped[p] != 1) fail($sformatf("bench model of partition %0d holds pointer %0d and %0d drops", p, pointer[p], dropped[p]));
+      check_partition_registers(p);
+    end
+
     // load_partition has three bits and N is 8, so no block can name a missing partition
     check_register(REG_DROPPED_PARTITION, 0, "DROPPED_PARTITION");
   endtask
@@ -1498,6 +1523,47 @@ module smb_tb;
     wait_reads_done();
     read_all('1);
     for (int p = 0; p < N; p++) check_partition_registers(p);
+
+    // a block for one partition offered behind a growing number of blocks for a stalled one, so
+    // that it comes to rest in each stage of the top's load path in turn. the stalled partition
+    // gets empty blocks, which its waiting descriptor writes alone hold back.
+    push_load(6, 119, make_block(bitmap_with_count(16, 8), 6119, 0), 0, 0);
+    for (int i = 0; i < 16; i++) push_load(6, 120 + i, make_block(32'hFFFF_FFFF, 6120 + i, 0), 0, i == 15);
+    wait_idle();
+    for (int p = 0; p < N; p++) begin
+      int stalled = p == TARGET ? 6 : TARGET;
+      int behind = 0;
+      bit accepted = 1;
+      read_list[stalled].delete();
+      for (int i = 0; i < 16; i++) read_list[stalled].push_back(120 + i);
+      while (accepted && behind < 24) begin
+        int index = 200 + behind;
+        behind++;
+        read_rate[stalled] = 100;
+        wait_cycles(12);
+        for (int i = 0; i < behind; i++) push_load(stalled, 140 + i, '0, 0, 0);
+        wait_cycles(behind + 20);
+
+        // the block is read in every cycle in which load_pending of its partition is low
+        chase_list[p].delete();
+        chase_on[p] = 1;
+        push_load(p, index, make_block(bitmap_with_count(1 + (behind + p) % 32, behind), 9000 + 64 * p + behind, 0), 0, 1);
+        accepted = 0;
+        for (int waited = 0; waited < 30 && !accepted; waited++) begin
+          @(negedge clk);
+          accepted = queued_for[p] == 0;
+        end
+        wait_cycles(30);
+        read_rate[stalled] = 0;
+        wait_idle();
+        wait_cycles(LATENCY + 4);
+        chase_on[p] = 0;
+        read_capture(p, index, data, delivered);
+      end
+      if (p == 0) note($sformatf("a block for another partition was accepted behind up to %0d blocks of the stalled partition", behind - 1));
+    end
+    stop_reads();
+    wait_reads_done();
   endtask
 
   // descriptor parity
@@ -1876,6 +1942,75 @@ module smb_tb;
       if (seen != IDCODE) fail($sformatf("IDCODE read through Pause-DR is %h", seen));
     end
 
+    // the remaining states and transitions, with tdo checked in every state by the monitor
+    begin
+      logic [3:0] seen_ir;
+      logic [31:0] seen;
+      int falls = 0;
+
+      // IR scan paused in Pause-IR and resumed through Exit2-IR
+      tap_moves(4, 4'b0011);
+      for (int i = 0; i < 2; i++) tap_clock(i == 1, IR_IDCODE[i], seen_ir[i]);
+      tap_moves(4, 4'b0100);
+      for (int i = 2; i < 4; i++) tap_clock(i == 3, IR_IDCODE[i], seen_ir[i]);
+      tap_moves(2, 2'b01);
+      if (seen_ir != 4'b0101) fail($sformatf("IR shifted out through Pause-IR is %b, expected 0101", seen_ir));
+
+      // DR scan through Pause-DR and Exit2-DR into Update-DR, then Update-DR to Select-DR
+      // and Capture-DR straight to Exit1-DR
+      tap_moves(5, 5'b00100);
+      for (int i = 0; i < 10; i++) tap_clock(i == 9, 0, seen[i]);
+      tap_moves(3, 3'b010);
+      for (int i = 10; i < 32; i++) tap_clock(i == 31, 0, seen[i]);
+      tap_moves(9, 9'b011011100);
+      if (seen != IDCODE) fail($sformatf("IDCODE read through Pause-DR and Exit2-DR is %h", seen));
+      tap_data(32, '0, out);
+      if (out[31:0] != IDCODE) fail($sformatf("IDCODE after Capture-DR to Exit1-DR reads %h", out[31:0]));
+
+      // Capture-IR straight to Exit1-IR loads the captured 0101, which selects BYPASS
+      tap_moves(6, 6'b011011);
+      pattern = {random32()};
+      tap_data(9, pattern, out);
+      if (out[0] != 1'b0 || out[8:1] != pattern[7:0]) fail($sformatf("after Capture-IR to Exit1-IR the data register shifts out %b for %b", out[8:0], pattern[7:0]));
+
+      // Capture-IR through Pause-IR and Exit2-IR back into Shift-IR
+      tap_moves(7, 7'b0101011);
+      for (int i = 0; i < 4; i++) tap_clock(i == 3, IR_SCAN_SETUP[i], seen_ir[i]);
+      if (seen_ir != 4'b0101) fail($sformatf("IR shifted out after Exit2-IR to Shift-IR is %b, expected 0101", seen_ir));
+
+      // Exit2-IR to Update-IR, Update-IR to Select-DR, and an update with no shift, which
+      // writes test_mode back unchanged
+      tap_moves(8, 8'b01101110);
+      tap_data(1, 128'd1, out);
+      if (out[0] != 1'b0) fail("test_mode set by an Update-DR that followed Capture-DR with no shift");
+      tap_moves(7, 7'b0110101);
+      tap_data(1, 128'd0, out);
+      if (out[0] != 1'b1) fail("test_mode cleared by an Update-DR through Pause-DR with no shift");
+
+      // Select-IR to Test-Logic-Reset restores IDCODE
+      tap_moves(5, 5'b00111);
+      tap_data(32, '0, out);
+      if (out[31:0] != IDCODE) fail($sformatf("IDCODE after Select-IR to Test-Logic-Reset reads %h", out[31:0]));
+
+      // MBIST_CTRL updated with its captured 0 starts no run
+      tap_instruction(IR_MBIST_CTRL, ir);
+      tap_moves(5, 5'b01101);
+      for (int waited = 0; waited < 300; waited++) begin
+        @(negedge clk);
+        if (!load_ready) falls++;
+      end
+      if (falls != 0) fail("MBIST_CTRL updated with no shift started a run");
+      read_mbist_status(out[49:0]);
+      if (out[49:0] != 0) fail($sformatf("MBIST_STATUS reads %h after an update of MBIST_CTRL with no shift", out[49:0]));
+
+      for (int state = 0; state < 16; state++) begin
+        tap_state_t named = tap_state_t'(state);
+        for (int select = 0; select < 2; select++) begin
+          if (!tap_taken[state][select]) fail($sformatf("transition from %s with tms %0d never taken", named.name(), select));
+        end
+      end
+    end
+
     // with test_mode set and scan_enable low the block works as in functional mode, except that
     // rst_n bypasses its synchronizer
     tap_instruction(IR_SCAN_SETUP, ir);
@@ -2061,6 +2196,32 @@ module smb_tb;
     wait_idle();
     read_all('1);
     for (int p = 0; p < N; p++) check_partition_registers(p);
+
+    // start while descriptor writes of partition 1 wait behind reads of the same descriptor macro
+    push_load(1, 99, make_block(bitmap_with_count(16, 99), 9099, 0), 0, 0);
+    for (int i = 0; i < 16; i++) push_load(1, 100 + i, make_block(32'hFFFF_FFFF, 9100 + i, 0), 0, i == 15);
+    wait_idle();
+    for (int i = 0; i < 16; i++) read_list[1].push_back(100 + i);
+    fork
+      mbist_run(cycles_seen, status);
+      begin
+        wait (tap_state == SHIFT_DR);
+        read_rate[1] = 100;
+        for (int i = 0; i < 40; i++) push_load(1, 20 + i, make_block(bitmap_with_count(1 + i % 32, i), 9200 + i, 0), 0, i == 39);
+        wait (tap_state == UPDATE_DR);
+        wait_cycles(100);
+        read_rate[1] = 0;
+      end
+    join
+    if (status != 50'b11) fail($sformatf("MBIST_STATUS after a run started with descriptor writes waiting reads %h, expected 3", status));
+    stop_reads();
+    wait_reads_done();
+    wait_idle();
+    read_all(1 << 1);
+    for (int i = 0; i < 24; i++) push_load(1, 300 + i, make_block(bitmap_with_count(i + 9, i), 9300 + i, i[0]), i[0], i == 23);
+    wait_idle();
+    read_all(1 << 1);
+    check_partition_registers(1);
   endtask
 
   // background traffic for the reset tests

@@ -3,6 +3,8 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES ?= 6
 
+.DEFAULT_GOAL := ci
+
 include flow/flow.mk
 include tests/four_state/four_state.mk
 

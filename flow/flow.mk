@@ -47,7 +47,18 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
-.PHONY: partition-synth partition-floorplan partition-place partition-views partition-check \
+# A source enters a rule through its stamp, whose date changes only with the file's content, so a checkout
+# laid anew with fresh dates does not redo a stage whose inputs are unchanged
+STAMP_DIR := build/stamps
+stamped = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum $* | cut -c1-64); if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; fi
+
+FORCE:
+
+.PHONY: FORCE partition-synth partition-floorplan partition-place partition-views partition-check \
         top-synth top-floorplan top-place top-check flow-place flow-check flow-clean
 
 partition-synth:     $(PARTITION_DIR)/1_synth.v
@@ -74,69 +85,69 @@ flow-check:          partition-check top-check
 	touch $@
 
 # partition
-$(PARTITION_DIR)/1_synth.v: $(COMMON_RTL) $(PARTITION_RTL) $(FLOW_DIR)/synth.tcl $(PARTITION_DIR)/lib/.done
+$(PARTITION_DIR)/1_synth.v: $(call stamped,$(COMMON_RTL)) $(call stamped,$(PARTITION_RTL)) $(call stamped,$(FLOW_DIR)/synth.tcl) $(PARTITION_DIR)/lib/.done
 	$(call run_stage,smb_partition,1_synth,\
 	  RTL_FILES="$(COMMON_RTL) $(PARTITION_RTL)" LIB_COPY_DIR=$(PARTITION_DIR)/lib $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
-$(PARTITION_DIR)/2_floorplan.odb: $(PARTITION_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl \
-                                  $(FLOW_DIR)/smb_partition.pins
+$(PARTITION_DIR)/2_floorplan.odb: $(PARTITION_DIR)/1_synth.v $(call stamped,$(FLOW_DIR)/floorplan.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
+                                  $(call stamped,$(FLOW_DIR)/smb_partition.pins)
 	$(call run_stage,smb_partition,2_floorplan,\
 	  PIN_ORDER_FILE=$(FLOW_DIR)/smb_partition.pins $(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl)
 
-$(PARTITION_DIR)/3_place.odb: $(PARTITION_DIR)/2_floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/setup.tcl \
-                              $(PARTITION_SDC) $(PARTITION_SDC_FILES)
+$(PARTITION_DIR)/3_place.odb: $(PARTITION_DIR)/2_floorplan.odb $(call stamped,$(FLOW_DIR)/place.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
+                              $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
 	$(call run_stage,smb_partition,3_place,\
 	  SDC_FILE=$(PARTITION_SDC) MAX_ROUTING_LAYER=M6 $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
 
-$(PARTITION_DIR)/3_place.png: $(PARTITION_DIR)/3_place.odb $(FLOW_DIR)/layout_image.py
+$(PARTITION_DIR)/3_place.png: $(PARTITION_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/layout_image.py)
 	$(call run_stage,smb_partition,3_place_image,\
 	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(PARTITION_DIR)/3_place.def -rd png_file=$@)
 
 $(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib &: $(PARTITION_DIR)/3_place.odb \
-                                   $(FLOW_DIR)/views.tcl $(PARTITION_SDC) $(PARTITION_SDC_FILES)
+                                   $(call stamped,$(FLOW_DIR)/views.tcl) $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
 	$(call run_stage,smb_partition,4_views_ss,\
 	  SDC_FILE=$(PARTITION_SDC) CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
 
-$(PARTITION_DIR)/smb_partition_ff.lib: $(PARTITION_DIR)/3_place.odb $(FLOW_DIR)/views.tcl \
-                                       $(PARTITION_SDC) $(PARTITION_SDC_FILES)
+$(PARTITION_DIR)/smb_partition_ff.lib: $(PARTITION_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/views.tcl) \
+                                       $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
 	$(call run_stage,smb_partition,4_views_ff,\
 	  SDC_FILE=$(PARTITION_SDC) CORNER=ff $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
 
-$(PARTITION_DIR)/smb_partition_tt.lib: $(PARTITION_DIR)/3_place.odb $(FLOW_DIR)/views.tcl \
-                                       $(PARTITION_SDC) $(PARTITION_SDC_FILES)
+$(PARTITION_DIR)/smb_partition_tt.lib: $(PARTITION_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/views.tcl) \
+                                       $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
 	$(call run_stage,smb_partition,4_views_tt,\
 	  SDC_FILE=$(PARTITION_SDC) CORNER=tt $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
 
-$(PARTITION_DIR)/reports/check_floorplan.rpt: $(PARTITION_DIR)/3_place.odb scripts/check_floorplan.tcl \
-                                              $(FLOW_DIR)/smb_partition.pins
+$(PARTITION_DIR)/reports/check_floorplan.rpt: $(PARTITION_DIR)/3_place.odb $(call stamped,scripts/check_floorplan.tcl) \
+                                              $(call stamped,$(FLOW_DIR)/smb_partition.pins)
 	$(call run_stage,smb_partition,check_floorplan,\
 	  DATABASE=$(PARTITION_DIR)/3_place.odb PIN_ORDER_FILE=$(FLOW_DIR)/smb_partition.pins \
 	  MAX_ROUTING_LAYER=M6 REPORT=$@.new $(OPENROAD_RUN) scripts/check_floorplan.tcl)
 	mv $@.new $@
 
 # top
-$(TOP_DIR)/1_synth.v: $(COMMON_RTL) $(PARTITION_RTL) $(TOP_RTL) $(FLOW_DIR)/synth.tcl $(TOP_DIR)/lib/.done
+$(TOP_DIR)/1_synth.v: $(call stamped,$(COMMON_RTL)) $(call stamped,$(PARTITION_RTL)) $(call stamped,$(TOP_RTL)) $(call stamped,$(FLOW_DIR)/synth.tcl) $(TOP_DIR)/lib/.done
 	$(call run_stage,smb_top,1_synth,\
 	  RTL_FILES="$(COMMON_RTL) $(TOP_RTL)" PARTITION_RTL_FILES="$(COMMON_RTL) $(PARTITION_RTL)" \
 	  LIB_COPY_DIR=$(TOP_DIR)/lib $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl \
-                            $(FLOW_DIR)/smb_top.pins $(PARTITION_DIR)/smb_partition.lef
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(call stamped,$(FLOW_DIR)/floorplan.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
+                            $(call stamped,$(FLOW_DIR)/smb_top.pins) $(PARTITION_DIR)/smb_partition.lef
 	$(call run_stage,smb_top,2_floorplan,\
 	  PIN_ORDER_FILE=$(FLOW_DIR)/smb_top.pins $(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/setup.tcl \
-                        $(TOP_SDC) $(TOP_SDC_FILES) $(PARTITION_DIR)/smb_partition_ss.lib \
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(call stamped,$(FLOW_DIR)/place.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
+                        $(call stamped,$(TOP_SDC)) $(call stamped,$(TOP_SDC_FILES)) $(PARTITION_DIR)/smb_partition_ss.lib \
                         $(PARTITION_DIR)/smb_partition_ff.lib
 	$(call run_stage,smb_top,3_place,\
 	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/layout_image.py
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/layout_image.py)
 	$(call run_stage,smb_top,3_place_image,\
 	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(TOP_DIR)/3_place.def \
 	  -rd extra_lef=$(PARTITION_DIR)/smb_partition.lef -rd png_file=$@)
 
-$(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb scripts/check_floorplan.tcl $(FLOW_DIR)/smb_top.pins
+$(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(call stamped,scripts/check_floorplan.tcl) $(call stamped,$(FLOW_DIR)/smb_top.pins)
 	$(call run_stage,smb_top,check_floorplan,\
 	  DATABASE=$(TOP_DIR)/3_place.odb PIN_ORDER_FILE=$(FLOW_DIR)/smb_top.pins \
 	  MAX_ROUTING_LAYER=M7 PARTITION_DATABASE=$(PARTITION_DIR)/3_place.odb REPORT=$@.new \

@@ -62,10 +62,10 @@ signoff/smb_top.toml --only design,bench`` and ``--only mutants`` and
    * - bench
      - 11 runs pass, 14.8 s of simulation (limit 40 s); latency 8 on every
        partition, 32 bytes per cycle per partition, MBIST 2,648 cycles
-     - 0a0093e
+     - 8fb1109
    * - mutants
      - 30 of 30 caught (2 more proved equivalent), 19 of 20 in control logic
-     - 0a0093e
+     - 8fb1109
    * - coverage
      - lines 99.5% (795 of 799), branches 99.4% (320 of 322)
      - ab48e0c

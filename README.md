@@ -19,11 +19,11 @@ routing, GDS and the full sign-off run are open.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| read latency, every partition | at most 8 cycles, identical | 8, identical on all 8 | bench `workload` | 4575e06 |
-| read bandwidth | 32 bytes per cycle per partition | 32.0 | bench `workload` | 4575e06 |
-| MBIST March C-, all 48 macros | at most 3,000 cycles | 2,648 | bench `mbist` | 4575e06 |
-| testbench, mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `--only mutants` | 5dd0e7f |
-| coverage (lines, branches) | 90% | passed | `--only coverage` | a7e4124 |
+| read latency, every partition | at most 8 cycles, identical | 8, identical on all 8 | bench `workload` | 8fb1109 |
+| read bandwidth | 32 bytes per cycle per partition | 32.0 | bench `workload` | 8fb1109 |
+| MBIST March C-, all 48 macros | at most 3,000 cycles | 2,648 | bench `mbist` | 8fb1109 |
+| testbench, mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `--only mutants` | 8fb1109 |
+| coverage (lines, branches) | 90% | 99.5%, 99.4% | `--only coverage` | ab48e0c |
 | partition setup at SS after placement | WNS no worse than -50 ps | +96.5 ps, TNS 0 | trial placement | d09d27e |
 | top's own setup at SS after placement | WNS no worse than -50 ps | +129.5 ps, TNS 0 | trial placement | d09d27e |
 | partition utilization | 53% | 53.19% | trial placement | d09d27e |
@@ -52,8 +52,10 @@ Open:
   1.25 times peak power.
 - The whole block places about 154,700 cells against the planned 190,000,
   with the partition count at its maximum of 8 (see doc/spec.rst, Sizes).
-- One mutant survives in the packer's spare entry and two in the partition
-  (listed in runs/trial_placement.rst).
+- One control mutant survives in the partition's descriptor write buffer
+  (runs/verification.rst), with no port sequence found that shows it.
+- The netlist four-state check passed on the synthesized netlists only; the
+  stitched and final netlists are not run yet (runs/four_state.rst).
 
 ## Building and testing
 

@@ -734,4 +734,15 @@ tester controls the resets directly. With ``scan_enable`` low the block then
 works as in functional operation, with the same reset rules and
 reset-to-ready time. Every macro's chip enable is held low while
 ``test_mode`` and ``scan_enable`` are both high, so shifting never writes the
-macros. Until the chains are stitched ``scan_out`` is low.
+macros. ``rst_n`` and ``ring_rst_n`` are held high while shifting.
+
+The chains are stitched after placement, so in the RTL ``scan_out`` is low.
+Chain 4p+j runs from ``scan_in[4p+j]`` through a segment of the top's
+flip-flops, ordered north to south along the west strip, and a lockup latch
+into ``scan_in[j]`` of partition p. It continues through that partition's
+segment j to ``scan_out[j]`` and leaves at ``scan_out[4p+j]``. Within a top
+segment the ``ring_clk`` flip-flops come first, with a lockup latch where the
+segment changes to ``clk``. Every chain holds 848 or 849 flip-flops, and
+because the scan flip-flops have only an inverting output, a chain of odd
+length inverts the shifted data. The chain report of the scan stage gives
+each chain's length and polarity.

@@ -7,13 +7,14 @@ source [file join [file dirname [info script]] crossings.sdc]
 # scan_enable and test_mode stay free here so that placement and the tree also repair hold on the shift paths.
 # clk and ring_clk are timed together, as in shift mode, so the crossings between them get hold repair too
 
-# scan_enable only switches on the 10 ns shift clock, so its setup gets ten core cycles (two ring cycles) and
-# its hold check stays on the launch edge. The sign-off shift mode times the same paths at 10 ns with no
-# exception, so this relaxation lives in the flow alone
+# scan_enable only switches on the 10 ns shift clock, so its setup gets ten core cycles (two ring cycles)
+# and its hold check stays on the launch edge, counted in ring cycles for ring_clk flops (hence -end). The
+# sign-off shift mode times the same paths at 10 ns with no exception, so this relaxation lives in the
+# flow alone
 set_multicycle_path 10 -setup -from [get_ports scan_enable] -to [get_clocks clk]
 set_multicycle_path 9 -hold -from [get_ports scan_enable] -to [get_clocks clk]
 set_multicycle_path 2 -setup -from [get_ports scan_enable] -to [get_clocks ring_clk]
-set_multicycle_path 1 -hold -from [get_ports scan_enable] -to [get_clocks ring_clk]
+set_multicycle_path 1 -hold -end -from [get_ports scan_enable] -to [get_clocks ring_clk]
 
 # with test_mode free, the TAP's test_mode bit also reaches the ring reset bypass. It is static, so
 # it gets the same 1.0 ns bound as the other crossings and no hold check

@@ -60,3 +60,23 @@ view and are estimates.
      - not routed
      - 19,707
      - n/a
+   * - placement at b75178b (trial_placement.rst)
+     - partition
+     - detailed placement
+     - +96.5
+     - 0
+     - -6.3, before the tree
+     - 0
+     - not routed
+     - 16,869
+     - 9,449 with macros
+   * - placement at b75178b (trial_placement.rst)
+     - top
+     - detailed placement
+     - +13.1
+     - 0
+     - -5.3, before the tree, with the SDC of 8584a47
+     - 0
+     - not routed
+     - 19,404
+     - n/a

@@ -54,12 +54,20 @@ with a 500 ps input budget) to a channel's read flag. M6 use over the macro
 band (DR-11) peaks over the third data macro at 536 of 1,350 tracks, and the
 global route estimate has no overflow on any layer (M6 at 32% use).
 
+The placement was repeated on commit b75178b, after the TAP and read
+steering changes. The partition's figures did not move. The top placed 19,404
+cells with a setup WNS of +13.1 ps at SS (worst path into the read request
+counters), within the 5% target but much closer than before, and its
+pre-tree hold at FF read -3.9 ns.
+
 The top's hold figure of -36 ns came from the flow SDC: the ten-cycle
 multicycle on ``scan_enable`` also caught flip-flops on ``ring_clk``, whose
 period is five times longer, and moved their hold check by 36 ns. The
-multicycle is now split by clock (commit d09d27e). The placement has not been
-repeated since, and hold is repaired only after the clock tree, which is not
-built yet.
+multicycle is now split by clock (commit d09d27e). The -3.9 ns of the repeated
+run had the same root: for the ``ring_clk`` flip-flops the hold multicycle
+was counted in launch-clock (1 ns) cycles. Counted at the capture end
+(``-end``, commit 8584a47), the worst pre-tree hold at FF on the same placed
+top is -5.3 ps. Hold is repaired after the clock tree.
 
 The floorplan check (``make partition-check top-check``) passed on both
 databases. It was seen to fail on a copy of the placed partition with one

@@ -24,12 +24,12 @@ routing, GDS and the full sign-off run are open.
 | MBIST March C-, all 48 macros | at most 3,000 cycles | 2,648 | bench `mbist` | 8fb1109 |
 | testbench, mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `--only mutants` | 8fb1109 |
 | coverage (lines, branches) | 90% | 99.5%, 99.4% | `--only coverage` | ab48e0c |
-| partition setup at SS after placement | WNS no worse than -50 ps | +96.5 ps, TNS 0 | trial placement | d09d27e |
-| top's own setup at SS after placement | WNS no worse than -50 ps | +129.5 ps, TNS 0 | trial placement | d09d27e |
-| partition utilization | 53% | 53.19% | trial placement | d09d27e |
-| SLVT share | at most 32% of cells | 0% (partition and top) | trial placement | d09d27e |
-| scan flip-flops per chain | at most 1,200, within 5% | 849 planned, chains not stitched | trial placement | d09d27e |
-| placed cells, whole block | about 190,000 | about 154,700 | trial placement | d09d27e |
+| partition setup at SS after placement | WNS no worse than -50 ps | +96.5 ps, TNS 0 | trial placement | b75178b |
+| top's own setup at SS after placement | WNS no worse than -50 ps | +13.1 ps, TNS 0 | trial placement | b75178b |
+| partition utilization | 53% | 53.19% | trial placement | b75178b |
+| SLVT share | at most 32% of cells | 0% (partition and top) | trial placement | b75178b |
+| scan flip-flops per chain | at most 1,200, within 5% | 848 to 849 (0.12%), 54 lockup latches | scan stage trial | b75178b |
+| placed cells, whole block | about 190,000 | 154,356 (8 x 16,869 + 19,404) | trial placement | b75178b |
 | hold at FF, skew, IR drop, DRC, LVS | see the specification | not run yet | | |
 
 Figures that involve the SRAM macros rest on their typical-only timing view and
@@ -47,10 +47,10 @@ Open:
 - Clock trees, routing, GDS, the partition's hand-off views and the full
   sign-off run at both levels (timing with extracted parasitics, power, IR
   drop, DRC, LVS).
-- Scan chain stitching with lockup latches, and the project's own scripts
-  for scan shift simulation, four-state simulation, flat timing and IR drop at
-  1.25 times peak power.
-- The whole block places about 154,700 cells against the planned 190,000,
+- Scan stitching (flow/scan.tcl) and its shift simulation passed on a trial
+  copy of both levels, but the clock tree stage does not read the stitched
+  database yet. The flat timing and IR-at-peak scripts are not written.
+- The whole block places about 154,400 cells against the planned 190,000,
   with the partition count at its maximum of 8 (see doc/spec.rst, Sizes).
 - One control mutant survives in the partition's descriptor write buffer
   (runs/verification.rst), with no port sequence found that shows it.

@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 6
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/scan.mk
 include tests/four_state/four_state.mk
 
 .PHONY: ci model-test function mutants early-partition early-top

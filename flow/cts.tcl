@@ -9,6 +9,33 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $build/reports
 
+# input port buffers
+# Sign-off wants a buffer between an input and its gates where the input fans out (rst_n and load_valid
+# went straight into logic). An input that feeds registers, or a single gate, stays as placed.
+set input_master BUFx4_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+  set loads [[$bterm getNet] getITerms]
+  set gates 0
+  set registers 0
+  foreach load $loads {
+    set master [[[$load getInst] getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG)} $master]} {
+      incr registers
+    } elseif {![regexp {^(BUF|INV)} $master]} {
+      incr gates
+    }
+  }
+  if {[llength $loads] < 2 || $gates == 0 || $registers > 0} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu + 1.0}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set name [regsub -all {\W} [$bterm getName] _]
+  insert_buffer -buffer_cell $input_master -net [string map {[ \\[ ] \\]} [[$bterm getNet] getName]] \
+    -location [list $x $y] -buffer_name input_buffer_$name -net_name input_buffer_net_$name
+  puts "input buffer on [$bterm getName]"
+}
+
 # macro clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own that runs far from the registers. Their pins
 # are hung on the register tree afterwards, at a point that clocks them a set time ahead of the flops.
@@ -46,12 +73,13 @@ proc leaf_arrivals {} {
   return $means
 }
 
+# A net must not share its instance's name, or the SPEF reader takes its nodes for pins (STA-1652).
 proc insert_stage {inst master name} {
   set block [ord::get_db_block]
   set input [$inst findITerm A]
   set parent [$input getNet]
   set stage [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $input disconnect
   [$stage findITerm A] connect $parent
@@ -64,10 +92,11 @@ proc insert_stage {inst master name} {
 
 set stage_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set stage_delay    20e-12
-set leaf_tolerance 12e-12
+set leaf_tolerance 6e-12
 set stage_index 0
 set touched {}
-for {set round 0} {$round < 5} {incr round} {
+set latest ""
+for {set round 0} {$round < 4} {incr round} {
   set leaves [leaf_arrivals]
 
   # stage delay as measured on the leaves of the last round
@@ -79,13 +108,16 @@ for {set round 0} {$round < 5} {incr round} {
     set stage_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
   }
 
-  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  # the latest leaf of the built tree stays the reference, since a stage can overshoot by a few ps
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  }
   set touched {}
   set inserted 0
   dict for {inst mean} $leaves {
     set gap [expr {$latest - $mean}]
     if {$gap <= $leaf_tolerance} continue
-    set stages [expr {min(2, max(1, int(floor($gap / $stage_delay))))}]
+    set stages [expr {min(2, max(1, int(round($gap / $stage_delay - 0.25))))}]
     for {set i 0} {$i < $stages} {incr i} {
       insert_stage $inst $stage_master clock_balance_$stage_index
       incr stage_index
@@ -93,23 +125,46 @@ for {set round 0} {$round < 5} {incr round} {
     }
     lappend touched $inst $mean $stages
   }
+  detailed_placement
   estimate_parasitics -placement
-  puts [format "leaf balancing round %d: latest leaf %.1f ps, stage delay %.1f ps, %d stages" $round \
-          [expr {$latest * 1e12}] [expr {$stage_delay * 1e12}] $inserted]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $leaves]] - [tcl::mathfunc::min {*}[dict values $leaves]]}]
+  puts [format "leaf balancing round %d: leaf spread %.1f ps, stage delay %.1f ps, %d stages" $round \
+          [expr {$spread * 1e12}] [expr {$stage_delay * 1e12}] $inserted]
   if {$inserted == 0} break
 }
 
 # tree taps for the macros
 # Every macro gets its own BUFx12 beside its clock pin, fed from the tree net that puts the pin sram_advance
-# ahead of the mean flop arrival at SS. Buffer delay at FF is about half, so the advance there is about
-# 35 ps, which covers most of the macros' 50 ps hold against flops clocked at the mean arrival. The
-# advance also comes off the setup of the paths into the macros at SS.
+# ahead of the mean flop arrival at SS. Buffer delay at FF is about 0.6 of that at SS, so the advance there
+# is about 45 ps, which covers most of the macros' 50 ps hold against flops clocked at the mean arrival.
+# The advance also comes off the setup of the paths into the macros at SS, which is checked there.
 set sram_advance 70e-12
 set sram_window  {50e-12 95e-12}
 lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
+# A tap must sit on the free-running tree. Only buffers lie between a candidate and the clk port, since a
+# tap behind a clock gate would stop the macro whenever that gate is off.
+proc free_running {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match BUFx12* [[$inst getMaster] getName]] || [string match sram_clock_tap* [$inst getName]]} continue
+  if {![free_running $inst]} continue
   set output [$inst findITerm Y]
   set net [$output getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
@@ -150,7 +205,7 @@ foreach inst $sram_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set target [expr {[dict get $flop_mean ss] - $sram_advance - 20e-12}]
   set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_index]
-  set tap_net [odb::dbNet_create $block sram_clock_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block sram_clock_tap_net_$tap_index]
   $tap_net setSigType CLOCK
   [$buffer findITerm A] connect [pick_tap $candidates $target $pin_x $pin_y]
   [$buffer findITerm Y] connect $tap_net
@@ -167,8 +222,9 @@ foreach inst $sram_pins {
   incr tap_index
 }
 
-# two rounds move each tap by its measured error
-for {set round 0} {$round < 2} {incr round} {
+# each round moves every tap by its measured error on legal placement
+for {set round 0} {$round < 3} {incr round} {
+  detailed_placement
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
   set moved {}
@@ -186,8 +242,6 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set taps $moved
 }
-detailed_placement
-estimate_parasitics -placement
 
 # port budgets against the built tree
 set ::clock_tree_built 1

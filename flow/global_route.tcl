@@ -20,14 +20,15 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M6 0.20
 
 # first route
-pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
 # repair on global route parasitics
+# Extraction after routing read up to 36 ps over the 320 ps slew limit on 16 long nets that were clean
+# here, so the repair keeps a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
@@ -80,7 +81,7 @@ foreach inst $macros {
       }
     }
   }
-  set tracks [expr {[$box dy] / [$m6 getPitch]}]
+  set tracks [expr {[$box getDY] / [$m6 getPitch]}]
   puts $band [format "%-50s x %7.2f um  M6 nets %4d of %4d tracks over the macro (%.0f %%)" [$inst getName] \
                 [expr {double($center) / $dbu}] $crossing $tracks [expr {100.0 * $crossing / $tracks}]]
 }

@@ -5,8 +5,10 @@ set reports $build/reports
 # Detailed routing is the longest stage, so it may take more threads than the other stages.
 set_thread_count $::env(ROUTE_THREADS)
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-  -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_route_maze.log \
+# This OpenROAD takes the layer range from set_routing_layers, and refuses -bottom_routing_layer and
+# -top_routing_layer (DRT-0509).
+set_routing_layers -signal M2-M6 -clock M4-M6
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 
 # violations left by the router

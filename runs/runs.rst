@@ -80,3 +80,13 @@ view and are estimates.
      - not routed
      - 19,404
      - n/a
+   * - partition back end trial (partition_backend_trial.rst)
+     - partition
+     - GDS, sign-off timing, layout and decks
+     - +45.2
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 17,915 endpoints
+     - 2,660 cells

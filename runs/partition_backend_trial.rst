@@ -54,11 +54,52 @@ It failed two checks:
   each net. The partition grid needs denser straps, which has not been done.
 
 In the second run the power and IR checks could not run: the ``workload``
-bench run failed on the final netlist (partition 0, index 0, a wrong block at
-cycle 673). Zero-delay gate-level simulation of flip-flops behind the
-partition's clock gates is the first suspect, since the scan trial saw a
-gated flip-flop take its neighbour's new value without a clock-to-output
-delay. It has not been diagnosed.
+bench run failed on the final netlist. Three of the six SRAM clock taps had
+landed on clock-gated branches of the tree, so those macros stopped whenever
+a gate was off and the reads returned all-zero blocks. The tap is now only
+placed on buffers that lead straight back to the ``clk`` port.
+
+A third run repeated the whole back end on the placement of commit b75178b
+with the final scripts (the picture above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS
+     - FF hold WNS
+     - other
+     - runtime
+   * - clock tree
+     - +8.1 ps
+     - +10.1 ps
+     - insertion at SS 338 to 373 ps (mean 351), 34.6 ps spread over 2,766
+       flip-flops; SRAM clocks 48.6 to 75.9 ps early at SS; 1,448 hold
+       buffers
+     - 143 s
+   * - global route
+     - +14.2 ps
+     - +10.0 ps
+     - no overflow; M6 over the macro band 23 to 45% of tracks
+     - 123 s
+   * - detailed route (8 threads)
+     -
+     -
+     - 0 router violations
+     - 1,320 s
+   * - final, extracted (sign-off)
+     - +45.0 ps
+     - +5.7 ps
+     - 19,231 placed cells, 24.8 mW on the workload
+     - 66 s
+
+Sign-off (timing, layout, decks) passed slack in all four modes, clocks (53
+ps skew, 31 ps port skew), routing, DRC, LVS, power, placement, grid and
+macros. It failed IR drop (VDD 1.13%, VSS 0.96% against 0.4%, worst at the
+clustered branch buffers of the clock tree) and max slew on 4 pins (worst
+327 ps against 320 ps at SS). The FF hold of 5.7 ps is below the 10 ps kept
+for flat timing, and one SRAM clock ended 1.4 ps outside its 50 to 95 ps
+window.
 
 Not done in this trial: the stitched scan database as the clock tree's
 input, the top's back end, flat timing, and IR at 1.25 times peak power.

@@ -90,3 +90,13 @@ view and are estimates.
      - 0
      - 17,915 endpoints
      - 2,660 cells
+   * - partition back end, third run (partition_backend_trial.rst)
+     - partition
+     - GDS, sign-off timing, layout and decks
+     - +45.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 19,231
+     - n/a

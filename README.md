@@ -47,10 +47,10 @@ Open:
 - Clock trees, routing, GDS, the partition's hand-off views and the full
   sign-off run at both levels. A first partition back-end trial
   (runs/partition_backend_trial.rst) routed with no violations and passed
-  sign-off's timing in every mode, DRC, LVS and layout checks, but failed IR
-  drop (0.74% and 0.90% against 0.4%), and the workload failed on its final
-  netlist. Its scripts are not yet in the root Makefile, and the top's back
-  end has not been run.
+  sign-off's timing in every mode (setup +45.0 ps, hold +5.7 ps), DRC, LVS,
+  power and layout checks, but failed IR drop (1.13% and 0.96% against 0.4%)
+  and max slew on 4 pins. Its scripts are not yet in the root Makefile, and
+  the top's back end has not been run.
 - Scan stitching (flow/scan.tcl) and its shift simulation passed on a trial
   copy of both levels, but the clock tree stage does not read the stitched
   database yet. The flat timing and IR-at-peak scripts are not written.

@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/backend.mk
 include tests/four_state/four_state.mk
 
 .PHONY: ci model-test function mutants early-partition early-top
@@ -17,7 +18,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 function:
-	signoff run signoff/smb_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/function
+	signoff run signoff/smb_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/ci/function
 
 mutants:
 	signoff run signoff/smb_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/ci/mutants
@@ -25,5 +26,5 @@ mutants:
 early-partition: $(PARTITION_DIR)/3_place.odb
 	signoff run signoff/smb_partition.toml --early $(PARTITION_DIR)/3_place.odb --out build/ci/early_partition
 
-early-top: $(TOP_DIR)/1_synth.v partition-views
-	signoff run signoff/smb_top.toml --early $(TOP_DIR)/1_synth.v --out build/ci/early_top
+early-top: $(TOP_DIR)/1_synth.v partition-place-views
+	signoff run signoff/smb_top.toml --early $(TOP_DIR)/1_synth.v -D partition=$(PLACE_VIEWS) --out build/ci/early_top

@@ -1,57 +1,81 @@
-PARTITION_BACKEND_DIR ?= $(PARTITION_DIR)
 ROUTE_THREADS ?= 8
-
-BACKEND_SETUP := $(FLOW_DIR)/setup.tcl $(PARTITION_SDC) $(PARTITION_SDC_FILES)
 
 export ROUTE_THREADS
 
-# $(1) stage, then the command; like run_stage, but the database folder may differ from build/LEVEL
-define backend_stage
-	@mkdir -p $(PARTITION_BACKEND_DIR)/logs $(PARTITION_BACKEND_DIR)/reports
-	@echo "smb_partition: $(1)"
-	@start=$$(date +%s); \
-	if LEVEL=smb_partition BUILD_DIR=$(PARTITION_BACKEND_DIR) SDC_FILE=$(PARTITION_SDC) $(2) \
-	    > $(PARTITION_BACKEND_DIR)/logs/$(1).log 2>&1; then \
-	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PARTITION_BACKEND_DIR)/logs/runtime.txt; \
-	else \
-	  tail -n 40 $(PARTITION_BACKEND_DIR)/logs/$(1).log; rm -f $@; exit 1; \
-	fi
-endef
+BACKEND_SCRIPTS = $(call stamped,$(FLOW_DIR)/setup.tcl) $(call stamped,$(FLOW_DIR)/$(1))
+PARTITION_CONSTRAINTS := $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
+TOP_CONSTRAINTS       := $(call stamped,$(TOP_SDC)) $(call stamped,$(TOP_SDC_FILES))
+ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
-.PHONY: partition-cts partition-global-route partition-route partition-final partition-abstract
+.PHONY: partition-cts partition-global-route partition-route partition-final partition-abstract \
+        top-cts top-global-route top-route top-final top-abstract
 
-partition-cts:          $(PARTITION_BACKEND_DIR)/4_cts.odb
-partition-global-route: $(PARTITION_BACKEND_DIR)/5_1_grt.odb
-partition-route:        $(PARTITION_BACKEND_DIR)/5_route.odb
-partition-final:        $(PARTITION_BACKEND_DIR)/6_final.odb $(PARTITION_BACKEND_DIR)/6_final.gds \
-                        $(PARTITION_BACKEND_DIR)/6_final.png
-partition-abstract:     $(PARTITION_BACKEND_DIR)/smb_partition.lef $(PARTITION_BACKEND_DIR)/smb_partition_ss.lib \
-                        $(PARTITION_BACKEND_DIR)/smb_partition_tt.lib $(PARTITION_BACKEND_DIR)/smb_partition_ff.lib
+partition-cts:          $(PARTITION_DIR)/4_cts.odb
+partition-global-route: $(PARTITION_DIR)/5_1_grt.odb
+partition-route:        $(PARTITION_DIR)/5_route.odb
+partition-final:        $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.png
+partition-abstract:     $(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib \
+                        $(PARTITION_DIR)/smb_partition_tt.lib $(PARTITION_DIR)/smb_partition_ff.lib
+top-cts:                $(TOP_DIR)/4_cts.odb
+top-global-route:       $(TOP_DIR)/5_1_grt.odb
+top-route:              $(TOP_DIR)/5_route.odb
+top-final:              $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
+top-abstract:           $(TOP_DIR)/smb_top.lef $(TOP_DIR)/smb_top_ss.lib $(TOP_DIR)/smb_top_tt.lib $(TOP_DIR)/smb_top_ff.lib
 
-$(PARTITION_BACKEND_DIR)/4_cts.odb: $(PARTITION_BACKEND_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(BACKEND_SETUP)
-	$(call backend_stage,4_cts,$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl)
+# partition
+$(PARTITION_DIR)/4_cts.odb: $(PARTITION_DIR)/3_scan.odb $(call BACKEND_SCRIPTS,cts.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) \
+                            $(PARTITION_CONSTRAINTS)
+	$(call run_stage,smb_partition,4_cts,SDC_FILE=$(PARTITION_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl)
 
-$(PARTITION_BACKEND_DIR)/5_1_grt.odb: $(PARTITION_BACKEND_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(BACKEND_SETUP)
-	$(call backend_stage,5_1_grt,$(OPENROAD_RUN) $(FLOW_DIR)/global_route.tcl)
+$(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,global_route.tcl) $(PARTITION_CONSTRAINTS)
+	$(call run_stage,smb_partition,5_1_grt,\
+	  SDC_FILE=$(PARTITION_SDC) MAX_ROUTING_LAYER=M6 $(OPENROAD_RUN) $(FLOW_DIR)/global_route.tcl)
 
-$(PARTITION_BACKEND_DIR)/5_route.odb: $(PARTITION_BACKEND_DIR)/5_1_grt.odb $(FLOW_DIR)/route.tcl
-	$(call backend_stage,5_2_route,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/route.tcl)
+$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/5_1_grt.odb $(call BACKEND_SCRIPTS,route.tcl)
+	$(call run_stage,smb_partition,5_2_route,MAX_ROUTING_LAYER=M6 $(ROUTE_RUN) $(FLOW_DIR)/route.tcl)
 
-$(PARTITION_BACKEND_DIR)/6_final.png: $(PARTITION_BACKEND_DIR)/6_final.def $(FLOW_DIR)/layout_image.py
-	$(call backend_stage,6_final_image,\
+$(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/6_final.v \
+$(PARTITION_DIR)/6_final.spef &: $(PARTITION_DIR)/5_route.odb $(call BACKEND_SCRIPTS,finish.tcl) \
+                                 $(call stamped,$(FLOW_DIR)/stream_gds.py) $(PARTITION_CONSTRAINTS)
+	$(call run_stage,smb_partition,6_final,SDC_FILE=$(PARTITION_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
+
+$(PARTITION_DIR)/6_final.png: $(PARTITION_DIR)/6_final.def $(call stamped,$(FLOW_DIR)/layout_image.py)
+	$(call run_stage,smb_partition,6_final_image,\
 	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$< -rd png_file=$@)
 
-$(PARTITION_BACKEND_DIR)/6_final.odb $(PARTITION_BACKEND_DIR)/6_final.gds \
-$(PARTITION_BACKEND_DIR)/6_final.def $(PARTITION_BACKEND_DIR)/6_final.spef &: \
-                        $(PARTITION_BACKEND_DIR)/5_route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream_gds.py \
-                        $(BACKEND_SETUP)
-	$(call backend_stage,6_final,$(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
-
 # hand-off views, one session a corner
-$(PARTITION_BACKEND_DIR)/smb_partition.lef $(PARTITION_BACKEND_DIR)/smb_partition_ss.lib &: \
-                        $(PARTITION_BACKEND_DIR)/6_final.odb $(FLOW_DIR)/abstract.tcl $(BACKEND_SETUP)
-	$(call backend_stage,7_abstract_ss,CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
+$(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib $(PARTITION_DIR)/smb_partition_ss_clock.rpt &: $(PARTITION_DIR)/6_final.odb \
+                                   $(call BACKEND_SCRIPTS,abstract.tcl) $(PARTITION_CONSTRAINTS)
+	$(call run_stage,smb_partition,7_abstract_ss,SDC_FILE=$(PARTITION_SDC) CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
 
-$(PARTITION_BACKEND_DIR)/smb_partition_%.lib: $(PARTITION_BACKEND_DIR)/6_final.odb $(FLOW_DIR)/abstract.tcl \
-                                             $(BACKEND_SETUP)
-	$(call backend_stage,7_abstract_$*,CORNER=$* $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
+$(PARTITION_DIR)/smb_partition_%.lib: $(PARTITION_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl) $(PARTITION_CONSTRAINTS)
+	$(call run_stage,smb_partition,7_abstract_$*,SDC_FILE=$(PARTITION_SDC) CORNER=$* $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
+
+# top, balanced to the partition's clock insertion from its routed database
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_scan.odb $(call BACKEND_SCRIPTS,top_cts.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) $(TOP_CONSTRAINTS) \
+                      $(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib
+	$(call run_stage,smb_top,4_cts,SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/top_cts.tcl)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,global_route.tcl) $(TOP_CONSTRAINTS)
+	$(call run_stage,smb_top,5_1_grt,\
+	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/global_route.tcl)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call BACKEND_SCRIPTS,route.tcl)
+	$(call run_stage,smb_top,5_2_route,MAX_ROUTING_LAYER=M7 $(ROUTE_RUN) $(FLOW_DIR)/route.tcl)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
+$(TOP_DIR)/6_final.spef &: $(TOP_DIR)/5_route.odb $(call BACKEND_SCRIPTS,finish.tcl) \
+                           $(call stamped,$(FLOW_DIR)/stream_gds.py) $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/6_final.gds
+	$(call run_stage,smb_top,6_final,SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def $(call stamped,$(FLOW_DIR)/layout_image.py)
+	$(call run_stage,smb_top,6_final_image,\
+	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$< \
+	  -rd extra_lef=$(PARTITION_VIEWS)/smb_partition.lef -rd png_file=$@)
+
+# the block's own hand-off views, one session a corner
+$(TOP_DIR)/smb_top.lef $(TOP_DIR)/smb_top_ss.lib &: $(TOP_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl) $(TOP_CONSTRAINTS)
+	$(call run_stage,smb_top,7_abstract_ss,SDC_FILE=$(TOP_SDC) CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
+
+$(TOP_DIR)/smb_top_%.lib: $(TOP_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl) $(TOP_CONSTRAINTS)
+	$(call run_stage,smb_top,7_abstract_$*,SDC_FILE=$(TOP_SDC) CORNER=$* $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)

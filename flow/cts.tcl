@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/3_place.odb
+source $::env(FLOW_DIR)/clock_tree.tcl
+read_db $build/3_scan.odb
 read_timing_views {ss ff}
 set_flow_rc
 set_dont_use $dont_use_cells
@@ -50,6 +51,9 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# branch buffers apart, ahead of the leaf balancing that makes up for the moves
+spread_clock_buffers {clkbuf_[0-9]*}
 estimate_parasitics -placement
 
 # leaf balancing
@@ -71,23 +75,6 @@ proc leaf_arrivals {} {
     dict set means $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   return $means
-}
-
-# A net must not share its instance's name, or the SPEF reader takes its nodes for pins (STA-1652).
-proc insert_stage {inst master name} {
-  set block [ord::get_db_block]
-  set input [$inst findITerm A]
-  set parent [$input getNet]
-  set stage [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  $input disconnect
-  [$stage findITerm A] connect $parent
-  [$stage findITerm Y] connect $net
-  $input connect $net
-  lassign [$inst getLocation] x y
-  $stage setLocation $x $y
-  $stage setPlacementStatus PLACED
 }
 
 set stage_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -141,26 +128,6 @@ for {set round 0} {$round < 4} {incr round} {
 set sram_advance 70e-12
 set sram_window  {50e-12 95e-12}
 lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
-# A tap must sit on the free-running tree. Only buffers lie between a candidate and the clk port, since a
-# tap behind a clock gate would stop the macro whenever that gate is off.
-proc free_running {inst} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 0
-}
-
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match BUFx12* [[$inst getMaster] getName]] || [string match sram_clock_tap* [$inst getName]]} continue
@@ -223,7 +190,7 @@ foreach inst $sram_pins {
 }
 
 # each round moves every tap by its measured error on legal placement
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
@@ -232,7 +199,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $tap inst buffer target pin_x pin_y
     set advance [expr {[dict get $flop_mean ss] - [sram_arrival $inst ss]}]
     set error [expr {$advance - $sram_advance}]
-    if {abs($error) > 8e-12} {
+    if {abs($error) > 5e-12} {
       set target [expr {$target + $error}]
       set input [$buffer findITerm A]
       $input disconnect
@@ -249,11 +216,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # timing repair, SS setup and FF hold
-# Hold inside the partition reads 4 to 6 ps worse in flat timing across the hierarchy, so the block repairs
-# to a 10 ps margin.
-repair_design
+# Hold inside the partition reads 4 to 6 ps worse in flat timing across the hierarchy, and the routed trial
+# kept only 5.7 of a 10 ps repair margin, so the block repairs to 15 ps.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_last_gasp -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_utilization 70
 detailed_placement
 check_placement -verbose
 global_connect

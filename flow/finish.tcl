@@ -71,5 +71,9 @@ foreach corner {ss ff} {
 report_design_area
 
 # GDS from the DEF, with the platform layer map and the cells kept as instances
+set blocks {}
+if {$top eq "smb_top"} {
+  set blocks [list -rd extra_lef=$::env(PARTITION_VIEWS)/smb_partition.lef -rd extra_gds=$::env(PARTITION_VIEWS)/6_final.gds]
+}
 exec klayout -zz -r $::env(FLOW_DIR)/stream_gds.py -rd def_file=$build/6_final.def -rd design_name=$top \
-  -rd gds_file=$build/6_final.gds >@ stdout 2>@ stderr
+  -rd gds_file=$build/6_final.gds {*}$blocks >@ stdout 2>@ stderr

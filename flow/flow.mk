@@ -8,6 +8,11 @@ YOSYS    ?= yosys
 PARTITION_DIR := build/smb_partition
 TOP_DIR       := build/smb_top
 
+# The top reads the partition's hand-off views, written from its routed database. The views written from
+# its placement serve the early check of the top in CI, which does not route the partition.
+PARTITION_VIEWS ?= $(PARTITION_DIR)
+PLACE_VIEWS     := $(PARTITION_DIR)/place_views
+
 COMMON_RTL    := $(sort $(wildcard rtl/common/*.sv))
 PARTITION_RTL := $(sort $(wildcard rtl/partition/*.sv))
 TOP_RTL       := $(sort $(wildcard rtl/top/*.sv))
@@ -30,7 +35,7 @@ TOP_SDC       ?= $(firstword $(wildcard constraints/smb_top/flow.sdc) $(TOP_DIR)
 PARTITION_SDC_FILES := $(wildcard constraints/smb_partition/*.sdc)
 TOP_SDC_FILES       := $(wildcard constraints/smb_top/*.sdc)
 
-export FLOW_HOME FLOW_DIR PARTITION_DIR CLOCK_PERIOD_PS CORE_UTILIZATION TAP_SHARE REPAIR_GROWTH PARTITION_ROWS \
+export FLOW_HOME FLOW_DIR PARTITION_DIR PARTITION_VIEWS CLOCK_PERIOD_PS CORE_UTILIZATION TAP_SHARE REPAIR_GROWTH PARTITION_ROWS \
        CHANNEL_WIDTH PLACE_DENSITY
 
 # arguments: level, stage name, command. The wall time of each stage goes to logs/runtime.txt.
@@ -58,14 +63,14 @@ $(STAMP_DIR)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: FORCE partition-synth partition-floorplan partition-place partition-views partition-check \
+.PHONY: FORCE partition-synth partition-floorplan partition-place partition-place-views partition-check \
         top-synth top-floorplan top-place top-check flow-place flow-check flow-clean
 
 partition-synth:     $(PARTITION_DIR)/1_synth.v
 partition-floorplan: $(PARTITION_DIR)/2_floorplan.odb
 partition-place:     $(PARTITION_DIR)/3_place.odb $(PARTITION_DIR)/3_place.png
-partition-views:     $(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib \
-                     $(PARTITION_DIR)/smb_partition_tt.lib $(PARTITION_DIR)/smb_partition_ff.lib
+partition-place-views: $(PLACE_VIEWS)/smb_partition.lef $(PLACE_VIEWS)/smb_partition_ss.lib \
+                     $(PLACE_VIEWS)/smb_partition_tt.lib $(PLACE_VIEWS)/smb_partition_ff.lib
 partition-check:     $(PARTITION_DIR)/reports/check_floorplan.rpt
 top-synth:           $(TOP_DIR)/1_synth.v
 top-floorplan:       $(TOP_DIR)/2_floorplan.odb
@@ -103,20 +108,18 @@ $(PARTITION_DIR)/3_place.png: $(PARTITION_DIR)/3_place.odb $(call stamped,$(FLOW
 	$(call run_stage,smb_partition,3_place_image,\
 	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(PARTITION_DIR)/3_place.def -rd png_file=$@)
 
-$(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib &: $(PARTITION_DIR)/3_place.odb \
+# views from the placement, one session a corner
+$(PLACE_VIEWS)/smb_partition.lef $(PLACE_VIEWS)/smb_partition_ss.lib &: $(PARTITION_DIR)/3_place.odb \
                                    $(call stamped,$(FLOW_DIR)/views.tcl) $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
-	$(call run_stage,smb_partition,4_views_ss,\
-	  SDC_FILE=$(PARTITION_SDC) CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
+	@mkdir -p $(PLACE_VIEWS)
+	$(call run_stage,smb_partition,3_place_views_ss,\
+	  SDC_FILE=$(PARTITION_SDC) CORNER=ss VIEWS_DIR=$(PLACE_VIEWS) $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
 
-$(PARTITION_DIR)/smb_partition_ff.lib: $(PARTITION_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/views.tcl) \
-                                       $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
-	$(call run_stage,smb_partition,4_views_ff,\
-	  SDC_FILE=$(PARTITION_SDC) CORNER=ff $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
-
-$(PARTITION_DIR)/smb_partition_tt.lib: $(PARTITION_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/views.tcl) \
-                                       $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
-	$(call run_stage,smb_partition,4_views_tt,\
-	  SDC_FILE=$(PARTITION_SDC) CORNER=tt $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
+$(PLACE_VIEWS)/smb_partition_%.lib: $(PARTITION_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/views.tcl) \
+                                    $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTITION_SDC_FILES))
+	@mkdir -p $(PLACE_VIEWS)
+	$(call run_stage,smb_partition,3_place_views_$*,\
+	  SDC_FILE=$(PARTITION_SDC) CORNER=$* VIEWS_DIR=$(PLACE_VIEWS) $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
 
 $(PARTITION_DIR)/reports/check_floorplan.rpt: $(PARTITION_DIR)/3_place.odb $(call stamped,scripts/check_floorplan.tcl) \
                                               $(call stamped,$(FLOW_DIR)/smb_partition.pins)
@@ -132,20 +135,20 @@ $(TOP_DIR)/1_synth.v: $(call stamped,$(COMMON_RTL)) $(call stamped,$(PARTITION_R
 	  LIB_COPY_DIR=$(TOP_DIR)/lib $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(call stamped,$(FLOW_DIR)/floorplan.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
-                            $(call stamped,$(FLOW_DIR)/smb_top.pins) $(PARTITION_DIR)/smb_partition.lef
+                            $(call stamped,$(FLOW_DIR)/smb_top.pins) $(PARTITION_VIEWS)/smb_partition.lef
 	$(call run_stage,smb_top,2_floorplan,\
 	  PIN_ORDER_FILE=$(FLOW_DIR)/smb_top.pins $(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(call stamped,$(FLOW_DIR)/place.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
-                        $(call stamped,$(TOP_SDC)) $(call stamped,$(TOP_SDC_FILES)) $(PARTITION_DIR)/smb_partition_ss.lib \
-                        $(PARTITION_DIR)/smb_partition_ff.lib
+                        $(call stamped,$(TOP_SDC)) $(call stamped,$(TOP_SDC_FILES)) $(PARTITION_VIEWS)/smb_partition_ss.lib \
+                        $(PARTITION_VIEWS)/smb_partition_ff.lib
 	$(call run_stage,smb_top,3_place,\
 	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(call stamped,$(FLOW_DIR)/layout_image.py)
 	$(call run_stage,smb_top,3_place_image,\
 	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(TOP_DIR)/3_place.def \
-	  -rd extra_lef=$(PARTITION_DIR)/smb_partition.lef -rd png_file=$@)
+	  -rd extra_lef=$(PARTITION_VIEWS)/smb_partition.lef -rd png_file=$@)
 
 $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_DIR)/3_place.odb $(call stamped,scripts/check_floorplan.tcl) $(call stamped,$(FLOW_DIR)/smb_top.pins)
 	$(call run_stage,smb_top,check_floorplan,\

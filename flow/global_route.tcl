@@ -11,13 +11,14 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $build/reports
 
 # routing layers
-# The partition routes on M1 to M6, and M1 is left to the cells' own pins as the platform does.
-# After placement M2 and M3 carried about 21% and M6 about 32%, so only M2 keeps a large reserve for pin
-# access, which the detailed router needs most.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# The partition routes on M1 to M6 and the top on M1 to M7, and M1 is left to the cells' own pins as the
+# platform does. After placement M2 and M3 carried about 21% and M6 about 32%, so only M2 keeps a large
+# reserve for pin access, which the detailed router needs most.
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M6 0.20
+set_global_routing_layer_adjustment M4-$top_layer 0.20
 
 # first route
 utl::teeStringBegin
@@ -25,17 +26,17 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 set route_log [utl::teeStringEnd]
 
 # repair on global route parasitics
-# Extraction after routing read up to 36 ps over the 320 ps slew limit on 16 long nets that were clean
-# here, so the repair keeps a margin.
+# Extraction after routing read up to 36 ps over the 320 ps slew limit on nets that were clean here, and
+# 7 ps over with a 15 ps margin, so the repair keeps 25 ps.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -max_utilization 72
-repair_timing -hold -hold_margin 10 -max_utilization 72
+repair_timing -hold -hold_margin 15 -max_utilization 72
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
@@ -56,34 +57,37 @@ foreach {line value} [regexp -all -inline {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/
 }
 
 # M6 over the macro band
-set m6 [[ord::get_db_tech] findLayer M6]
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
+# Only the partition has SRAMs under M6. The top can route over its partitions on M7 alone.
 set band [open $reports/grt_m6_band.rpt w]
 puts $band "total overflow $overflow"
-foreach inst $macros {
-  set box [$inst getBBox]
-  set center [expr {([$box xMin] + [$box xMax]) / 2}]
-  set crossing 0
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      if {[$guide getLayer] ne $m6} continue
-      set guide_box [$guide getBox]
-      if {[$guide_box xMin] < $center && [$guide_box xMax] > $center \
-            && [$guide_box yMax] > [$box yMin] && [$guide_box yMin] < [$box yMax]} {
-        incr crossing
-        break
-      }
+if {$top eq "smb_partition"} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
     }
   }
-  set tracks [expr {[$box getDY] / [$m6 getPitch]}]
-  puts $band [format "%-50s x %7.2f um  M6 nets %4d of %4d tracks over the macro (%.0f %%)" [$inst getName] \
-                [expr {double($center) / $dbu}] $crossing $tracks [expr {100.0 * $crossing / $tracks}]]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set crossing 0
+    foreach net [$block getNets] {
+      foreach guide [$net getGuides] {
+        if {[$guide getLayer] ne $m6} continue
+        set guide_box [$guide getBox]
+        if {[$guide_box xMin] < $center && [$guide_box xMax] > $center \
+              && [$guide_box yMax] > [$box yMin] && [$guide_box yMin] < [$box yMax]} {
+          incr crossing
+          break
+        }
+      }
+    }
+    set tracks [expr {[$box getDY] / [$m6 getPitch]}]
+    puts $band [format "%-50s x %7.2f um  M6 nets %4d of %4d tracks over the macro (%.0f %%)" [$inst getName] \
+                  [expr {double($center) / $dbu}] $crossing $tracks [expr {100.0 * $crossing / $tracks}]]
+  }
 }
 close $band
 

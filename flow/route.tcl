@@ -7,7 +7,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # This OpenROAD takes the layer range from set_routing_layers, and refuses -bottom_routing_layer and
 # -top_routing_layer (DRT-0509).
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/5_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 

@@ -14,7 +14,7 @@ proc read_physical_views {} {
     read_lef $platform/lef/$macro.lef
   }
   if {$::env(LEVEL) eq "smb_top"} {
-    read_lef $::env(PARTITION_DIR)/smb_partition.lef
+    read_lef $::env(PARTITION_VIEWS)/smb_partition.lef
   }
 }
 
@@ -36,7 +36,7 @@ proc read_timing_views {corners} {
       read_liberty -corner $corner $lib_dir/$macro.lib
     }
     if {$::env(LEVEL) eq "smb_top"} {
-      read_liberty -corner $corner $::env(PARTITION_DIR)/smb_partition_$corner.lib
+      read_liberty -corner $corner $::env(PARTITION_VIEWS)/smb_partition_$corner.lib
     }
   }
 }

@@ -18,6 +18,7 @@ lefdef.read_lef_with_def = False
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lef_files += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x64", "fakeram_256x128")]
+lef_files += [path for path in extra_lef.split() if path] if "extra_lef" in globals() else []
 lefdef.lef_files = lef_files
 
 layout = pya.Layout()
@@ -30,6 +31,12 @@ for cell in layout.each_cell():
         cell.clear()
 for flavor in ("R", "L", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"))
+
+# hardened blocks from their own GDS, whose library cells are the same as those read above
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in (extra_gds.split() if "extra_gds" in globals() else []):
+    layout.read(path, block_options)
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu

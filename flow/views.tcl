@@ -14,8 +14,8 @@ rename flow_set_driving_cell set_driving_cell
 
 estimate_parasitics -placement
 write_timing_model -library_name smb_partition_$corner -cell_name smb_partition \
-  $build/smb_partition_$corner.lib
+  $::env(VIEWS_DIR)/smb_partition_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/smb_partition.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/smb_partition.lef
 }

@@ -78,5 +78,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# MBIST runs every macro, which makes it the peak of the two workloads (scripts/ir_drop.py measures both)
 [power]
-workload = "test=workload"
+workload = "test=mbist"

@@ -592,11 +592,12 @@ module smb_tb;
     cycle++;
   end
 
-  // no chain is stitched in the RTL
+  // scan_out is tied low in the RTL and follows the last flop of each chain once the flow has stitched
+  // them, so the bench only requires it to be known. The chains themselves are shifted by their own script.
   bit scan_out_reported = 0;
 
   always @(negedge clk) begin
-    if (monitor_on && scan_out !== '0 && !scan_out_reported) begin
+    if (monitor_on && $isunknown(scan_out) && !scan_out_reported) begin
       fail($sformatf("scan_out is %h", scan_out));
       scan_out_reported = 1;
     end

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+import argparse
+
+# the top's M8 and M9 straps (flow/floorplan.tcl): each net every 50 um, VSS 25 um from VDD
+PITCH = 50.0
+OFFSET = {"VDD": 12.5, "VSS": 37.5}
+
+# A bump pad is about 16 um across, so its current enters the strap under it over that length and not at
+# one point, which would read several times the drop of a real bump on the thin M9.
+PAD = 16.0
+POINTS = 5
+
+
+def bump_points(net, width, height):
+    points = []
+    x = OFFSET[net]
+    while x < width:
+        y = OFFSET[net]
+        while y < height:
+            for k in range(POINTS):
+                point_y = y - PAD / 2 + k * PAD / (POINTS - 1)
+                if 0.0 < point_y < height:
+                    points.append((x, point_y))
+            y += PITCH
+        x += PITCH
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("width", type=float, help="die width in um")
+    parser.add_argument("height", type=float, help="die height in um")
+    parser.add_argument("--format", choices=["toml", "list"], default="toml")
+    arguments = parser.parse_args()
+
+    for net in ("VDD", "VSS"):
+        points = bump_points(net, arguments.width, arguments.height)
+        if arguments.format == "toml":
+            entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
+            print(f"sources.{net} = [{entries}]")
+        else:
+            for x, y in points:
+                print(f"{net} M9 {x:.3f} {y:.3f}")
+
+
+if __name__ == "__main__":
+    main()

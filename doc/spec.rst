@@ -239,6 +239,47 @@ scan segment. Read requests go straight from the west pins to the
 partition's input register through about 100 ps of strip. The east strip
 holds only the output port buffers.
 
+Clock trees
+-----------
+
+Each partition builds its own ``clk`` tree of BUFx12 buffers. The tree
+builder leaves the leaves near the trunk early, so every early leaf buffer
+gets one or two BUFx12 stages ahead of it until all leaves lie within a few
+picoseconds of the latest one. The branch buffers above the leaves are kept
+3 um apart along the rails, because two of them on one rail segment gave a
+local supply drop three times the partition's share. The six macro clock
+pins are not sinks of the tree. Each macro gets its own buffer beside its
+clock pin, fed from the point of the free-running tree that clocks the pin
+70 ps ahead of the mean register arrival at SS (window 50 to 95 ps). Buffer
+delay at FF is about 0.6 of that at SS, so the advance there is about 45 ps,
+which covers most of the macros' 50 ps hold against registers clocked at
+the mean. The mean register arrival of the routed partition at each corner
+is written beside its timing views.
+
+The top's tree serves only its own registers and lockup latches. The
+partitions' ``clk`` pins hang on a separate spine in the west strip: buffers
+at the midpoint of the column, of each half and of each pair of partitions,
+with repeaters every 60 um, so that every partition pin sees the same wire
+and the same number of stages. The top's tree is then delayed by BUFx4f
+stages between the ``clk`` port and its root until its mean register
+arrival equals the partitions' pin arrival plus their own mean insertion
+delay. Skew across both levels is the spread of the top's registers and of
+each partition's registers around that common mean.
+
+Power grid
+----------
+
+Standard cell rows have M1 and M2 rails. The partition has M5 straps of
+0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, and its M6
+straps are its power pins. The macros' M4 rails join the M5 straps that
+cross them. The top repeats the M5 and M6 straps in the west and east
+strips, adds M7 straps of 0.544 um every 10.8 um that drop onto the
+partitions' M6 pins, and carries M8 and M9 straps of 1.6 um for each supply
+every 50 um, 25 um apart. Bumps sit on the M9 straps at a 50 um pitch for
+each supply, with VSS offset by half a pitch in both directions from VDD, so
+that the two supplies alternate in a checkerboard. Each bump is modelled as
+a group of source points along 16 um of its strap, the size of its pad.
+
 Budgets
 -------
 

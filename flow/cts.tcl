@@ -57,68 +57,7 @@ spread_clock_buffers {clkbuf_[0-9]*}
 estimate_parasitics -placement
 
 # leaf balancing
-# The tree builder leaves the leaves near the trunk up to 60 ps early against those at the ends of the
-# partition. Each early leaf buffer gets BUFx12 stages ahead of it until every leaf lies within
-# leaf_tolerance of the latest one.
-proc leaf_arrivals {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set leaves [dict create]
-  dict for {pin corners} $pins {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} continue
-    set inst [$driver getInst]
-    if {![string match BUFx12* [[$inst getMaster] getName]]} continue
-    dict lappend leaves $inst [dict get $corners ss]
-  }
-  set means {}
-  dict for {inst times} $leaves {
-    dict set means $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
-}
-
-set stage_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set stage_delay    20e-12
-set leaf_tolerance 6e-12
-set stage_index 0
-set touched {}
-set latest ""
-for {set round 0} {$round < 4} {incr round} {
-  set leaves [leaf_arrivals]
-
-  # stage delay as measured on the leaves of the last round
-  set measured {}
-  foreach {inst before stages} $touched {
-    lappend measured [expr {([dict get $leaves $inst] - $before) / $stages}]
-  }
-  if {[llength $measured] > 0} {
-    set stage_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
-  }
-
-  # the latest leaf of the built tree stays the reference, since a stage can overshoot by a few ps
-  if {$latest eq ""} {
-    set latest [tcl::mathfunc::max {*}[dict values $leaves]]
-  }
-  set touched {}
-  set inserted 0
-  dict for {inst mean} $leaves {
-    set gap [expr {$latest - $mean}]
-    if {$gap <= $leaf_tolerance} continue
-    set stages [expr {min(2, max(1, int(round($gap / $stage_delay - 0.25))))}]
-    for {set i 0} {$i < $stages} {incr i} {
-      insert_stage $inst $stage_master clock_balance_$stage_index
-      incr stage_index
-      incr inserted
-    }
-    lappend touched $inst $mean $stages
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $leaves]] - [tcl::mathfunc::min {*}[dict values $leaves]]}]
-  puts [format "leaf balancing round %d: leaf spread %.1f ps, stage delay %.1f ps, %d stages" $round \
-          [expr {$spread * 1e12}] [expr {$stage_delay * 1e12}] $inserted]
-  if {$inserted == 0} break
-}
+balance_leaves clk
 
 # tree taps for the macros
 # Every macro gets its own BUFx12 beside its clock pin, fed from the tree net that puts the pin sram_advance

@@ -35,8 +35,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -max_utilization 72
-repair_timing -hold -hold_margin 15 -max_utilization 72
+# the partitions fill 86% of the top's core
+set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
+repair_timing -setup -skip_last_gasp -max_utilization $max_utilization
+repair_timing -hold -hold_margin 15 -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

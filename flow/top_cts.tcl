@@ -45,6 +45,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 spread_clock_buffers {clkbuf_[0-9]*}
 estimate_parasitics -placement
+balance_leaves clk
+balance_leaves ring_clk
 
 # partition spine
 # Three levels of buffers at the midpoints of the column, its halves and its pairs give every partition
@@ -96,30 +98,40 @@ proc spine {parent_net parent_y insts} {
   spine $net $y [lrange $insts $half end]
 }
 
-# the spine hangs on the port net ahead of the register tree's root, which gets the delay stages
-set register_root_net [odb::dbNet_create $block register_clock_root_net]
-$register_root_net setSigType CLOCK
-foreach iterm [$clock_port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $register_root_net
-}
+# delay stages
+# A stage takes over every load of a clock net, so repeated calls on one net build a chain from its
+# driver. The stages are small buffers placed beside the port, where they draw little current.
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set delay_stage [odb::dbInst_create $block $delay_master register_clock_delay_0]
-[$delay_stage findITerm A] connect $clock_port_net
-[$delay_stage findITerm Y] connect $register_root_net
-$delay_stage setLocation [expr {round(4.0 * $dbu)}] $port_y
-$delay_stage setPlacementStatus PLACED
-set delay_stages [list $delay_stage]
+set delay_index 0
+proc delay_stage {net x y} {
+  global block delay_master delay_index
+  set stage [odb::dbInst_create $block $delay_master clock_delay_$delay_index]
+  set output [odb::dbNet_create $block clock_delay_net_$delay_index]
+  incr delay_index
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $output
+  $stage setLocation [expr {round($x)}] [expr {round($y)}]
+  $stage setPlacementStatus PLACED
+}
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The register tree hangs on its own net behind one delay stage, and the spine on the port net ahead of it.
+lassign [port_location clk] port_x port_y
+delay_stage $clock_port_net [expr {4.0 * $dbu}] $port_y
+set register_root_net [[[$block findInst clock_delay_0] findITerm Y] getNet]
 spine $clock_port_net $port_y $partitions
 detailed_placement
 estimate_parasitics -placement
 
-# balance
-# Each round adds delay stages ahead of the register tree, or ahead of the spine when the registers are
-# late, until the mean register arrival at SS meets the partition pins' arrival plus the partition's own
-# insertion delay within balance_tolerance.
 # The search keeps no clock arrival at a block's clk pin, so it is read from the launch clock path of a
 # report through the pin.
 proc partition_arrival {inst corner} {
@@ -151,8 +163,8 @@ proc partition_registers_mean {corner insertion} {
 }
 
 # the partitions' clk pins carry timing checks in their model, so they are kept out of the register mean
-proc top_registers {corner} {
-  lassign [::clock_arrival::measure clk] clock_name register_pins register_mean
+proc top_registers {clock corner} {
+  lassign [::clock_arrival::measure $clock] clock_name register_pins register_mean
   set times {}
   dict for {pin corners} $register_pins {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
@@ -160,57 +172,77 @@ proc top_registers {corner} {
   }
   return $times
 }
-proc top_mean {corner} {
-  set times [top_registers $corner]
+proc top_mean {clock corner} {
+  set times [top_registers $clock $corner]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set balance_tolerance 6e-12
-set stage_delay 20e-12
-set spine_delay_stages 0
-for {set round 0} {$round < 8} {incr round} {
-  set top_mean [top_mean ss]
-  set partition_mean [partition_registers_mean ss $partition_insertion_ss]
-  set gap [expr {$partition_mean - $top_mean}]
-  puts [format "balance round %d: top registers %.1f ps, partition registers %.1f ps, gap %.1f ps" $round \
-          [expr {$top_mean * 1e12}] [expr {$partition_mean * 1e12}] [expr {$gap * 1e12}]]
-  if {abs($gap) <= $balance_tolerance} break
-  set stages [expr {max(1, int(round(abs($gap) / $stage_delay)))}]
-  if {$gap > 0} {
-    # registers early: more stages between the port and the register tree
-    set last [lindex $delay_stages end]
+# Each round adds delay stages to the early side until the two means at SS lie within 6 ps. The gap is the
+# late side's mean less the early side's, and each side names the command that delays it by one stage.
+proc balance {name gap_command early_command late_command} {
+  set stage_delay 12e-12
+  for {set round 0} {$round < 8} {incr round} {
+    set gap [{*}$gap_command]
+    puts [format "%s balance round %d: gap %.1f ps" $name $round [expr {$gap * 1e12}]]
+    if {abs($gap) <= 6e-12} return
+    # three quarters of the estimate, so that the gap closes from one side
+    set stages [expr {max(1, int(round(0.75 * abs($gap) / $stage_delay)))}]
     for {set i 0} {$i < $stages} {incr i} {
-      set stage [odb::dbInst_create $block $delay_master register_clock_delay_[llength $delay_stages]]
-      set net [odb::dbNet_create $block register_clock_delay_net_[llength $delay_stages]]
-      $net setSigType CLOCK
-      set output [[$last findITerm Y] getNet]
-      [$last findITerm Y] disconnect
-      [$last findITerm Y] connect $net
-      [$stage findITerm A] connect $net
-      [$stage findITerm Y] connect $output
-      lassign [$last getLocation] x y
-      $stage setLocation [expr {$x + round(3.0 * $dbu)}] $y
-      $stage setPlacementStatus PLACED
-      lappend delay_stages $stage
-      set last $stage
+      if {$gap > 0} {
+        {*}$early_command
+      } else {
+        {*}$late_command
+      }
     }
-  } else {
-    # registers late: stages ahead of the spine root
-    set root [$block findInst partition_clock_spine_0]
-    for {set i 0} {$i < $stages} {incr i} {
-      insert_stage $root $delay_master partition_clock_delay_$spine_delay_stages
-      incr spine_delay_stages
+    detailed_placement
+    estimate_parasitics -placement
+    set moved [expr {abs([{*}$gap_command] - $gap)}]
+    if {$moved > 1e-12} {
+      set stage_delay [expr {$moved / $stages}]
     }
   }
-  detailed_placement
-  estimate_parasitics -placement
-
-  # measured stage delay for the next round
-  set moved [expr {abs(([partition_registers_mean ss $partition_insertion_ss] - [top_mean ss]) - $gap)}]
-  if {$moved > 1e-12} {
-    set stage_delay [expr {$moved / $stages}]
-  }
+  error "$name did not balance in eight rounds"
 }
+
+proc spine_delay {} {
+  global block delay_master delay_index
+  insert_stage [$block findInst partition_clock_spine_0] $delay_master clock_delay_$delay_index
+  incr delay_index
+}
+
+# top registers against the registers inside the partitions, which are late by their own insertion delay
+proc register_gap {} {
+  global partition_insertion_ss
+  return [expr {[partition_registers_mean ss $partition_insertion_ss] - [top_mean clk ss]}]
+}
+balance clk register_gap [list delay_stage $register_root_net [expr {6.0 * $dbu}] $port_y] spine_delay
+
+# ring_clk against clk
+# The tester drives both clocks from one source in shift mode, where the paths between the two domains
+# are timed for hold, so the ring tree gets the same insertion delay as the core registers.
+proc ring_gap {} {
+  return [expr {[top_mean clk ss] - [top_mean ring_clk ss]}]
+}
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+lassign [port_location ring_clk] ring_x ring_y
+proc remove_delay_stage {net} {
+  foreach iterm [$net getITerms] {
+    set stage [$iterm getInst]
+    if {![string match clock_delay_* [$stage getName]]} continue
+    set output [[$stage findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $net
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    return
+  }
+  error "no delay stage left on [$net getName]"
+}
+balance ring_clk ring_gap [list delay_stage $ring_port_net $ring_x [expr {$ring_y - 6.0 * $dbu}]] \
+  [list remove_delay_stage $ring_port_net]
 
 # port budgets against the built tree
 set ::clock_tree_built 1
@@ -218,9 +250,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # timing repair, SS setup and FF hold
+# The partitions fill 86% of the top's core, so the utilization limit of the repairs is set above that and
+# the west strip's own density is left to the placer's legalization.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -skip_last_gasp -max_utilization 70
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_timing -setup -skip_last_gasp -max_utilization 97
+repair_timing -hold -hold_margin 15 -max_utilization 97
 detailed_placement
 check_placement -verbose
 global_connect
@@ -235,11 +269,11 @@ foreach corner {ss ff} {
   set report [open $::env(PARTITION_VIEWS)/smb_partition_${corner}_clock.rpt]
   regexp {min ([0-9.]+) max ([0-9.]+)} [gets $report] -> inside_min inside_max
   close $report
-  set times [top_registers $corner]
+  set times [top_registers clk $corner]
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   puts $clock_report [format "%s top registers %d: min %.1f max %.1f mean %.1f ps" $corner [llength $times] \
-                        [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {[top_mean $corner] * 1e12}]]
+                        [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {[top_mean clk $corner] * 1e12}]]
   foreach inst $partitions {
     set pin [partition_arrival $inst $corner]
     set inside_low  [expr {$pin + $inside_min * 1e-12}]

@@ -51,16 +51,17 @@ if {$top eq "smb_partition"} {
     }
   }
 
-  # every DFFHQNx1 becomes an SDFHx1 at placement, repair adds buffers in proportion to the logic,
-  # and taps take a fixed share of each row
+  # every DFFHQNx1 becomes an SDFHx1 at placement, repair adds buffers in proportion to the logic, the
+  # clock tree and the hold buffers in proportion to the flops, and taps take a fixed share of each row
   set scan_growth [expr {$flop_count * ([master_area [$db findMaster SDFHx1_ASAP7_75t_R]] \
                                         - [master_area [$db findMaster DFFHQNx1_ASAP7_75t_R]])}]
   set repair_growth [expr {$cell_area * $::env(REPAIR_GROWTH)}]
+  set clock_growth  [expr {$flop_count * $::env(CLOCK_HOLD_AREA)}]
   set tap_share   $::env(TAP_SHARE)
   set utilization $::env(CORE_UTILIZATION)
   set rows        $::env(PARTITION_ROWS)
   set core_height [expr {$rows * $row_height}]
-  set core_area   [expr {($cell_area + $scan_growth + $repair_growth + $macro_area) / ($utilization - $tap_share)}]
+  set core_area   [expr {($cell_area + $scan_growth + $repair_growth + $clock_growth + $macro_area) / ($utilization - $tap_share)}]
   set width       [expr {ceil($core_area / $core_height / $block_grid) * $block_grid}]
 
   # The core sits one row above the die edge and the die height is a whole number of M6 tracks.
@@ -119,17 +120,18 @@ if {$top eq "smb_partition"} {
   place_macro -macro_name [lindex $descriptor_macros 1] -location [list $x $south] -orientation R0 -exact
 
   # data macros mirrored so their pins face the channel east of each
-  set x [expr {$x + $descriptor_width}]
+  # The first clears the descriptor column. Each next one snaps down to the site grid, so that no channel
+  # grows past channel_width.
+  set x [snap [expr {ceil(($x + $descriptor_width) / $site_grid - 1e-6) * $site_grid}] $site_grid]
   foreach name $data_macros {
-    set x [snap [expr {ceil($x / $site_grid - 1e-6) * $site_grid}] $site_grid]
     place_macro -macro_name $name -location [list $x $south] -orientation MY -exact
-    set x [expr {$x + $data_width + $channel_width}]
+    set x [snap [expr {$x + $data_width + $channel_width}] $site_grid]
   }
 
   puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" $width $height \
                   $width $core_height $rows]
-  puts $report [format "cell area %.1f um2, scan growth %.1f um2 (%d flops), repair allowance %.1f um2" \
-                  $cell_area $scan_growth $flop_count $repair_growth]
+  puts $report [format "cell area %.1f um2, scan growth %.1f um2 (%d flops), repair allowance %.1f um2, clock and hold allowance %.1f um2" \
+                  $cell_area $scan_growth $flop_count $repair_growth $clock_growth]
   puts $report [format "macro area %.1f um2" $macro_area]
   puts $report [format "west zone %.3f um, channels %.3f um, east zone %.3f um" \
                   $west_zone $channel_width $east_zone]

@@ -21,9 +21,11 @@ TOP_RTL       := $(sort $(wildcard rtl/top/*.sv))
 CLOCK_PERIOD_PS ?= 1000
 
 # floorplan
+# The clock tree and hold buffers of the first routed partition took 0.21 um2 for each flop.
 CORE_UTILIZATION ?= 0.53
 TAP_SHARE        ?= 0.005
 REPAIR_GROWTH    ?= 0.05
+CLOCK_HOLD_AREA  ?= 0.21
 PARTITION_ROWS   ?= 320
 CHANNEL_WIDTH    ?= 12.0
 
@@ -35,7 +37,7 @@ TOP_SDC       ?= $(firstword $(wildcard constraints/smb_top/flow.sdc) $(TOP_DIR)
 PARTITION_SDC_FILES := $(wildcard constraints/smb_partition/*.sdc)
 TOP_SDC_FILES       := $(wildcard constraints/smb_top/*.sdc)
 
-export FLOW_HOME FLOW_DIR PARTITION_DIR PARTITION_VIEWS CLOCK_PERIOD_PS CORE_UTILIZATION TAP_SHARE REPAIR_GROWTH PARTITION_ROWS \
+export FLOW_HOME FLOW_DIR PARTITION_DIR PARTITION_VIEWS CLOCK_PERIOD_PS CORE_UTILIZATION TAP_SHARE REPAIR_GROWTH CLOCK_HOLD_AREA PARTITION_ROWS \
        CHANNEL_WIDTH PLACE_DENSITY
 
 # arguments: level, stage name, command. The wall time of each stage goes to logs/runtime.txt.

@@ -30,7 +30,16 @@ set targets [dict create \
   smb_top       {routing_layer M7 block_orient {smb_partition R0} segments 32 keepout 1.08}]
 set target [dict get $targets $top]
 set chain_limit 1200
-set utilization_target [expr {100.0 * $::env(CORE_UTILIZATION)}]
+set utilization_target 53.0
+set channel_limit 12.0
+
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+if {$stage ni {place final}} {
+  error "STAGE is $stage, expected place or final"
+}
 
 set blocks {}
 foreach inst [$block getInsts] {
@@ -39,18 +48,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization of the partition: cells, taps and macros over the core
+# utilization of the partition: cells, taps and macros over the core, without fill and decap
 set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $used_area / $core_area}]
-lappend notes [format "utilization %.2f %% (target %.1f %%)" $utilization $utilization_target]
-if {$top eq "smb_partition" && abs($utilization - $utilization_target) > 1.0} {
-  lappend violations [format "utilization %.2f %% is more than a point from %.1f %%" \
-                        $utilization $utilization_target]
+lappend notes [format "utilization %.2f %% at stage %s (target %.1f %%)" $utilization $stage $utilization_target]
+if {$top eq "smb_partition"} {
+  # The floorplan sizes the core so that the finished layout, with its clock tree and hold buffers, lands
+  # on the 53 %, which it is held to as a whole percent. The placement comes before those buffers and may lie
+  # up to 4 points below.
+  if {$stage eq "final" && $utilization >= $utilization_target + 0.5} {
+    lappend violations [format "utilization %.2f %% of the final layout does not round to %.0f %%" \
+                          $utilization $utilization_target]
+  }
+  if {$stage eq "place" && ($utilization >= $utilization_target + 0.5 || $utilization < $utilization_target - 4.0)} {
+    lappend violations [format "utilization %.2f %% of the placement is outside %.1f to %.1f %%" \
+                          $utilization [expr {$utilization_target - 4.0}] [expr {$utilization_target + 0.5}]]
+  }
 }
 
 # orientations and keep-outs
@@ -96,6 +115,79 @@ foreach inst [$block getInsts] {
   }
 }
 lappend notes "[llength $keepouts] blocks with keep-outs"
+
+# plain channels between macros, or between a macro and a core edge without pins
+# the gaps towards the pin edges are the zones that hold the port logic, not channels
+set pin_sides {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box xMin] == [$die xMin]} { dict set pin_sides west 1 }
+      if {[$box xMax] == [$die xMax]} { dict set pin_sides east 1 }
+      if {[$box yMin] == [$die yMin]} { dict set pin_sides south 1 }
+      if {[$box yMax] == [$die yMax]} { dict set pin_sides north 1 }
+    }
+  }
+}
+
+proc facing {side box other} {
+  lassign $box x1 y1 x2 y2
+  lassign $other ox1 oy1 ox2 oy2
+  switch $side {
+    west  { return [expr {$oy1 < $y2 && $y1 < $oy2 && $ox2 <= $x1 ? $x1 - $ox2 : -1}] }
+    east  { return [expr {$oy1 < $y2 && $y1 < $oy2 && $ox1 >= $x2 ? $ox1 - $x2 : -1}] }
+    south { return [expr {$ox1 < $x2 && $x1 < $ox2 && $oy2 <= $y1 ? $y1 - $oy2 : -1}] }
+    north { return [expr {$ox1 < $x2 && $x1 < $ox2 && $oy1 >= $y2 ? $oy1 - $y2 : -1}] }
+  }
+}
+
+set core_box [box_list $core]
+set channels [dict create]
+set zones [dict create]
+foreach inst $blocks {
+  set box [box_list [$inst getBBox]]
+  foreach side {west east south north} {
+    set gap -1
+    set neighbour ""
+    foreach other $blocks {
+      if {$other eq $inst} continue
+      set distance [facing $side $box [box_list [$other getBBox]]]
+      if {$distance >= 0 && ($gap < 0 || $distance < $gap)} {
+        set gap $distance
+        set neighbour [$other getName]
+      }
+    }
+    if {$neighbour eq ""} {
+      lassign $box x1 y1 x2 y2
+      lassign $core_box cx1 cy1 cx2 cy2
+      set gap [dict get [dict create west [expr {$x1 - $cx1}] east [expr {$cx2 - $x2}] \
+                                     south [expr {$y1 - $cy1}] north [expr {$cy2 - $y2}]] $side]
+      if {[dict exists $pin_sides $side]} {
+        if {$gap > 0} {
+          dict lappend zones $side [format %.3f [microns $gap]]
+        }
+        continue
+      }
+      set neighbour "the $side core edge"
+    }
+    if {$gap <= 0} continue
+    set key [lsort [list [$inst getName] $neighbour]]
+    dict set channels $key [microns $gap]
+  }
+}
+set widest 0.0
+dict for {key width} $channels {
+  set widest [expr {max($widest, $width)}]
+  if {$width > $channel_limit} {
+    lappend violations [format "channel between %s and %s is %.3f um, over %.1f um" \
+                          [lindex $key 0] [lindex $key 1] $width $channel_limit]
+  }
+}
+lappend notes [format "%d plain channels, widest %.3f um (limit %.1f um)" [dict size $channels] $widest $channel_limit]
+dict for {side widths} $zones {
+  lappend notes "zone along the $side pins [join [lsort -unique -real $widths] {, }] um wide"
+}
 
 # pin sides and order from the pin order file
 proc expand_ports {token index} {

@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 6
 include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
+include flow/signoff.mk
 include tests/four_state/four_state.mk
 
 .PHONY: ci model-test function mutants early-partition early-top

@@ -273,9 +273,9 @@ Standard cell rows have M1 and M2 rails. The partition has M5 straps of
 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, and its M6
 straps are its power pins. The macros' M4 rails join the M5 straps that
 cross them. The top repeats the M5 and M6 straps in the west and east
-strips, adds M7 straps of 0.544 um every 10.8 um that drop onto the
-partitions' M6 pins, and carries M8 and M9 straps of 1.6 um for each supply
-every 50 um, 25 um apart. Bumps sit on the M9 straps at a 50 um pitch for
+strips, adds M7 straps of 0.544 um every 5.4 um that drop onto the
+partitions' M6 pins, and carries M8 and M9 straps of 5 um for each supply
+every 50 um, 25 um apart (VSS centred at 12.5 um, VDD at 37.5 um). Bumps sit on the M9 straps at a 50 um pitch for
 each supply, with VSS offset by half a pitch in both directions from VDD, so
 that the two supplies alternate in a checkerboard. Each bump is modelled as
 a group of source points along 16 um of its strap, the size of its pad.
@@ -350,7 +350,9 @@ Sizes
 
 The partition outline follows from its synthesized area at 53%
 utilization, counted as standard cells and macros over the core, with the
-planned height of 86.4 um (320 rows of 0.27 um):
+planned height of 86.4 um (320 rows of 0.27 um). The utilization is met by
+the finished layout, so the core also holds the clock tree and the hold
+buffers:
 
 .. list-table::
    :header-rows: 1
@@ -363,22 +365,28 @@ planned height of 86.4 um (320 rows of 0.27 um):
      - 202
    * - repair allowance (5%)
      - 99
+   * - clock tree and hold buffers (0.21 um2 a flip-flop)
+     - 581
    * - six macros (2 x 16.72 x 42.0, 4 x 16.72 x 84.0)
      - 7,022
    * - total
-     - 9,300
+     - 9,881
 
-At 53% the core needs about 17,550 um2, and with the macro columns on the
-placement grid the core comes to 205.6 um by 86.4 um. The
-partition is therefore about 2.4 times as wide as tall, rather than the
-three times first estimated, because its cell area came out at 0.127 um2 a
-cell and 15,600 cells against the 22,000 estimated. The zones were trimmed to
-fit: the west zone is 30.7 um, each of the four channels 12.0 um and the east
-zone 43.4 um. The die is 86.72 um tall, so that the rails stay off the die
-edge and stacked partitions land on the top's M6 tracks.
+The allowance for the clock tree and hold buffers is the figure of the first
+routed partition with stitched chains (about 3,100 hold buffers and 700
+clock buffers). At 53%, less the tap share, the core needs about
+18,820 um2, and on the 1.728 um placement grid it comes to 219.5 um by
+86.4 um. The partition is therefore about 2.5 times as wide as tall, rather
+than the three times first estimated, because its cell area came out at
+0.127 um2 a cell and 15,600 cells against the 22,000 estimated. The zones were
+trimmed to fit: the west zone is 36.3 um and the east zone 51.6 um. The data
+macros are placed on the site grid from the west, each snapped down, so the
+channels are 11.8 um and never over 12 um. The die is 86.72 um tall, so that
+the rails stay off the die edge and stacked partitions land on the top's M6
+tracks.
 
-The top is 240.2 um by 693.8 um: a west strip of 29.4 um, the partition
-column of 205.6 um and an east strip of 5.2 um, with eight partitions of
+The top is 254.0 um by 693.8 um: a west strip of 29.4 um, the partition
+column of 219.5 um and an east strip of 5.2 um, with eight partitions of
 86.72 um stacked.
 
 After placement the partition has 16,869 cells and the top 19,707 of its

@@ -58,41 +58,73 @@ proc spread_clock_buffers {pattern} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set buffer_gap [expr {round(3.0 * $dbu)}]
-  for {set round 0} {$round < 3} {incr round} {
-    set rows [dict create]
-    foreach inst [large_clock_buffers $pattern] {
-      lassign [$inst getLocation] x y
-      dict lappend rows [expr {$y / $row_height}] [list $x [$inst getMaster] $inst]
-    }
-    # only the later of two crowded buffers moves, and each at most once a round
-    set moved 0
-    set moved_names [dict create]
-    dict for {row buffers} $rows {
-      foreach buffer [lsort -integer -index 0 $buffers] {
-        lassign $buffer x master inst
-        if {[dict exists $moved_names [$inst getName]]} continue
-        foreach neighbour_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-          if {![dict exists $rows $neighbour_row]} continue
-          foreach other [dict get $rows $neighbour_row] {
-            lassign $other other_x other_master other_inst
-            if {$other_inst eq $inst || $other_x < $x || ($other_x == $x && $neighbour_row < $row)} continue
-            if {[dict exists $moved_names [$other_inst getName]]} continue
-            if {$other_x - ($x + [$master getWidth]) < $buffer_gap} {
-              set moved_x [expr {$x + [$master getWidth] + $buffer_gap}]
-              $other_inst setLocation $moved_x [lindex [$other_inst getLocation] 1]
-              $other_inst setPlacementStatus PLACED
-              dict set moved_names [$other_inst getName] 1
-              incr moved
-            }
-          }
-        }
+  set core [$block getCoreArea]
+
+  # blocked areas: every macro with a 2 um margin
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set margin [expr {round(2.0 * $dbu)}]
+    lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+
+  # A buffer is crowded when another lies within buffer_gap along its own or an adjacent row. Each crowded
+  # buffer moves to the nearest free spot along its row, and is then held there as FIRM, so that the
+  # legalizer moves the cells around it and not the buffer back.
+  detailed_placement
+  set buffers [large_clock_buffers $pattern]
+  set moved 0
+  foreach inst $buffers {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set crowded 0
+    foreach other $buffers {
+      if {$other eq $inst} continue
+      lassign [$other getLocation] other_x other_y
+      if {abs($other_y - $y) <= $row_height && $other_x < $x + $width + $buffer_gap \
+            && $x < $other_x + [[$other getMaster] getWidth] + $buffer_gap} {
+        set crowded 1
+        break
       }
     }
-    detailed_placement
-    puts "clock buffer spacing round $round: $moved buffers moved"
-    if {$moved == 0} break
+    if {!$crowded} continue
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      set new_x [expr {$x + $step * ($width + $buffer_gap)}]
+      set new_x [expr {($new_x / $site_width) * $site_width}]
+      if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} continue
+      set free 1
+      foreach box $blocked {
+        lassign $box x1 y1 x2 y2
+        if {$new_x < $x2 && $new_x + $width > $x1 && $y < $y2 && $y + $row_height > $y1} {
+          set free 0
+          break
+        }
+      }
+      foreach other $buffers {
+        if {!$free} break
+        if {$other eq $inst} continue
+        lassign [$other getLocation] other_x other_y
+        if {abs($other_y - $y) <= $row_height && $other_x < $new_x + $width + $buffer_gap \
+              && $new_x < $other_x + [[$other getMaster] getWidth] + $buffer_gap} {
+          set free 0
+        }
+      }
+      if {$free} {
+        $inst setLocation $new_x $y
+        incr moved
+        break
+      }
+    }
   }
+  foreach inst $buffers {
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  puts "clock buffer spacing: [llength $buffers] buffers, $moved moved"
 }
 
 # leaf balancing

@@ -128,8 +128,10 @@ foreach inst $sram_pins {
   incr tap_index
 }
 
-# each round moves every tap by its measured error on legal placement
-for {set round 0} {$round < 4} {incr round} {
+# each round moves every tap by its measured error on legal placement, and every tap ends on the tree
+# net that gave its smallest error, since the last move is not measured
+set best [dict create]
+for {set round 0} {$round < 5} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] clock_name flop_pins flop_mean
@@ -138,9 +140,12 @@ for {set round 0} {$round < 4} {incr round} {
     lassign $tap inst buffer target pin_x pin_y
     set advance [expr {[dict get $flop_mean ss] - [sram_arrival $inst ss]}]
     set error [expr {$advance - $sram_advance}]
-    if {abs($error) > 5e-12} {
+    set input [$buffer findITerm A]
+    if {![dict exists $best $buffer] || abs($error) < [lindex [dict get $best $buffer] 1]} {
+      dict set best $buffer [list [$input getNet] [expr {abs($error)}]]
+    }
+    if {abs($error) > 5e-12 && $round < 4} {
       set target [expr {$target + $error}]
-      set input [$buffer findITerm A]
       $input disconnect
       $input connect [pick_tap $candidates $target $pin_x $pin_y]
     }
@@ -148,6 +153,13 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set taps $moved
 }
+dict for {buffer choice} $best {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $choice 0]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # port budgets against the built tree
 set ::clock_tree_built 1

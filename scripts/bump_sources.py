@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 
-# the top's M8 and M9 straps (flow/floorplan.tcl): each net every 50 um, VSS 25 um from VDD
+# strap centres of the top's M8 and M9 (flow/floorplan.tcl): each net every 50 um, VSS first
 PITCH = 50.0
-OFFSET = {"VDD": 12.5, "VSS": 37.5}
+OFFSET = {"VDD": 37.5, "VSS": 12.5}
 
 # A bump pad is about 16 um across, so its current enters the strap under it over that length and not at
 # one point, which would read several times the drop of a real bump on the thin M9.

@@ -10,6 +10,16 @@ set reports $build/reports
 set failures {}
 file delete -force $reports/place_failures.rpt
 
+# case analysis buffers
+# Every mode holds test_mode and the MBIST select by case analysis on these buffers' outputs, and the
+# repairs removed them as plain buffers, so they are kept from here to the final netlist.
+foreach name {u_test_mode_buf u_mbist_select_buf} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # constraints, failing on any that match nothing
 utl::teeStringBegin
 read_sdc $::env(SDC_FILE)

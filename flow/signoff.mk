@@ -46,10 +46,11 @@ check-four-state: $(PARTITION_DIR)/6_final.v $(TOP_DIR)/6_final.v
 	  --out $(CHECKS_DIR)/four_state
 
 # MBIST and the read latency on the final netlists, with the activity of both workloads for the IR check
+# (windows of bench cycles in the busy part of each run, as scripts/ir_drop.py expects them)
 NETLIST_BENCH_DIR := $(CHECKS_DIR)/netlist_bench
 check-netlist-bench: $(PARTITION_DIR)/6_final.v $(TOP_DIR)/6_final.v
 	python3 scripts/netlist_bench.py --top $(TOP_DIR)/6_final.v --partition $(PARTITION_DIR)/6_final.v \
-	  --test mbist --test workload --activity mbist 600 1600 --activity workload 1500 2500 \
+	  --test mbist --test workload --activity workload 700 1060 --activity mbist 2400 3400 \
 	  --jobs 4 --out $(NETLIST_BENCH_DIR)
 
 check-flat-timing: $(PARTITION_FINAL) $(TOP_FINAL)
@@ -57,9 +58,10 @@ check-flat-timing: $(PARTITION_FINAL) $(TOP_FINAL)
 	  --partition-netlist $(PARTITION_DIR)/6_final.v --partition-spef $(PARTITION_DIR)/6_final.spef \
 	  --out $(CHECKS_DIR)/flat_timing
 
-check-ir-drop: $(PARTITION_FINAL) $(TOP_FINAL) check-netlist-bench
+check-ir-drop: $(PARTITION_FINAL) $(TOP_FINAL) partition-abstract check-netlist-bench
 	python3 scripts/ir_drop.py --partition-odb $(PARTITION_DIR)/6_final.odb --partition-spef $(PARTITION_DIR)/6_final.spef \
 	  --partition-netlist $(PARTITION_DIR)/6_final.v --partition-views $(PARTITION_DIR) \
 	  --top-odb $(TOP_DIR)/6_final.odb --top-spef $(TOP_DIR)/6_final.spef --top-netlist $(TOP_DIR)/6_final.v \
-	  --vcd mbist=$(NETLIST_BENCH_DIR)/mbist.vcd --vcd workload=$(NETLIST_BENCH_DIR)/workload.vcd \
+	  --vcd mbist=$(NETLIST_BENCH_DIR)/activity_mbist_2400_3400.vcd \
+	  --vcd workload=$(NETLIST_BENCH_DIR)/activity_workload_700_1060.vcd \
 	  --scale 1.25 --out $(CHECKS_DIR)/ir_drop

@@ -41,15 +41,23 @@ def verdict(label, passed, detail):
 
 # the kit has verilog models for its rvt cells only. lvt and slvt cells have the same function,
 # so their models are made from the rvt ones by renaming, without the shared udps.
-def threshold_variants(kit, netlists, out):
+# a routed netlist clocks each flop through its own number of zero-delay buffers, so a flop deep in the tree
+# would take the new value of its neighbour. flop and latch outputs get 20 ps, standing in for clock-to-output.
+def netlist_cell_models(kit, netlists, out):
     text = "".join(name.read_text() for name in netlists)
-    suffixes = sorted(set(re.findall(r"\b\w+_ASAP7_75t_(SL|L)\b", text)))
+    suffixes = ["R"] + sorted(set(re.findall(r"\b\w+_ASAP7_75t_(SL|L)\b", text)))
     variants = []
     for suffix in suffixes:
         models = []
         for name in kit:
-            source = re.sub(r"^primitive\b.*?^endprimitive\b", "", name.read_text(), flags=re.MULTILINE | re.DOTALL)
-            models.append(source.replace("_ASAP7_75t_R", f"_ASAP7_75t_{suffix}"))
+            source = name.read_text()
+            if name.name.startswith("asap7sc7p5t_SEQ"):
+                source = re.sub(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #0.02 (\2, \3);", source,
+                                flags=re.MULTILINE)
+            if suffix != "R":
+                source = re.sub(r"^primitive\b.*?^endprimitive\b", "", source, flags=re.MULTILINE | re.DOTALL)
+                source = source.replace("_ASAP7_75t_R", f"_ASAP7_75t_{suffix}")
+            models.append(source)
         variant = out / f"asap7_cells_{suffix}.v"
         variant.write_text("".join(models))
         variants.append(variant)
@@ -97,7 +105,7 @@ def main():
     if missing:
         return verdict(label, False, "missing " + " ".join(missing))
     if args.netlist:
-        files = MODELS + kit + threshold_variants(kit, design_files, out) + design_files + [BENCH]
+        files = MODELS + netlist_cell_models(kit, design_files, out) + design_files + [BENCH]
 
     # compile
     image = out / f"{BENCH_TOP}.vvp"

@@ -33,7 +33,7 @@ SCAN_SETUP = 0b1010
 SHIFT_PERIOD = 10
 TCK_PERIOD = 20
 
-CHAIN_LINE = re.compile(r"^\s*(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)\s")
+CHAIN_LINE = re.compile(r"^\s*(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)\s+(\d+)\s+(\d+)\s")
 
 
 def verdict(passed, detail):
@@ -46,8 +46,24 @@ def read_chains(report):
     for line in report.read_text().splitlines():
         match = CHAIN_LINE.match(line)
         if match:
-            chains[int(match.group(1))] = int(match.group(4))
+            chains[int(match.group(1))] = tuple(int(match.group(column)) for column in (4, 5, 6))
     return chains
+
+
+# chain 4p+j of the top runs through segment j of partition p, so the top report's partition column must
+# repeat the partition report's lengths. a mismatch means that the netlists come from different scan runs.
+def check_levels(chains, segments):
+    problems = []
+    if not segments:
+        return ["partition report lists no chains"]
+    for chain, (flops, level, partition) in sorted(chains.items()):
+        segment = segments.get(chain % len(segments))
+        if flops != level + partition:
+            problems.append(f"chain {chain}: {flops} flops is not {level} + {partition}")
+        if segment is None or partition != segment[0]:
+            problems.append(f"chain {chain}: partition segment of {partition} against "
+                            f"{segment[0] if segment else 'none'} in the partition report")
+    return problems
 
 
 # The kit's models hand the clock edge through zero-delay gates, so a flop behind a clock gate sees its
@@ -210,6 +226,8 @@ def main():
     parser.add_argument("--top", default="build/smb_top/3_scan.v", help="stitched top netlist")
     parser.add_argument("--partition", default="build/smb_partition/3_scan.v", help="stitched partition netlist")
     parser.add_argument("--report", default="build/smb_top/reports/scan_chains.rpt", help="top chain report")
+    parser.add_argument("--partition-report", default="build/smb_partition/reports/scan_chains.rpt",
+                        help="partition chain report")
     parser.add_argument("--out", default="build/scan_sim", help="build folder")
     parser.add_argument("--margin", type=int, default=200, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -222,13 +240,21 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     netlists = [Path(args.top).resolve(), Path(args.partition).resolve()]
     report = Path(args.report).resolve()
+    partition_report = Path(args.partition_report).resolve()
     kit_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-    missing = [str(name) for name in MODELS + netlists + [report] + [kit_dir / kit_file for kit_file in KIT_FILES]
-               if not name.is_file()]
+    missing = [str(name) for name in MODELS + netlists + [report, partition_report]
+               + [kit_dir / kit_file for kit_file in KIT_FILES] if not name.is_file()]
     if missing:
         return verdict(False, "missing " + " ".join(missing))
 
+    # chain lengths from both reports
     chains = read_chains(report)
+    problems = check_levels(chains, read_chains(partition_report))
+    for line in problems:
+        print(line)
+    if problems:
+        return verdict(False, f"{len(problems)} disagreements between {report} and {partition_report}")
+    chains = {chain: columns[0] for chain, columns in chains.items()}
     ports = top_ports(netlists[0], "smb_top")
     scan_width = {name: width for _, width, name in ports}.get("scan_in", 0)
     if not chains or sorted(chains) != list(range(scan_width)):

@@ -105,8 +105,7 @@ module smb_top_x_tb;
   localparam int OUT_RING_OUT_VALID = 4;
   localparam int OUT_RING_OUT_DATA = 5;
   localparam int OUT_TDO = 6;
-  localparam int OUT_SCAN_OUT = 7;
-  localparam int OUTPUTS = 8;
+  localparam int OUTPUTS = 7;
 
   function automatic string output_name(int id);
     case (id)
@@ -116,8 +115,7 @@ module smb_top_x_tb;
       OUT_DENSE_DATA: return "dense_data";
       OUT_RING_OUT_VALID: return "ring_out_valid";
       OUT_RING_OUT_DATA: return "ring_out_data";
-      OUT_TDO: return "tdo";
-      default: return "scan_out";
+      default: return "tdo";
     endcase
   endfunction
 
@@ -176,11 +174,12 @@ module smb_top_x_tb;
   end
 
   // core outputs are launched on rising clk, so they are sampled on falling clk
+  // scan_out is not sampled: once the chains are stitched it follows the last flop of each chain, a data
+  // register without reset, as dense_data does while dense_valid is low
   always @(negedge clk) begin
     if (core_checked) begin
       sample(OUT_LOAD_READY, $isunknown(load_ready), $sformatf("%b", load_ready));
       sample(OUT_LOAD_PENDING, $isunknown(load_pending), $sformatf("%b", load_pending));
-      sample(OUT_SCAN_OUT, $isunknown(scan_out), $sformatf("%b", scan_out));
     end
     if (dense_checked) begin
       sample(OUT_DENSE_VALID, $isunknown(dense_valid), $sformatf("%b", dense_valid));

@@ -274,8 +274,9 @@ Standard cell rows have M1 and M2 rails. The partition has M5 straps of
 straps are its power pins. The macros' M4 rails join the M5 straps that
 cross them. The top repeats the M5 and M6 straps in the west and east
 strips, adds M7 straps of 0.544 um every 5.4 um that drop onto the
-partitions' M6 pins, and carries M8 and M9 straps of 5 um for each supply
-every 50 um, 25 um apart (VSS centred at 12.5 um, VDD at 37.5 um). Bumps sit on the M9 straps at a 50 um pitch for
+partitions' M6 pins, and carries M8 and M9 straps for each supply every
+50 um, 25 um apart, each a pair of 2 um straps 3 um apart (VSS centred at
+12.5 and 15.5 um, VDD at 37.5 and 40.5 um). Bumps sit on the M9 straps at a 50 um pitch for
 each supply, with VSS offset by half a pitch in both directions from VDD, so
 that the two supplies alternate in a checkerboard. Each bump is modelled as
 a group of source points along 16 um of its strap, the size of its pad.

@@ -227,11 +227,13 @@ if {$top eq "smb_partition"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   # Each net's M8 and M9 straps repeat at the 50 um bump pitch, VSS centred at 12.5 um and VDD at 37.5 um.
   # At 1.6 um and M7 every 10.8 um the west strip read 3.2% of drop at 1.25 times the MBIST power, against
-  # the top's 2.5%, so the straps are 5 um wide and M7 comes every 5.4 um. Signals above M7 are not routed,
-  # and over the partitions M7 carries almost none.
+  # the top's 2.5%. The layers allow at most 2 um, so each net gets a pair of 2 um straps 3 um apart, and
+  # M7 comes every 5.4 um. Signals above M7 are not routed, and over the partitions M7 carries almost none.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 5.0 -spacing 20.0 -pitch 50.0 -offset 12.5
-  add_pdn_stripe -grid core -layer M9 -width 5.0 -spacing 20.0 -pitch 50.0 -offset 12.5
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 15.5
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 15.5
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -88,5 +88,18 @@ sequence was found that shows it. It has not been proved equivalent.
 The uncovered lines are the MBIST sequencer's unused state code and the
 packer's drop counter for partition numbers at or above
 ``NUM_PARTITIONS``, which no 3-bit partition number reaches with 8
-partitions. Gate-level runs of the bench (sign-off's gatesim) have not been
-run yet.
+partitions. Both are now coverage exclusions in signoff/smb_top.toml, each
+with its reason, and CI runs the coverage check with the bench. With them,
+lines and branches come to 100% (final_checks.rst).
+
+The bench only requires ``scan_out`` to be known. The RTL ties it low, and
+once the flow has stitched the chains it follows the last flip-flop of each
+chain, which the chain shift script checks on its own.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b10392b, the last change to rtl/, and the first
+full pass of both levels to GDS was built from it. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, and is
+recorded here with that reason.

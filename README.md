@@ -73,15 +73,30 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's unit tests, `signoff run --only
-lock,design,bench` and the mutants on the top, the partition flow through
-placement with its floorplan check, and `signoff run --early` on the placed
-partition and on the top's synthesized netlist.
+lock,design,bench,coverage` and the mutants on the top, the partition flow
+through placement with its floorplan check, and `signoff run --early` on the
+placed partition and on the top's synthesized netlist.
+
+`make signoff` rebuilds both levels from the RTL to GDS, writes the hand-off
+views, runs `signoff run --record` on the partition and then on the top, and
+runs the project's own checks of the final layouts (flow/signoff.mk). It
+takes hours and runs outside CI. Every check runs even when an earlier one
+fails, and the target fails when any of them does.
 
 Flow stages, one script each in flow/, with databases in build/:
 
-    make partition-synth partition-floorplan partition-place partition-views
-    make top-synth top-floorplan top-place
+    make partition-synth partition-floorplan partition-place partition-scan
+    make partition-cts partition-global-route partition-route partition-final partition-abstract
+    make top-synth top-floorplan top-place top-scan
+    make top-cts top-global-route top-route top-final top-abstract
     make partition-check top-check
+
+The hand-off views are build/smb_top/6_final.gds (with the partitions'
+layout), build/smb_top/smb_top.lef and smb_top_{ss,tt,ff}.lib, the
+partition's build/smb_partition/smb_partition.lef and
+smb_partition_{ss,tt,ff}.lib, each level's 6_final.v, 6_final.spef and
+6_final.def, the constraints in constraints/ and the pin orders in
+flow/*.pins.
 
 ## Repository
 
@@ -93,6 +108,6 @@ Flow stages, one script each in flow/, with databases in build/:
 | model/ | Python reference model and the generator of tests/cases/ |
 | constraints/ | SDC for each level and mode |
 | flow/ | Yosys and OpenROAD scripts, pin orders, make rules |
-| scripts/ | floorplan and scan target check |
+| scripts/ | floorplan, scan, threshold-flavour, flat timing, IR drop and final-netlist checks |
 | signoff/ | sign-off configurations and the locked limits |
 | runs/ | run table, run records, layout pictures |

@@ -251,10 +251,13 @@ estimate_parasitics -placement
 
 # timing repair, SS setup and FF hold
 # The partitions fill 86% of the top's core, so the utilization limit of the repairs is set above that and
-# the west strip's own density is left to the placer's legalization.
+# the west strip's own density is left to the placer's legalization. Every west input register is held
+# against a reference register clocked 550 ps after the port, and 5% OCV on both clock paths costs up to
+# 95 ps of hold at SS there. The first try stopped at the default buffer budget after 6,440 hold buffers
+# for 2,836 endpoints, so the budget is raised.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_last_gasp -max_utilization 97
-repair_timing -hold -hold_margin 15 -max_utilization 97
+repair_timing -hold -hold_margin 15 -max_utilization 97 -max_buffer_percent 80
 detailed_placement
 check_placement -verbose
 global_connect

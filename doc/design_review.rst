@@ -154,8 +154,9 @@ Second review
      - The port budgets count from the mean clock arrival at the port
        registers, and the chip tree balances the insertion delay given in
        the timing model. The port registers must lie within 30 ps of the
-       mean. The flat timing script will report the insertion delay.
-     - sign-off clocks check, flat timing script (not built yet)
+       mean. The flat timing script (scripts/flat_timing.py) reports the
+       insertion delay of each level.
+     - sign-off clocks check, flat timing script
    * - R2-4
      - After a clear and a smaller reload, an old descriptor with good
        parity returns new bytes placed by an old bitmap.

@@ -36,5 +36,10 @@ left without reset still passed, because that flip-flop loads the known
 ``ring_in_valid`` in every ring cycle.
 
 The SRAM models start with random contents rather than unknown ones, so the
-check covers flip-flops only. The stitched and final netlists have not been
-run yet.
+check covers flip-flops only.
+
+On stitched netlists ``scan_out`` stayed unknown, because each partition's
+chain ends on a skid-buffer flip-flop without reset. ``scan_out`` is test
+data in functional mode, as ``dense_data`` is while ``dense_valid`` is low,
+so the bench no longer samples it. The runs on stitched and final netlists
+are in final_netlist_simulation.rst.

@@ -100,3 +100,33 @@ view and are estimates.
      - 0
      - 19,231
      - n/a
+   * - stitched partition, 205.6 um floorplan (first_full_pass.rst)
+     - partition
+     - GDS, full sign-off (FAIL: ir 0.60% VDD)
+     - +15.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 19,231
+     - n/a
+   * - run of record, clean clone (signoff_first_pass.rst)
+     - partition
+     - GDS, hand-off views, full sign-off: PASS
+     - +35.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 20,310
+     - 2,694 cells
+   * - run of record, clean clone (signoff_first_pass.rst)
+     - top
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -39.6 before repair
+     - -50.2
+     - -82.4 before repair
+     - n/a
+     - not routed
+     - about 19,700 before the tree
+     - n/a

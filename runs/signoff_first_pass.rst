@@ -1,0 +1,81 @@
+Sign-off, first pass
+====================
+
+The run of record was made in a clean clone of the repository with
+``make -j3 -k signoff SIGNOFF_JOBS=6``, after ``make top-final top-abstract
+partition-abstract`` had started the build there. The clone followed the
+repository by ``git pull`` while it ran, so stages were rebuilt where their
+inputs' content changed. The partition was built from commit 33bcc80 and
+signed off from a3fee78, whose changes touch neither the partition's flow
+nor its RTL.
+
+Partition
+---------
+
+``signoff run signoff/smb_partition.toml -j 6 --record`` gave::
+
+    SIGNOFF PASS smb_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. image:: first_full_pass/smb_partition_final.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result
+   * - setup slack, every mode, SS
+     - 0
+     - +35.0 ps
+   * - hold slack, every mode, FF
+     - 0
+     - +6.7 ps (+26.3 ps at SS)
+   * - clock skew over the registers
+     - 100 ps
+     - 53.0 ps, insertion 327 ps mean at SS
+   * - port register offset from the mean arrival
+     - 50 ps
+     - 17.5 ps at SS
+   * - static IR drop at the MBIST workload
+     - 0.4%
+     - VDD 0.283% (1.98 mV), VSS 0.361% (2.53 mV)
+   * - power, MBIST workload, TT
+     - none
+     - 22.7 mW, 17.0 mW of it in the macros (Liberty)
+   * - router violations, DRC
+     - 0
+     - 0 and 0 (21,329 markers in rules that stock blocks break too)
+   * - LVS (metal and vias traced to the cells' pins)
+     - pass
+     - pass
+   * - mutants, all and control
+     - 26 of 30, 14 of 20
+     - 90% and 95%
+   * - placed cells, utilization
+     - about 22,000, 53%
+     - 20,310 cells, 51.8%
+
+The drop is now spread over the grid. The worst points are a leaf balancing
+stage (VDD) and a branch buffer (VSS), both single buffers, where the stacked
+pairs of earlier runs read 4.2 to 7.9 mV.
+
+The partition's own checks on the same database: the floorplan check at
+stage ``final`` passed with 51.81% utilization and plain channels of
+11.792 um at most. The macro clock advance from the clock tree stage was 56
+to 79 ps for the data macros and 46 to 47 ps for the two descriptor macros,
+3 to 4 ps short of the 50 ps end of the window, at SS.
+
+Top
+---
+
+The top's clock tree stage stopped in hold repair on the first try against
+the routed partition's views::
+
+    [INFO RSZ-0046] Found 2836 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6440 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The balancing itself had closed (register gap -0.8 ps, ring tree -3.8 ps at
+SS). The same script on the trial partition views had left 4.4 ps of hold
+at FF after 160 buffers, so the new partition views move something that the
+balancing does not see.

@@ -9,57 +9,74 @@ and returns one dense block per cycle, eight cycles after the request. A
 register ring, a JTAG TAP, an MBIST sequencer and 32 scan chains serve
 integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 
-![placed partition](runs/trial_placement/smb_partition_place.png)
+![routed partition](runs/first_full_pass/smb_partition_final.png)
 
-The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement of both levels are in place; the clock tree,
-routing, GDS and the full sign-off run are open.
+The block is **not signed off**. The partition is routed and passes the
+whole of `signoff run` (SIGNOFF PASS, runs/signoff_first_pass.rst). The top
+has not been routed yet: its clock tree stage stopped in hold repair in the
+run of record, and the top's sign-off run and the project's own checks of
+the final top are open.
 
 ## Targets and results
 
+Figures of the run of record come from a clean clone of commit a3fee78
+(partition built from 33bcc80, whose later changes leave its flow and RTL
+alone). Figures that involve the SRAM macros rest on their typical-only
+timing view and are estimates.
+
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| read latency, every partition | at most 8 cycles, identical | 8, identical on all 8 | bench `workload` | 8fb1109 |
-| read bandwidth | 32 bytes per cycle per partition | 32.0 | bench `workload` | 8fb1109 |
-| MBIST March C-, all 48 macros | at most 3,000 cycles | 2,648 | bench `mbist` | 8fb1109 |
-| testbench, mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `--only mutants` | 8fb1109 |
-| coverage (lines, branches) | 90% | 99.5%, 99.4% | `--only coverage` | ab48e0c |
-| partition setup at SS after placement | WNS no worse than -50 ps | +96.5 ps, TNS 0 | trial placement | b75178b |
-| top's own setup at SS after placement | WNS no worse than -50 ps | +13.1 ps, TNS 0 | trial placement | b75178b |
-| partition utilization | 53% | 53.19% | trial placement | b75178b |
-| SLVT share | at most 32% of cells | 0% (partition and top) | trial placement | b75178b |
-| scan flip-flops per chain | at most 1,200, within 5% | 848 to 849 (0.12%), 54 lockup latches | scan stage trial | b75178b |
-| placed cells, whole block | about 190,000 | 154,356 (8 x 16,869 + 19,404) | trial placement | b75178b |
-| hold at FF, skew, IR drop, DRC, LVS | see the specification | not run yet | | |
-
-Figures that involve the SRAM macros rest on their typical-only timing view and
-are estimates. The run records are in runs/.
+| read latency, every partition | at most 8 cycles, identical | 8, identical on all 8 | bench `workload`, RTL and partition gatesim | a3fee78 |
+| read bandwidth | 32 bytes per cycle per partition | 32.0 | bench `workload` | a3fee78 |
+| MBIST March C-, all 48 macros | at most 3,000 cycles | 2,648 | bench `mbist` | a3fee78 |
+| mutants | 26 of 30, 14 of 20 in control | 90%, 95% (partition's draw) | partition sign-off | a3fee78 |
+| coverage (lines, branches) | 90% | 100%, 100% with two exclusions | `--only coverage` in CI | 33bcc80 |
+| partition setup, every mode, SS | 0 | +35.0 ps | partition sign-off | a3fee78 |
+| partition hold, every mode, FF | 0 | +6.7 ps | partition sign-off | a3fee78 |
+| partition clock skew | 100 ps | 53.0 ps | partition sign-off | a3fee78 |
+| partition static IR drop, MBIST workload | 0.4% | 0.361% (VSS), 0.283% (VDD) | partition sign-off | a3fee78 |
+| partition DRC, LVS, antennas | clean | 0 violations, pass, no antenna rules in the kit | partition sign-off | a3fee78 |
+| partition utilization, final | 53% | 51.8% | floorplan check, stage final | a3fee78 |
+| plain channels | at most 12 um | 11.79 um | floorplan check, stage final | a3fee78 |
+| SLVT share | at most 32% of cells | partition 0.18%, top 0.28% (placed) | scripts/check_vt_share.py | 880d8cb |
+| scan chains | 32, at most 1,200, within 5% | 848 to 849 (0.12%), 61 lockup latches | scan stage report | a3fee78 |
+| placed cells, whole block | about 190,000 | about 182,200 (8 x 20,310 + 19,712 placed at the top) | partition sign-off, top placement | a3fee78 |
+| core skew across both levels | 100 ps | open: not measured on a routed top | | |
+| top timing, IR drop, DRC, LVS | see the specification | open: top not routed | | |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model, the RTL of both
-levels, the self-checking testbench with its eleven runs, constraints for the
-four modes at both levels, and the flow through placement of both levels with
-a floorplan check.
+levels (frozen at b10392b, runs/verification.rst), the self-checking
+testbench with its eleven runs and coverage in CI, constraints for the four
+modes at both levels, scan stitching, and the partition from synthesis to
+its GDS and hand-off views, signed off.
 
 Open:
 
-- Clock trees, routing, GDS, the partition's hand-off views and the full
-  sign-off run at both levels. A first partition back-end trial
-  (runs/partition_backend_trial.rst) routed with no violations and passed
-  sign-off's timing in every mode (setup +45.0 ps, hold +5.7 ps), DRC, LVS,
-  power and layout checks, but failed IR drop (1.13% and 0.96% against 0.4%)
-  and max slew on 4 pins. Its scripts are not yet in the root Makefile, and
-  the top's back end has not been run.
-- Scan stitching (flow/scan.tcl) and its shift simulation passed on a trial
-  copy of both levels, but the clock tree stage does not read the stitched
-  database yet. The flat timing and IR-at-peak scripts are not written.
-- The whole block places about 154,400 cells against the planned 190,000,
-  with the partition count at its maximum of 8 (see doc/spec.rst, Sizes).
-- One control mutant survives in the partition's descriptor write buffer
-  (runs/verification.rst), with no port sequence found that shows it.
-- The netlist four-state check passed on the synthesized netlists only; the
-  stitched and final netlists are not run yet (runs/four_state.rst).
+- The top's back end. In the run of record its clock tree balanced the top's
+  registers to the partitions (gap under 1 ps at SS, estimated skew over
+  both levels 77 ps at SS and 68 ps at FF), but hold repair stopped at the
+  default buffer budget after 6,440 buffers, because every west input
+  register is held against a reference register that arrives about 550 ps
+  after the port. The budget is raised in 880d8cb, and the top has not been
+  routed since. A trial route of the top on older views had not converged
+  after an hour (12,068 violations after the first pass).
+- The project's own checks of the final layouts (flow/signoff.mk: flat
+  timing, IR drop at 1.25 times both workloads, testbench, scan shift and
+  four-state runs on the final netlists) need the routed top. Their trial
+  figures are in runs/ and the misses stand in signoff/pending.
+- On the top's trial clock tree the flat timing script read 127 ps of skew
+  at SS, about 48 ps more than the tree's own estimate, and -231 ps of setup
+  on scan paths from top lockup latches into the partitions
+  (runs/flat_timing.rst, runs/first_full_pass.rst).
+- The top's supply grid was widened after the IR script read 3.2% to 3.6%
+  on the placed top against its 2.5% share. It has not been measured since.
+- The two descriptor macros' clock advance is 46 to 47 ps, just outside the
+  50 to 95 ps window, at SS.
+- Two data-path mutants and one control mutant of the partition's draw
+  survive (runs/signoff_first_pass.rst), and the top's draw keeps one
+  survivor in the descriptor write buffer (runs/verification.rst).
 
 ## Building and testing
 

@@ -390,11 +390,11 @@ The top is 254.0 um by 693.8 um: a west strip of 29.4 um, the partition
 column of 219.5 um and an east strip of 5.2 um, with eight partitions of
 86.72 um stacked.
 
-After placement the partition has 16,869 cells and the top 19,707 of its
-own, so eight partitions give about 154,700 placed cells (the trial placement
-in runs/). ``NUM_PARTITIONS`` is 8, the largest allowed, which comes nearest
-the planned 190,000. The shortfall is left as it is, since every cell must
-serve the function.
+The routed partition has 20,310 cells, with its clock tree and about 2,700
+hold buffers, and the top 28,922 of its own after global route, about 6,400
+of them hold buffers on the west inputs. Eight partitions therefore give
+191,402 placed cells against the planned 190,000, with ``NUM_PARTITIONS`` at
+8, the largest allowed (runs/signoff_first_pass.rst).
 
 The flip-flop count follows from the scan target. The whole block holds
 8 x 2,766 + 5,018 = 27,146 scanned flip-flops, so 32 chains come to about 849

@@ -287,3 +287,36 @@ with a reset. Neither change has been made.
 The bench runs on the netlists are two-state, so they do not show unknown
 values, and they leave out timing. Only ``mbist``, ``workload`` and ``tap``
 were run on netlists here. The other eight bench runs were not run.
+
+Final partition netlist
+-----------------------
+
+The three scripts and the threshold-flavour count also ran on the routed
+partition of the run of record (signoff_first_pass.rst) under the top's
+stitched placement (3_scan.v, before its clock tree), with build/partial as
+the output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - netlist bench, mbist
+     - pass, mbist_cycles 2,648
+     - 34 s after the build
+   * - netlist bench, workload
+     - pass, read_latency_cycles 8, 32 bytes per cycle per partition
+     - 4 s
+   * - scan shift
+     - pass, 32 chains of 848 to 849 flip-flops, 1,049 shift cycles
+     - 675 s
+   * - four-state
+     - pass, every control output known over 2,000 cycles
+     - 440 s
+   * - SLVT share
+     - pass, partition 0.18% (37 of 20,310), top 0.28% (55 of 19,712)
+     - under a minute
+
+The top's final netlist does not exist yet, so none of them has run on the
+final pair.

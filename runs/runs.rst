@@ -130,3 +130,13 @@ view and are estimates.
      - not routed
      - about 19,700 before the tree
      - n/a
+   * - run of record, second try with a larger buffer budget (signoff_first_pass.rst)
+     - top
+     - global route (detailed routing running)
+     - -45.6
+     - -60.4
+     - +1.8
+     - 0
+     - not routed
+     - 28,922
+     - n/a

@@ -79,3 +79,45 @@ The balancing itself had closed (register gap -0.8 ps, ring tree -3.8 ps at
 SS). The same script on the trial partition views had left 4.4 ps of hold
 at FF after 160 buffers, so the new partition views move something that the
 balancing does not see.
+
+With the buffer budget raised (880d8cb) the stage completed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS
+     - FF hold WNS
+     - other
+     - runtime
+   * - clock tree
+     - -39.6 ps (TNS -50.2)
+     - +14.4 ps
+     - 6,444 hold buffers; top registers 527.5 to 589.3 ps at SS (mean
+       544.6), skew over both levels estimated at 77.0 ps (SS) and 67.5 ps
+       (FF)
+     - 348 s
+   * - global route
+     - -45.6 ps (TNS -60.4)
+     - +1.8 ps
+     - no overflow, M5 47% and M7 39% used
+     - 938 s
+
+The setup misses are the half-cycle paths from the top's lockup latches,
+which open on the falling edge, into the first scan flip-flop of a
+partition, for example::
+
+    Startpoint: scan_lockup_28_1 (negative level-sensitive latch clocked by clk)
+    Endpoint: gen_partition[7].u_partition
+                                    -45.58   slack (VIOLATED)
+
+They are timed at 1 ns because the flow's constraints leave
+``scan_enable`` free, and the partition's timing model checks ``scan_in``
+without regard to it. In shift mode the same paths have 5 ns. Whether they
+need a fix, or a functional-mode exception with the case analysis as its
+proof, is open.
+
+Detailed routing of the top started at 16:08 with 14 threads and had not
+finished when this record was written, so the top's GDS, its sign-off run and
+the project's checks of the final top did not run. ``make signoff`` has
+therefore not completed.

@@ -13,9 +13,9 @@ integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 
 The block is **not signed off**. The partition is routed and passes the
 whole of `signoff run` (SIGNOFF PASS, runs/signoff_first_pass.rst). The top
-has not been routed yet: its clock tree stage stopped in hold repair in the
-run of record, and the top's sign-off run and the project's own checks of
-the final top are open.
+has passed its clock tree and global route in the run of record, but its
+detailed routing, its sign-off run and the project's own checks of the final
+top are open.
 
 ## Targets and results
 
@@ -38,9 +38,9 @@ timing view and are estimates.
 | partition DRC, LVS, antennas | clean | 0 violations, pass, no antenna rules in the kit | partition sign-off | a3fee78 |
 | partition utilization, final | 53% | 51.8% | floorplan check, stage final | a3fee78 |
 | plain channels | at most 12 um | 11.79 um | floorplan check, stage final | a3fee78 |
-| SLVT share | at most 32% of cells | partition 0.18%, top 0.28% (placed) | scripts/check_vt_share.py | 880d8cb |
+| SLVT share | at most 32% of cells | partition 0.18% (final), top 0.71% (global route) | scripts/check_vt_share.py | 880d8cb |
 | scan chains | 32, at most 1,200, within 5% | 848 to 849 (0.12%), 61 lockup latches | scan stage report | a3fee78 |
-| placed cells, whole block | about 190,000 | about 182,200 (8 x 20,310 + 19,712 placed at the top) | partition sign-off, top placement | a3fee78 |
+| placed cells, whole block | about 190,000 | 191,402 (8 x 20,310 + 28,922 at the top after global route) | partition sign-off, top global route | 880d8cb |
 | core skew across both levels | 100 ps | open: not measured on a routed top | | |
 | top timing, IR drop, DRC, LVS | see the specification | open: top not routed | | |
 
@@ -56,12 +56,16 @@ Open:
 
 - The top's back end. In the run of record its clock tree balanced the top's
   registers to the partitions (gap under 1 ps at SS, estimated skew over
-  both levels 77 ps at SS and 68 ps at FF), but hold repair stopped at the
-  default buffer budget after 6,440 buffers, because every west input
-  register is held against a reference register that arrives about 550 ps
-  after the port. The budget is raised in 880d8cb, and the top has not been
-  routed since. A trial route of the top on older views had not converged
-  after an hour (12,068 violations after the first pass).
+  both levels 77 ps at SS and 68 ps at FF). The first try stopped in hold
+  repair at the default buffer budget (RSZ-0060 after 6,440 buffers),
+  because every west input register is held against a reference register
+  that arrives about 550 ps after the port. With the budget raised
+  (880d8cb) the tree stage completed with 6,444 hold buffers, and global
+  route gave no overflow, hold +1.8 ps at FF and setup -45.6 ps at SS on
+  scan paths from top lockup latches into the partitions, which are timed
+  at the functional clock. Detailed routing of the top was still running
+  when this commit was made; a trial on older views had not converged after
+  an hour.
 - The project's own checks of the final layouts (flow/signoff.mk: flat
   timing, IR drop at 1.25 times both workloads, testbench, scan shift and
   four-state runs on the final netlists) need the routed top. Their trial

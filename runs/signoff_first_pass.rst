@@ -121,3 +121,12 @@ Detailed routing of the top started at 16:08 with 14 threads and had not
 finished when this record was written, so the top's GDS, its sign-off run and
 the project's checks of the final top did not run. ``make signoff`` has
 therefore not completed.
+
+.. image:: first_full_pass/smb_top_place.png
+
+The placed top (before its clock tree) shows where the routing time goes:
+the packer and the load input sit in the middle of the 29.4 um west strip
+beside the load pins, and fill its whole width over about 200 um of height,
+next to the partitions' west pins on M6. The trial route on older views
+reached 12,068 violations after its first pass. The west input hold buffers
+of this run land in the same place.

@@ -52,11 +52,13 @@ $(PARTITION_DIR)/smb_partition_%.lib: $(PARTITION_DIR)/6_final.odb $(call BACKEN
 	$(call run_stage,smb_partition,7_abstract_$*,SDC_FILE=$(PARTITION_SDC) CORNER=$* $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
 
 # top, balanced to the partition's clock insertion from its routed database
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_scan.odb $(call BACKEND_SCRIPTS,top_cts.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) $(TOP_CONSTRAINTS) \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_scan.odb $(call BACKEND_SCRIPTS,top_cts.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) \
+                      $(call stamped,$(FLOW_DIR)/top_clock.tcl) $(TOP_CONSTRAINTS) \
                       $(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib
 	$(call run_stage,smb_top,4_cts,SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/top_cts.tcl)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,global_route.tcl) $(TOP_CONSTRAINTS)
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,global_route.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) \
+                        $(call stamped,$(FLOW_DIR)/top_clock.tcl) $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/smb_partition_ss.lib
 	$(call run_stage,smb_top,5_1_grt,\
 	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/global_route.tcl)
 

@@ -127,6 +127,26 @@ proc spread_clock_buffers {pattern} {
   puts "clock buffer spacing: [llength $buffers] buffers, $moved moved"
 }
 
+# Tree edits are judged on placement parasitics in the clock tree stage, and on global route parasitics
+# when the top's tree is balanced again after its first global route. There the edits go into an
+# incremental route, which must be opened before the netlist changes.
+set ::clock_parasitics placement
+proc begin_tree_edit {} {
+  if {$::clock_parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+}
+proc settle_tree {} {
+  if {$::clock_parasitics eq "global_routing"} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # leaf balancing
 # The tree builder leaves the leaves near the trunk up to 60 ps early against those at the ends of the
 # level. Each early leaf buffer gets BUFx12 stages ahead of it until every leaf lies within 6 ps of the
@@ -175,19 +195,21 @@ proc balance_leaves {clock} {
     }
     set touched {}
     set inserted 0
+    begin_tree_edit
     dict for {inst mean} $leaves {
       set gap [expr {$latest - $mean}]
       if {$gap <= $leaf_tolerance} continue
       set stages [expr {min(2, max(1, int(round($gap / $stage_delay - 0.25))))}]
       for {set i 0} {$i < $stages} {incr i} {
+        while {[[ord::get_db_block] findInst ${clock}_balance_$stage_index] ne "NULL"} {
+          incr stage_index
+        }
         insert_stage $inst $stage_master ${clock}_balance_$stage_index
-        incr stage_index
         incr inserted
       }
       lappend touched $inst $mean $stages
     }
-    detailed_placement
-    estimate_parasitics -placement
+    settle_tree
     set spread [expr {[tcl::mathfunc::max {*}[dict values $leaves]] - [tcl::mathfunc::min {*}[dict values $leaves]]}]
     puts [format "%s leaf balancing round %d: leaf spread %.1f ps, stage delay %.1f ps, %d stages" $clock $round \
             [expr {$spread * 1e12}] [expr {$stage_delay * 1e12}] $inserted]

@@ -243,7 +243,12 @@ if {$top eq "smb_partition"} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # M7 straps drop onto the partitions' M6 power pins
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells smb_partition -grid_over_boundary
+  # The top's M6 straps lie off the partitions' own, since the partition height is no multiple of their
+  # pitch, and ran onto the partitions' west pins. The first routed top left 716 of its 747 violations at
+  # those pins after five passes. The halo stops the strip's M5 and M6 straps 4.5 um short of each
+  # partition, and the M1 and M2 rails carry the cells in between.
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells smb_partition -grid_over_boundary \
+    -halo {2.16 0 0 0}
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 pdngen

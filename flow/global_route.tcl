@@ -25,6 +25,30 @@ utl::teeStringBegin
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
+# the top's tree on global route parasitics
+# The first top routed to the partitions' pins on the estimate that built its tree, but global route put
+# its leaves further apart (565 to 603 ps at SS for the middle 80% against 535 to 552 ps) and its
+# registers 40 ps later, for 111 ps of skew over both levels. The leaves and the three trees are balanced
+# again here, and the port budgets follow the new tree.
+if {$top eq "smb_top"} {
+  source $::env(FLOW_DIR)/clock_tree.tcl
+  source $::env(FLOW_DIR)/top_clock.tcl
+  set ::clock_parasitics global_routing
+  estimate_parasitics -global_routing
+  balance_leaves clk
+  balance_leaves ring_clk
+  set register_root_net [[[$block findInst clock_delay_0] findITerm Y] getNet]
+  lassign [port_location clk] port_x port_y
+  balance clk register_gap [list delay_stage $register_root_net [expr {6.0 * $dbu}] $port_y] \
+    [list remove_delay_stage $register_root_net]
+  set ring_port_net [[$block findBTerm ring_clk] getNet]
+  lassign [port_location ring_clk] ring_x ring_y
+  balance ring_clk ring_gap [list delay_stage $ring_port_net $ring_x [expr {$ring_y - 6.0 * $dbu}]] \
+    [list remove_delay_stage $ring_port_net]
+  write_clock_report $reports/grt_clock.rpt
+  read_sdc $::env(SDC_FILE)
+}
+
 # repair on global route parasitics
 # Extraction after routing read up to 36 ps over the 320 ps slew limit on nets that were clean here, and
 # 7 ps over with a 15 ps margin, so the repair keeps 25 ps.
@@ -38,6 +62,10 @@ estimate_parasitics -global_routing
 # the partitions fill 86% of the top's core
 set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
 repair_timing -setup -skip_last_gasp -max_utilization $max_utilization
+# the top's hold repair may use the kit's hold cells, as in its clock tree stage
+if {$top eq "smb_top"} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
 repair_timing -hold -hold_margin 15 -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement

@@ -11,6 +11,7 @@ set failures {}
 # at the rising edge until the falling edge, so the next tree gets half a shift period of hold margin.
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 
 # clock port behind a register, through clock gates and buffers
 proc clock_root {net} {
@@ -84,17 +85,41 @@ proc output_net {iterm name} {
   return $net
 }
 
-proc add_lockup {name data_net domain near} {
+proc add_lockup {name data_net domain near {location {}}} {
   global block lockup_master lockups
   set latch [odb::dbInst_create $block $lockup_master $name]
   set net [odb::dbNet_create $block ${name}_q]
   [$latch findITerm D] connect $data_net
   [$latch findITerm CLK] connect [[$block findBTerm $domain] getNet]
   [$latch findITerm Q] connect $net
-  lassign [$near getLocation] x y
+  if {$location eq ""} {
+    set location [$near getLocation]
+  }
+  lassign $location x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   lappend lockups [list $name $domain [$near getName]]
+  return $net
+}
+
+# repeaters on a straight line from a net's driver towards a point, at most repeater_span apart
+# Setup repair removed two of three on a 220 um net, so they are do-not-touch.
+set repeater_span 50.0
+proc repeat_toward {net x1 y1 name} {
+  global block dbu repeater_master repeater_span
+  lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($repeater_span * $dbu))) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set repeater [odb::dbInst_create $block $repeater_master ${name}_$k]
+    set output [odb::dbNet_create $block ${name}_net_$k]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {round($x0 + ($x1 - $x0) * $k / ($count + 1.0))}] \
+      [expr {round($y0 + ($y1 - $y0) * $k / ($count + 1.0))}]
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+    set net $output
+  }
   return $net
 }
 
@@ -305,8 +330,15 @@ if {[llength $partitions] == 0} {
     }
 
     # into the partition through a latch on the top's tree, then out to the port
-    set previous [add_lockup "scan_lockup_${chain}_$latch_index" $previous $previous_domain $last_flop]
+    # The latch stands beside the partition's pin, since its output has only half a core cycle in
+    # functional timing. The wire from the segment's last flop, which may lie a partition's height away,
+    # gets repeaters and the whole transparent phase. The clock tree stage gives the latch a branch of its
+    # own beside the partition.
     set partition_input [$partition findITerm "scan_in\[$segment_index\]"]
+    lassign [$partition_input getAvgXY] found pin_x pin_y
+    set beside [list [expr {round($pin_x - 2 * $dbu - [$lockup_master getWidth])}] [expr {round($pin_y)}]]
+    set previous [repeat_toward $previous {*}$beside "scan_repeater_$chain"]
+    set previous [add_lockup "scan_lockup_${chain}_$latch_index" $previous $previous_domain $last_flop $beside]
     $partition_input disconnect
     $partition_input connect $previous
     set port_net [free_port [$block findBTerm "scan_out\[$chain\]"]]

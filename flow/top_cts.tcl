@@ -11,33 +11,28 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $build/reports
 
-# partition insertion delay
-# The partition's own tree lies inside its timing model, so the mean register arrival behind its clk pin
-# comes from the file written with its views, one for each corner.
-proc partition_insertion {corner} {
-  set report [open $::env(PARTITION_VIEWS)/smb_partition_${corner}_clock.rpt]
-  set line [gets $report]
-  close $report
-  if {![regexp {mean ([0-9.]+)} $line -> mean]} {
-    error "no mean insertion delay in the partition's $corner clock report"
-  }
-  return [expr {$mean * 1e-12}]
-}
-set partition_insertion_ss [partition_insertion ss]
-set partition_insertion_ff [partition_insertion ff]
+source $::env(FLOW_DIR)/top_clock.tcl
 
 # partition clock pins off the register tree
 # The tree builder would hang the partitions on a macro tree of its own. They get a balanced spine
 # instead, and the register tree is delayed to meet the registers inside them.
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "smb_partition"} continue
-  lappend partitions $inst
+foreach inst $partitions {
   [$inst findITerm clk] disconnect
 }
-set partitions [lsort -command {apply {{a b} {
-  expr {[lindex [[$b findITerm clk] getAvgXY] 2] - [lindex [[$a findITerm clk] getAvgXY] 2]}
-}}} $partitions]
+
+# The lockup latches ahead of the partitions' scan inputs stand beside the partitions' pins, away from the
+# register tree in the strip, so they are left off it too.
+set entry_latches [dict create]
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match DLL* [[[$driver getInst] getMaster] getName]]} continue
+    set latch [$driver getInst]
+    [$latch findITerm CLK] disconnect
+    dict lappend entry_latches [$inst getName] $latch
+  }
+}
 
 # register tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -98,32 +93,6 @@ proc spine {parent_net parent_y insts} {
   spine $net $y [lrange $insts $half end]
 }
 
-# delay stages
-# A stage takes over every load of a clock net, so repeated calls on one net build a chain from its
-# driver. The stages are small buffers placed beside the port, where they draw little current.
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set delay_index 0
-proc delay_stage {net x y} {
-  global block delay_master delay_index
-  set stage [odb::dbInst_create $block $delay_master clock_delay_$delay_index]
-  set output [odb::dbNet_create $block clock_delay_net_$delay_index]
-  incr delay_index
-  $output setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$stage findITerm A] connect $net
-  [$stage findITerm Y] connect $output
-  $stage setLocation [expr {round($x)}] [expr {round($y)}]
-  $stage setPlacementStatus PLACED
-}
-proc port_location {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # The register tree hangs on its own net behind one delay stage, and the spine on the port net ahead of it.
 lassign [port_location clk] port_x port_y
 delay_stage $clock_port_net [expr {4.0 * $dbu}] $port_y
@@ -132,115 +101,64 @@ spine $clock_port_net $port_y $partitions
 detailed_placement
 estimate_parasitics -placement
 
-# The search keeps no clock arrival at a block's clk pin, so it is read from the launch clock path of a
-# report through the pin.
-proc partition_arrival {inst corner} {
-  global reports
-  set pin [sta::find_pin "[$inst getName]/clk"]
-  set file $reports/partition_clock_arrival.tmp
-  report_checks -path_delay max -scenes $corner -through $pin -format full_clock_expanded > $file
-  set report [open $file]
-  set text [read $report]
-  close $report
-  file delete $file
-  set name [string map {\\ {}} [$inst getName]]
-  set edge 0.0
-  foreach line [split $text "\n"] {
-    regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> edge
-    if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+\^\s+(\S+)/clk \(smb_partition\)} $line -> time pin_name] && $pin_name eq $name} {
-      return [expr {($time - $edge) * 1e-12}]
-    }
-  }
-  error "no clock arrival at [$inst getName]/clk in the $corner report"
-}
-proc partition_registers_mean {corner insertion} {
-  global partitions
-  set sum 0.0
-  foreach inst $partitions {
-    set sum [expr {$sum + [partition_arrival $inst $corner] + $insertion}]
-  }
-  return [expr {$sum / [llength $partitions]}]
-}
-
-# the partitions' clk pins carry timing checks in their model, so they are kept out of the register mean
-proc top_registers {clock corner} {
-  lassign [::clock_arrival::measure $clock] clock_name register_pins register_mean
-  set times {}
-  dict for {pin corners} $register_pins {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    lappend times [dict get $corners $corner]
-  }
-  return $times
-}
-proc top_mean {clock corner} {
-  set times [top_registers $clock $corner]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Each round adds delay stages to the early side until the two means at SS lie within 6 ps. The gap is the
-# late side's mean less the early side's, and each side names the command that delays it by one stage.
-proc balance {name gap_command early_command late_command} {
-  set stage_delay 12e-12
-  for {set round 0} {$round < 8} {incr round} {
-    set gap [{*}$gap_command]
-    puts [format "%s balance round %d: gap %.1f ps" $name $round [expr {$gap * 1e12}]]
-    if {abs($gap) <= 6e-12} return
-    # three quarters of the estimate, so that the gap closes from one side
-    set stages [expr {max(1, int(round(0.75 * abs($gap) / $stage_delay)))}]
-    for {set i 0} {$i < $stages} {incr i} {
-      if {$gap > 0} {
-        {*}$early_command
-      } else {
-        {*}$late_command
-      }
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    set moved [expr {abs([{*}$gap_command] - $gap)}]
-    if {$moved > 1e-12} {
-      set stage_delay [expr {$moved / $stages}]
-    }
-  }
-  error "$name did not balance in eight rounds"
-}
-
-proc spine_delay {} {
-  global block delay_master delay_index
-  insert_stage [$block findInst partition_clock_spine_0] $delay_master clock_delay_$delay_index
-  incr delay_index
-}
-
-# top registers against the registers inside the partitions, which are late by their own insertion delay
-proc register_gap {} {
-  global partition_insertion_ss
-  return [expr {[partition_registers_mean ss $partition_insertion_ss] - [top_mean clk ss]}]
-}
 balance clk register_gap [list delay_stage $register_root_net [expr {6.0 * $dbu}] $port_y] spine_delay
 
-# ring_clk against clk
-# The tester drives both clocks from one source in shift mode, where the paths between the two domains
-# are timed for hold, so the ring tree gets the same insertion delay as the core registers.
-proc ring_gap {} {
-  return [expr {[top_mean clk ss] - [top_mean ring_clk ss]}]
+# lockup branches
+# Each partition's entry latches take their clock from its spine net through delay stages beside its
+# clk pin, which bring them to the mean arrival of the registers inside the partitions. They then stay in
+# step with the top's flops that launch into them.
+set branches {}
+dict for {name latches} $entry_latches {
+  set clock_pin [[$block findInst $name] findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set stage [odb::dbInst_create $block $delay_master clock_delay_$delay_index]
+  set branch_net [odb::dbNet_create $block clock_delay_net_$delay_index]
+  incr delay_index
+  $branch_net setSigType CLOCK
+  [$stage findITerm A] connect [$clock_pin getNet]
+  [$stage findITerm Y] connect $branch_net
+  $stage setLocation $spine_x [expr {round($pin_y)}]
+  $stage setPlacementStatus PLACED
+  foreach latch $latches {
+    [$latch findITerm CLK] connect $branch_net
+  }
+  lappend branches [list $branch_net $latches $pin_y]
 }
+detailed_placement
+estimate_parasitics -placement
+set stage_delay 20e-12
+for {set round 0} {$round < 8} {incr round} {
+  set target [partition_registers_mean ss $partition_insertion_ss]
+  lassign [::clock_arrival::measure clk] clock_name register_pins register_mean
+  set arrivals [dict create]
+  dict for {pin corners} $register_pins {
+    dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners ss]
+  }
+  set added 0
+  set worst 0.0
+  foreach branch $branches {
+    lassign $branch branch_net latches pin_y
+    set sum 0.0
+    foreach latch $latches {
+      set sum [expr {$sum + [dict get $arrivals [$latch getName]]}]
+    }
+    set gap [expr {$target - $sum / [llength $latches]}]
+    set worst [expr {max($worst, abs($gap))}]
+    if {$gap <= 6e-12} continue
+    set stages [expr {max(1, int(round(0.75 * $gap / $stage_delay)))}]
+    for {set i 0} {$i < $stages} {incr i} {
+      delay_stage $branch_net $spine_x $pin_y
+      incr added
+    }
+  }
+  puts [format "lockup branches round %d: worst gap %.1f ps, %d stages" $round [expr {$worst * 1e12}] $added]
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set ring_port_net [[$block findBTerm ring_clk] getNet]
 lassign [port_location ring_clk] ring_x ring_y
-proc remove_delay_stage {net} {
-  foreach iterm [$net getITerms] {
-    set stage [$iterm getInst]
-    if {![string match clock_delay_* [$stage getName]]} continue
-    set output [[$stage findITerm Y] getNet]
-    foreach load [$output getITerms] {
-      if {[$load isOutputSignal]} continue
-      $load disconnect
-      $load connect $net
-    }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
-    return
-  }
-  error "no delay stage left on [$net getName]"
-}
 balance ring_clk ring_gap [list delay_stage $ring_port_net $ring_x [expr {$ring_y - 6.0 * $dbu}]] \
   [list remove_delay_stage $ring_port_net]
 
@@ -254,41 +172,21 @@ estimate_parasitics -placement
 # the west strip's own density is left to the placer's legalization. Every west input register is held
 # against a reference register clocked 550 ps after the port, and 5% OCV on both clock paths costs up to
 # 95 ps of hold at SS there. The first try stopped at the default buffer budget after 6,440 hold buffers
-# for 2,836 endpoints, so the budget is raised.
+# for 2,836 endpoints, so the budget is raised. The kit's hold cells (HB1xp67 to HB4xp67), which the
+# platform bars with the other small cells, are freed for this repair alone: with them the same endpoints
+# took 2,934 cells in place of 6,446 BUFx2, and the middle of the strip keeps that much more room.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_last_gasp -max_utilization 97
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15 -max_utilization 97 -max_buffer_percent 80
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
 # clock report
-# Skew over both levels counts the top's registers at their own arrival and every partition's registers
-# at its pin arrival plus the partition's mean insertion and its own spread, from its clock report.
-set clock_report [open $reports/cts_clock.rpt w]
-foreach corner {ss ff} {
-  set insertion [set partition_insertion_$corner]
-  set report [open $::env(PARTITION_VIEWS)/smb_partition_${corner}_clock.rpt]
-  regexp {min ([0-9.]+) max ([0-9.]+)} [gets $report] -> inside_min inside_max
-  close $report
-  set times [top_registers clk $corner]
-  set low  [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  puts $clock_report [format "%s top registers %d: min %.1f max %.1f mean %.1f ps" $corner [llength $times] \
-                        [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {[top_mean clk $corner] * 1e12}]]
-  foreach inst $partitions {
-    set pin [partition_arrival $inst $corner]
-    set inside_low  [expr {$pin + $inside_min * 1e-12}]
-    set inside_high [expr {$pin + $inside_max * 1e-12}]
-    set low  [expr {min($low, $inside_low)}]
-    set high [expr {max($high, $inside_high)}]
-    puts $clock_report [format "%s %-32s clk pin %.1f ps, registers %.1f to %.1f ps" $corner [$inst getName] \
-                          [expr {$pin * 1e12}] [expr {$inside_low * 1e12}] [expr {$inside_high * 1e12}]]
-  }
-  puts $clock_report [format "%s skew over both levels %.1f ps" $corner [expr {($high - $low) * 1e12}]]
-}
-close $clock_report
+write_clock_report $reports/cts_clock.rpt
 
 # timing at both corners
 set timing [open $reports/cts_timing.rpt w]

@@ -57,8 +57,13 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_scan.odb $(call BACKEND_SCRIPTS,top_cts.tcl) 
                       $(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib
 	$(call run_stage,smb_top,4_cts,SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/top_cts.tcl)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,global_route.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) \
-                        $(call stamped,$(FLOW_DIR)/top_clock.tcl) $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/smb_partition_ss.lib
+$(TOP_DIR)/4_1_balance.odb: $(TOP_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,top_balance.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) \
+                             $(call stamped,$(FLOW_DIR)/top_clock.tcl) $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/smb_partition_ss.lib
+	$(call run_stage,smb_top,4_1_balance,\
+	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/top_balance.tcl)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_balance.odb $(call BACKEND_SCRIPTS,global_route.tcl) $(call stamped,$(FLOW_DIR)/top_clock.tcl) \
+                        $(TOP_CONSTRAINTS)
 	$(call run_stage,smb_top,5_1_grt,\
 	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/global_route.tcl)
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/4_cts.odb
+# the top's tree was balanced again on a global route of its own
+read_db $build/[expr {$top eq "smb_top" ? "4_1_balance" : "4_cts"}].odb
 read_timing_views {ss ff}
 set_flow_rc
 set_dont_use $dont_use_cells
@@ -24,30 +25,6 @@ set_global_routing_layer_adjustment M4-$top_layer 0.20
 utl::teeStringBegin
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
-
-# the top's tree on global route parasitics
-# The first top routed to the partitions' pins on the estimate that built its tree, but global route put
-# its leaves further apart (565 to 603 ps at SS for the middle 80% against 535 to 552 ps) and its
-# registers 40 ps later, for 111 ps of skew over both levels. The leaves and the three trees are balanced
-# again here, and the port budgets follow the new tree.
-if {$top eq "smb_top"} {
-  source $::env(FLOW_DIR)/clock_tree.tcl
-  source $::env(FLOW_DIR)/top_clock.tcl
-  set ::clock_parasitics global_routing
-  estimate_parasitics -global_routing
-  balance_leaves clk
-  balance_leaves ring_clk
-  set register_root_net [[[$block findInst clock_delay_0] findITerm Y] getNet]
-  lassign [port_location clk] port_x port_y
-  balance clk register_gap [list delay_stage $register_root_net [expr {6.0 * $dbu}] $port_y] \
-    [list remove_delay_stage $register_root_net]
-  set ring_port_net [[$block findBTerm ring_clk] getNet]
-  lassign [port_location ring_clk] ring_x ring_y
-  balance ring_clk ring_gap [list delay_stage $ring_port_net $ring_x [expr {$ring_y - 6.0 * $dbu}]] \
-    [list remove_delay_stage $ring_port_net]
-  write_clock_report $reports/grt_clock.rpt
-  read_sdc $::env(SDC_FILE)
-}
 
 # repair on global route parasitics
 # Extraction after routing read up to 36 ps over the 320 ps slew limit on nets that were clean here, and
@@ -138,5 +115,9 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout ca
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/grt_hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
 report_design_area
+if {$top eq "smb_top"} {
+  source $::env(FLOW_DIR)/top_clock.tcl
+  write_clock_report $reports/grt_clock.rpt
+}
 
 write_db $build/5_1_grt.odb

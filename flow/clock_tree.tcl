@@ -72,6 +72,14 @@ proc spread_clock_buffers {pattern} {
                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 
+  # fixed cells (the taps) by row
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
   # A buffer is crowded when another lies within buffer_gap along its own or an adjacent row. Each crowded
   # buffer moves to the nearest free spot along its row, and is then held there as FIRM, so that the
   # legalizer moves the cells around it and not the buffer back.
@@ -102,6 +110,15 @@ proc spread_clock_buffers {pattern} {
         if {$new_x < $x2 && $new_x + $width > $x1 && $y < $y2 && $y + $row_height > $y1} {
           set free 0
           break
+        }
+      }
+      if {$free && [dict exists $fixed $y]} {
+        foreach span [dict get $fixed $y] {
+          lassign $span x1 x2
+          if {$new_x < $x2 && $new_x + $width > $x1} {
+            set free 0
+            break
+          }
         }
       }
       foreach other $buffers {

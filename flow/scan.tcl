@@ -103,7 +103,6 @@ proc add_lockup {name data_net domain near {location {}}} {
 }
 
 # repeaters on a straight line from a net's driver towards a point, at most repeater_span apart
-# Setup repair removed two of three on a 220 um net, so they are do-not-touch.
 set repeater_span 50.0
 proc repeat_toward {net x1 y1 name} {
   global block dbu repeater_master repeater_span
@@ -117,7 +116,6 @@ proc repeat_toward {net x1 y1 name} {
     $repeater setLocation [expr {round($x0 + ($x1 - $x0) * $k / ($count + 1.0))}] \
       [expr {round($y0 + ($y1 - $y0) * $k / ($count + 1.0))}]
     $repeater setPlacementStatus PLACED
-    $repeater setDoNotTouch 1
     set net $output
   }
   return $net

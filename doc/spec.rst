@@ -266,6 +266,20 @@ arrival equals the partitions' pin arrival plus their own mean insertion
 delay. Skew across both levels is the spread of the top's registers and of
 each partition's registers around that common mean.
 
+The lockup latch ahead of each partition's scan input stands beside the
+partition's pin, and the wire from the last flop of the top's segment, which
+can run a partition's height, has repeaters and the latch's whole
+transparent phase. The latch's output has only half a core cycle to the
+partition's first scan flop in functional timing. The four entry latches of
+a partition take their clock from the spine net at its ``clk`` pin through
+BUFx4f stages that bring them to the mean arrival of the partition's
+registers, so they stay in step with the top's flops that launch into them.
+
+The tree is built on placement parasitics and balanced again on global
+route parasitics (``flow/top_balance.tcl``): its leaves, its registers
+against the partitions' and the ring tree. The top's hold repair may use the
+kit's hold cells (HB1xp67 to HB4xp67), which the platform bars elsewhere.
+
 Power grid
 ----------
 
@@ -273,7 +287,9 @@ Standard cell rows have M1 and M2 rails. The partition has M5 straps of
 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, and its M6
 straps are its power pins. The macros' M4 rails join the M5 straps that
 cross them. The top repeats the M5 and M6 straps in the west and east
-strips, adds M7 straps of 0.544 um every 5.4 um that drop onto the
+strips, except within 4.5 um west of each partition, where its M6 straps
+would lie on the partition's west pins since the partition height is no
+multiple of their pitch. It adds M7 straps of 0.544 um every 5.4 um that drop onto the
 partitions' M6 pins, and carries M8 and M9 straps for each supply every
 50 um, 25 um apart, each a pair of 2 um straps 3 um apart (VSS centred at
 12.5 and 15.5 um, VDD at 37.5 and 40.5 um). Bumps sit on the M9 straps at a 50 um pitch for
@@ -391,10 +407,10 @@ column of 219.5 um and an east strip of 5.2 um, with eight partitions of
 86.72 um stacked.
 
 The routed partition has 20,310 cells, with its clock tree and about 2,700
-hold buffers, and the top 28,922 of its own after global route, about 6,400
-of them hold buffers on the west inputs. Eight partitions therefore give
-191,402 placed cells against the planned 190,000, with ``NUM_PARTITIONS`` at
-8, the largest allowed (runs/signoff_first_pass.rst).
+hold buffers, and the top 25,548 of its own after global route, 3,843 of
+them hold cells, mostly on the west inputs. Eight partitions therefore give
+188,028 placed cells against the planned 190,000, with ``NUM_PARTITIONS`` at
+8, the largest allowed (runs/signoff_first_pass.rst, runs/top_back_end.rst).
 
 The flip-flop count follows from the scan target. The whole block holds
 8 x 2,766 + 5,018 = 27,146 scanned flip-flops, so 32 chains come to about 849

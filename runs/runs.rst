@@ -140,3 +140,33 @@ view and are estimates.
      - not routed
      - 28,922
      - n/a
+   * - run of record, detailed route resumed (top_back_end.rst)
+     - top
+     - detailed route, stopped after its seventh pass
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 728 router violations, 716 of 747 at the partitions' west pins
+     - 28,922
+     - n/a
+   * - second pass, clean clone of d15094d (top_back_end.rst)
+     - top
+     - clock tree
+     - +2.9
+     - 0
+     - -49.1 (scan_enable to SE, left by repair)
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - second pass, clean clone of d15094d (top_back_end.rst)
+     - top
+     - global route
+     - +0.7
+     - 0
+     - +8.3
+     - 0
+     - not routed
+     - 25,548
+     - n/a

@@ -13,16 +13,19 @@ integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 
 The block is **not signed off**. The partition is routed and passes the
 whole of `signoff run` (SIGNOFF PASS, runs/signoff_first_pass.rst). The top
-has passed its clock tree and global route in the run of record, but its
-detailed routing, its sign-off run and the project's own checks of the final
-top are open.
+is not yet routed clean: the first pass's detailed route stalled at about
+730 violations at the partitions' west pins, and the second pass, with the
+fixes below, was still in detailed routing at this commit
+(runs/top_back_end.rst). The top's sign-off run and the project's own checks
+of the final top are open.
 
 ## Targets and results
 
 Figures of the run of record come from a clean clone of commit a3fee78
 (partition built from 33bcc80, whose later changes leave its flow and RTL
-alone). Figures that involve the SRAM macros rest on their typical-only
-timing view and are estimates.
+alone). The top's second pass was built in a clean clone of d15094d on
+that partition, held with `make -o`. Figures that involve the SRAM macros
+rest on their typical-only timing view and are estimates.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
@@ -40,8 +43,9 @@ timing view and are estimates.
 | plain channels | at most 12 um | 11.79 um | floorplan check, stage final | a3fee78 |
 | SLVT share | at most 32% of cells | partition 0.18% (final), top 0.71% (global route) | scripts/check_vt_share.py | 880d8cb |
 | scan chains | 32, at most 1,200, within 5% | 848 to 849 (0.12%), 61 lockup latches | scan stage report | a3fee78 |
-| placed cells, whole block | about 190,000 | 191,402 (8 x 20,310 + 28,922 at the top after global route) | partition sign-off, top global route | 880d8cb |
-| core skew across both levels | 100 ps | open: not measured on a routed top | | |
+| placed cells, whole block | about 190,000 | 188,028 (8 x 20,310 + 25,548 at the top after global route) | partition sign-off, top global route, second pass | d15094d |
+| top setup and hold at global route, flow SDC | 0 | +0.7 ps at SS, +8.3 ps hold at FF | top global route, second pass | d15094d |
+| core skew across both levels | 100 ps | open: 88.3 ps at SS and 101.2 ps at FF estimated at global route; not measured on a routed top | top global route, second pass | d15094d |
 | top timing, IR drop, DRC, LVS | see the specification | open: top not routed | | |
 
 ## What is closed and what is open
@@ -54,26 +58,33 @@ its GDS and hand-off views, signed off.
 
 Open:
 
-- The top's back end. In the run of record its clock tree balanced the top's
-  registers to the partitions (gap under 1 ps at SS, estimated skew over
-  both levels 77 ps at SS and 68 ps at FF). The first try stopped in hold
-  repair at the default buffer budget (RSZ-0060 after 6,440 buffers),
-  because every west input register is held against a reference register
-  that arrives about 550 ps after the port. With the budget raised
-  (880d8cb) the tree stage completed with 6,444 hold buffers, and global
-  route gave no overflow, hold +1.8 ps at FF and setup -45.6 ps at SS on
-  scan paths from top lockup latches into the partitions, which are timed
-  at the functional clock. Detailed routing of the top was still running
-  when this commit was made; a trial on older views had not converged after
-  an hour.
+- The top's detailed route. In the run of record (880d8cb) it fell from
+  11,644 violations after its first pass to 728 after its seventh, and
+  stalled there: 716 of the last 747 markers sat at the partitions' west
+  pins, where the top's M6 straps, which do not line up with the
+  partitions' own, ran onto pins. The second pass (d15094d) stops the
+  strip's M5 and M6 straps 4.5 um short of the partitions, puts the lockup
+  latches beside the partitions' scan inputs on clock branches of their own,
+  repairs hold with the kit's hold cells (3,843 cells where 8,137 BUFx2 had
+  been needed) and balances the tree again on global route parasitics. Its
+  global route met setup (+0.7 ps) and hold (+8.3 ps at FF) in the flow's
+  constraints with no overflow, and its detailed route went from 9,618
+  violations after the first pass to 1,657 after the second
+  (runs/top_back_end.rst). It had not finished at this commit.
 - The project's own checks of the final layouts (flow/signoff.mk: flat
   timing, IR drop at 1.25 times both workloads, testbench, scan shift and
   four-state runs on the final netlists) need the routed top. Their trial
   figures are in runs/ and the misses stand in signoff/pending.
-- On the top's trial clock tree the flat timing script read 127 ps of skew
-  at SS, about 48 ps more than the tree's own estimate, and -231 ps of setup
-  on scan paths from top lockup latches into the partitions
-  (runs/flat_timing.rst, runs/first_full_pass.rst).
+- Skew over both levels. In the flat timing script's trial figures the
+  partitions' registers sat within 3 ps of their pin arrival plus the
+  partition's own insertion (547 ps against 285 + 259 ps at SS), so the
+  48 ps gap lay in the top's own tree (595 ps against the tree stage's
+  544.6 ps). On the first pass's global route, too, the top's registers
+  arrived 40 ps later, and 83 ps apart, against the placement estimate
+  that built the tree. The second
+  pass balances the tree again on those parasitics (estimate 88.3 ps at SS,
+  101.2 ps at FF), and global route still puts the partitions' clk pins
+  31 ps apart at SS, which no balancing in the flow corrects yet.
 - The top's supply grid was widened after the IR script read 3.2% to 3.6%
   on the placed top against its 2.5% share. It has not been measured since.
 - The two descriptor macros' clock advance is 46 to 47 ps, just outside the
@@ -110,6 +121,10 @@ Flow stages, one script each in flow/, with databases in build/:
     make partition-cts partition-global-route partition-route partition-final partition-abstract
     make top-synth top-floorplan top-place top-scan
     make top-cts top-global-route top-route top-final top-abstract
+
+The top's global route target first runs `flow/top_balance.tcl`
+(build/smb_top/4_1_balance.odb), which balances the tree again on global
+route parasitics.
     make partition-check top-check
 
 The hand-off views are build/smb_top/6_final.gds (with the partitions'

@@ -170,3 +170,13 @@ view and are estimates.
      - not routed
      - 25,548
      - n/a
+   * - second pass, clean clone of d15094d (top_back_end.rst)
+     - top
+     - detailed route, stopped after fifteen passes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 50 router violations, all spacing to supply straps
+     - 25,548
+     - n/a

@@ -193,7 +193,87 @@ repeater (RSZ-3006). Both are fixed in d15094d.
        and 101.2 ps (FF), the partitions' clk pins 334.5 to 365.1 ps at SS
      - 633 s
 
+.. image:: top_back_end/smb_top_grt.png
+
+The picture shows the second pass after global route (cells only, drawn
+from its DEF with flow/layout_image.py): the logic still gathers in the
+middle of the west strip beside the load pins, and the strip's northern and
+southern ends hold little beyond the scan repeaters and the entry latches
+beside the partitions.
+
 Global route leaves two slew misses on INVx1 drivers of load bytes that
 feed two partitions each (370.5 and 341.4 ps against 320 ps). Repair does
 not take them up. With the block at 8 x 20,310 + 25,548 cells, the placed
 size is 188,028 cells.
+
+Detailed routing of the second pass started at 19:55 with 14 threads. It
+fell much faster than the first pass, and its tail stalled on a few dozen
+markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 7
+     - 11 to 15
+   * - violations
+     - 9,618
+     - 1,657
+     - 1,365
+     - 86
+     - 70
+     - 54
+     - 50
+
+Of the 70 markers after the fifth pass, 40 lie on the partitions' west pins
+(M6 spacing from a top wire on the pin to the partition's own M6 supply
+strap, inside the partition's outline), 10 between the partitions' east
+output pins and the top's M6 straps in the east strip, which keep no halo,
+and 20 at ports on the die edge beside the straps. The report after the
+fifteenth pass held 50, every one a spacing break against a supply net (48
+on M6): 40 at the partitions' west pins, 8 in the east strip and 2 at the
+die edge. The count had not moved for five passes, so the route was
+stopped, and the second pass has no routed database either. The west pins
+that remain lie too close to the partition's own M6 supply straps for a
+top wire on them, which is a matter of the partition's pin placement, and
+the east strip needs the same halo as the west.
+
+Flat timing on the second pass's global route
+---------------------------------------------
+
+To see the skew over both levels before routing, ``scripts/flat_timing.py
+--modes func`` ran on the second pass's global route database, with the
+top's netlist and a SPEF written by ``estimate_parasitics -global_routing``
+after a fresh global route, and the partition's final netlist and SPEF.
+The figures are estimates, and the run does not stand for the check on the
+final layouts::
+
+    func ss: setup -414.2 ps (TNS -8596.6, across the boundary -98.3), hold 5.0 ps (TNS 0.0, across the boundary 8.6), skew 94.1 ps, mean insertion top 586.3 ps and partitions 587.5 to 615.3 ps, SRAM advance 36.3 to 82.3 ps
+    func ff: hold 0.5 ps (TNS 0.0, across the boundary 2.7), skew 102.0 ps, mean insertion top 344.6 ps and partitions 381.8 to 405.8 ps, SRAM advance 23.8 to 54.9 ps
+
+Three things stand out:
+
+- The latest register at both corners is a partition's entry lockup latch
+  (scan_lockup_22_0 at 651.4 ps at SS, 65 ps after the top's mean). The
+  latches' branches are balanced only in the clock tree stage, and global
+  route makes their BUFx4f stages slower. The balancing stage should take
+  the branches up too.
+- The worst setup paths run from the scan_in ports, whose input delay
+  counts from a register of the partitions here, to the top's first scan
+  flops, some of them ring_clk flops reached through two HB4xp67 hold
+  cells with 134 and 237 ps of slew, against the 1.0 ns bound between clk
+  and ring_clk. They are scan paths timed in functional mode, as the
+  partitions' scan inputs were.
+- Across the boundary, a partition's MBIST fail flag into the top's
+  ``mbist_pass`` register misses by 98 ps, and a partition's ``load_ready``
+  into the packer's clock gates by 53 ps. The top's own global route,
+  which sees the partition through its timing model, gave +6.1 ps on the
+  second.
+
+Neither the SRAM windows nor the descriptor macros moved: their advance is
+36.4 and 49.6 ps at SS in every partition.

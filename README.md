@@ -15,9 +15,8 @@ The block is **not signed off**. The partition is routed and passes the
 whole of `signoff run` (SIGNOFF PASS, runs/signoff_first_pass.rst). The top
 is not yet routed clean: the first pass's detailed route stalled at about
 730 violations at the partitions' west pins, and the second pass, with the
-fixes below, was still in detailed routing at this commit
-(runs/top_back_end.rst). The top's sign-off run and the project's own checks
-of the final top are open.
+fixes below, at 50 (runs/top_back_end.rst). The top's sign-off run and the
+project's own checks of the final top are open.
 
 ## Targets and results
 
@@ -45,7 +44,7 @@ rest on their typical-only timing view and are estimates.
 | scan chains | 32, at most 1,200, within 5% | 848 to 849 (0.12%), 61 lockup latches | scan stage report | a3fee78 |
 | placed cells, whole block | about 190,000 | 188,028 (8 x 20,310 + 25,548 at the top after global route) | partition sign-off, top global route, second pass | d15094d |
 | top setup and hold at global route, flow SDC | 0 | +0.7 ps at SS, +8.3 ps hold at FF | top global route, second pass | d15094d |
-| core skew across both levels | 100 ps | open: 88.3 ps at SS and 101.2 ps at FF estimated at global route; not measured on a routed top | top global route, second pass | d15094d |
+| core skew across both levels | 100 ps | open: 94.1 ps at SS and 102.0 ps at FF in flat timing on the global route estimate; not measured on a routed top | flat timing, func mode, second pass global route | d15094d |
 | top timing, IR drop, DRC, LVS | see the specification | open: top not routed | | |
 
 ## What is closed and what is open
@@ -69,22 +68,33 @@ Open:
   been needed) and balances the tree again on global route parasitics. Its
   global route met setup (+0.7 ps) and hold (+8.3 ps at FF) in the flow's
   constraints with no overflow, and its detailed route went from 9,618
-  violations after the first pass to 1,657 after the second
-  (runs/top_back_end.rst). It had not finished at this commit.
+  violations after its first pass to 50, where it stayed for five passes:
+  40 on partition west pins too close to the partitions' own M6 supply
+  straps and 8 on the east pins, where the top's straps keep no halo
+  (runs/top_back_end.rst). It was stopped there.
+- Flat timing on the second pass's global route estimate (func mode, not
+  a sign-off figure) found setup misses that the top's own timing does not
+  show: -414 ps on scan paths from the scan_in ports to the top's first
+  scan flops under the 1.0 ns bound between clk and ring_clk, and -98 ps
+  across the boundary from a partition's MBIST fail flag into the top's
+  `mbist_pass` register (runs/top_back_end.rst).
 - The project's own checks of the final layouts (flow/signoff.mk: flat
   timing, IR drop at 1.25 times both workloads, testbench, scan shift and
   four-state runs on the final netlists) need the routed top. Their trial
   figures are in runs/ and the misses stand in signoff/pending.
-- Skew over both levels. In the flat timing script's trial figures the
+- Skew over both levels, 94.1 ps at SS and 102.0 ps at FF in the same
+  flat run, where the latest register is a partition's entry lockup latch,
+  whose branch is not balanced again on global route parasitics. In the
+  flat timing script's earlier trial figures the
   partitions' registers sat within 3 ps of their pin arrival plus the
   partition's own insertion (547 ps against 285 + 259 ps at SS), so the
   48 ps gap lay in the top's own tree (595 ps against the tree stage's
   544.6 ps). On the first pass's global route, too, the top's registers
   arrived 40 ps later, and 83 ps apart, against the placement estimate
   that built the tree. The second
-  pass balances the tree again on those parasitics (estimate 88.3 ps at SS,
-  101.2 ps at FF), and global route still puts the partitions' clk pins
-  31 ps apart at SS, which no balancing in the flow corrects yet.
+  pass balances the tree again on those parasitics, and global route still
+  puts the partitions' clk pins 28 ps apart at SS (326.7 to 354.7 ps in the
+  flat run), which no balancing in the flow corrects yet.
 - The top's supply grid was widened after the IR script read 3.2% to 3.6%
   on the placed top against its 2.5% share. It has not been measured since.
 - The two descriptor macros' clock advance is 46 to 47 ps, just outside the

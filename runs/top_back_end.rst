@@ -96,8 +96,10 @@ Hold repair at the top's clock tree stage took 6,446 BUFx2 cells for the
 west input registers, which sit in the middle of the strip. The kit's hold
 cells are barred by the platform with its other small cells. Freed for the
 hold repairs of the top alone, they met the same endpoints (2,851, worst
--94.6 ps before repair) with 2,928 HB4xp67, and the middle of the strip
-fell from 64% to 58% at its densest 20 um band.
+-94.6 ps before repair) with 2,934 HB4xp67, and the middle of the strip
+fell from 64% to 58% at its densest 20 um band. After global route the
+second pass held 3,843 HB4xp67 and 19 buffers as hold cells, where the
+first pass had 8,149 BUFx2.
 
 A placement density of 0.50 in place of 0.62 spread the strip's logic over
 200 um at 35 to 38%, but its clock tree stage missed setup by 58 ps on

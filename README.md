@@ -64,7 +64,7 @@ Open:
   partitions' own, ran onto pins. The second pass (d15094d) stops the
   strip's M5 and M6 straps 4.5 um short of the partitions, puts the lockup
   latches beside the partitions' scan inputs on clock branches of their own,
-  repairs hold with the kit's hold cells (3,843 cells where 8,137 BUFx2 had
+  repairs hold with the kit's hold cells (3,862 cells where 8,149 BUFx2 had
   been needed) and balances the tree again on global route parasitics. Its
   global route met setup (+0.7 ps) and hold (+8.3 ps at FF) in the flow's
   constraints with no overflow, and its detailed route went from 9,618

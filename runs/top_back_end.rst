@@ -270,7 +270,11 @@ Three things stand out:
   flops, some of them ring_clk flops reached through two HB4xp67 hold
   cells with 134 and 237 ps of slew, against the 1.0 ns bound between clk
   and ring_clk. They are scan paths timed in functional mode, as the
-  partitions' scan inputs were.
+  partitions' scan inputs were. The top's own timing shows them too once it
+  reads the functional mode's constraints: ``report_checks -from
+  scan_in[0]`` on the global route database with constraints/smb_top/func.sdc
+  gave -393.3 ps. The flow's own constraints time clk and ring_clk as one
+  group for shift hold, and its reports did not list them.
 - Across the boundary, a partition's MBIST fail flag into the top's
   ``mbist_pass`` register misses by 98 ps, and a partition's ``load_ready``
   into the packer's clock gates by 53 ps. The top's own global route,

@@ -273,8 +273,8 @@ Three things stand out:
   partitions' scan inputs were. The top's own timing shows them too once it
   reads the functional mode's constraints: ``report_checks -from
   scan_in[0]`` on the global route database with constraints/smb_top/func.sdc
-  gave -393.3 ps. The flow's own constraints time clk and ring_clk as one
-  group for shift hold, and its reports did not list them.
+  gave -393.3 ps. The global route stage's report, timed with the flow's
+  own constraints, did not list them, and why was not looked into.
 - Across the boundary, a partition's MBIST fail flag into the top's
   ``mbist_pass`` register misses by 98 ps, and a partition's ``load_ready``
   into the packer's clock gates by 53 ps. The top's own global route,

@@ -43,7 +43,7 @@ rest on their typical-only timing view and are estimates.
 | SLVT share | at most 32% of cells | partition 0.18% (final), top 0.71% (global route) | scripts/check_vt_share.py | 880d8cb |
 | scan chains | 32, at most 1,200, within 5% | 848 to 849 (0.12%), 61 lockup latches | scan stage report | a3fee78 |
 | placed cells, whole block | about 190,000 | 188,028 (8 x 20,310 + 25,548 at the top after global route) | partition sign-off, top global route, second pass | d15094d |
-| top setup and hold at global route, flow SDC | 0 | +0.7 ps at SS, +8.3 ps hold at FF | top global route, second pass | d15094d |
+| top setup and hold at global route | 0 | flow SDC: +0.7 ps at SS, +8.3 ps hold at FF; func SDC: -393.3 ps on scan-port paths | top global route, second pass | d15094d |
 | core skew across both levels | 100 ps | open: 94.1 ps at SS and 102.0 ps at FF in flat timing on the global route estimate; not measured on a routed top | flat timing, func mode, second pass global route | d15094d |
 | top timing, IR drop, DRC, LVS | see the specification | open: top not routed | | |
 

@@ -62,7 +62,7 @@ if {$top eq "smb_partition"} {
   set rows        $::env(PARTITION_ROWS)
   set core_height [expr {$rows * $row_height}]
   set core_area   [expr {($cell_area + $scan_growth + $repair_growth + $clock_growth + $macro_area) / ($utilization - $tap_share)}]
-  set width       [expr {ceil($core_area / $core_height / $block_grid) * $block_grid}]
+  set width       [expr {round($core_area / $core_height / $block_grid) * $block_grid}]
 
   # The core sits one row above the die edge and the die height is a whole number of M6 tracks.
   # pdngen leaves rails on the die edge without vias, and stacked partitions keep their pins on
@@ -234,6 +234,13 @@ if {$top eq "smb_partition"} {
   add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 15.5
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 15.5
+  # A third strap of each net midway between the bump columns, without bumps, spreads the current of the
+  # west strip: its worst drop lay at x = 1.6 um, 36 um from the first VDD strap (2.54% at the MBIST
+  # workload against the top's 2.0%). These put a VDD strap on M8 and M9 over the strip's west edge.
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 50.0 -offset 2.5 -nets VDD
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 50.0 -offset 27.5 -nets VSS
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset 2.5 -nets VDD
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset 27.5 -nets VSS
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -21,11 +21,12 @@ TOP_RTL       := $(sort $(wildcard rtl/top/*.sv))
 CLOCK_PERIOD_PS ?= 1000
 
 # floorplan
-# The clock tree and hold buffers of the first routed partition took 0.21 um2 for each flop.
+# The clock tree and hold buffers of the routed partition of 2bd0aa1 took 0.156 um2 for each flop (its final
+# layout held 9,828 um2 against 9,095 um2 of synthesized cells, taps and macros).
 CORE_UTILIZATION ?= 0.53
 TAP_SHARE        ?= 0.005
 REPAIR_GROWTH    ?= 0.05
-CLOCK_HOLD_AREA  ?= 0.21
+CLOCK_HOLD_AREA  ?= 0.156
 PARTITION_ROWS   ?= 320
 CHANNEL_WIDTH    ?= 12.0
 

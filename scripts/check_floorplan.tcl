@@ -62,7 +62,7 @@ if {$top eq "smb_partition"} {
   # The floorplan sizes the core so that the finished layout, with its clock tree and hold buffers, lands
   # on the 53 %, which it is held to as a whole percent. The placement comes before those buffers and may lie
   # up to 4 points below.
-  if {$stage eq "final" && $utilization >= $utilization_target + 0.5} {
+  if {$stage eq "final" && ($utilization >= $utilization_target + 0.5 || $utilization < $utilization_target - 0.5)} {
     lappend violations [format "utilization %.2f %% of the final layout does not round to %.0f %%" \
                           $utilization $utilization_target]
   }

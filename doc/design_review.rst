@@ -164,3 +164,40 @@ Second review
      - A clear repeats the 256-cycle descriptor sweep, with that
        partition's loads and reads held off.
      - ``loads``
+
+Load bus pair stage
+-------------------
+
+The two-entry pair stage with a registered ready was worked through the
+interface before its RTL was written. Bulk and alternating loads, stalls
+with blocks for both partitions of a pair in flight, flush, overflow,
+partition clear, each reset, MBIST start with blocks in the stage and
+``load_pending`` at every step showed no fault. With the stage, the
+partitions' ``load_ready`` pins reach only flip-flop inputs in the top, and
+the ready into the packer depends on registers alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The stage adds 1,232 flip-flops to the top (a second 305-bit entry
+       in each pair with its destination bit, the valid and pointer bits,
+       less the eight bus valid bits). The top's flip-flops are cut into
+       32 equal segments, so every chain grows by 38 or 39 from its 850 or
+       851 flip-flops. A tester that shifts by the length in the interface
+       reads the wrong bits at ``scan_out``, and a chain whose length
+       changes parity changes polarity, although the change is said to
+       leave every port as it is.
+     - low
+     - The chain lengths in the interface and the specification are taken
+       from the chain report of the rebuilt scan stage. The limit of 1,200
+       flip-flops still holds.
+     - chain report of the scan stage and scan shift simulation of the
+       stitched netlists. No bench run can cover it, because ``scan_out``
+       is low in the RTL.

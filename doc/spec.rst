@@ -134,21 +134,28 @@ stages:
 
 Each nonzero lane j ends at packed position prefix(j), and packed bytes at
 and above the count are zero. The packed block (bytes, count, bitmap, index,
-flush) goes onto a load bus that is broadcast down the west strip, with one
-register for each pair of partitions and a valid bit for each partition.
-Every stage is a valid/ready stage. A partition that cannot take more blocks
-lowers its registered ``load_ready``. The pair register holds its block, and
-its ready, which is combinational from the partition's ready, stops the
-packer's output register. The packer's common stage enable is a register,
-so the spare entry takes the one block in flight, and the input skid buffer
-lowers ``load_ready`` at the port. Blocks are never lost or reordered, and a
-block for another partition queued behind a stalled one waits, because the
-port is in order.
+flush) goes onto a load bus that is broadcast down the west strip, with a
+two-entry queue for each pair of partitions. The queue's head is offered to
+its partition with a valid bit for each partition, and the bus data are the
+head entry's, selected by the read pointer. Every stage is a valid/ready
+stage. A partition that cannot take more blocks lowers its registered
+``load_ready``, which reaches only the queue's valid and pointer registers,
+so the head stays in place. The ready that the queue returns to the packer
+is its registered fill state alone: a queue with a free entry takes the next
+block whatever its partitions do in that cycle, and a full queue stops the
+packer's output register. No clock-gate enable in the strip depends on a
+partition pin in the same cycle, because a partition's ``load_ready`` leaves
+the end of its own clock tree, later than the strip's gates are clocked
+(runs/load_bus.rst). The packer's common stage enable is a register, so the
+spare entry takes the one block in flight, and the input skid buffer lowers
+``load_ready`` at the port. Blocks are never lost or reordered, and a block
+for another partition queued behind a stalled one waits, because the port
+is in order.
 
 Keeping the buffering for a stalled partition in the shared strip, with two
 entries in each partition, holds the flip-flop count within the scan chain
 limit (32 chains of at most 1,200). The wide data registers of the packer,
-the pair registers and the status holding register are clock gated.
+the pair queues' entries and the status holding register are clock gated.
 
 Partition
 ---------
@@ -386,29 +393,35 @@ buffers:
      - 202
    * - repair allowance (5%)
      - 99
-   * - clock tree and hold buffers (0.21 um2 a flip-flop)
-     - 581
+   * - clock tree and hold buffers (0.156 um2 a flip-flop)
+     - 432
    * - six macros (2 x 16.72 x 42.0, 4 x 16.72 x 84.0)
      - 7,022
    * - total
-     - 9,881
+     - 9,732
 
-The allowance for the clock tree and hold buffers is the figure of the first
-routed partition with stitched chains (about 3,100 hold buffers and 700
-clock buffers). At 53%, less the tap share, the core needs about
-18,820 um2, and on the 1.728 um placement grid it comes to 219.5 um by
-86.4 um. The partition is therefore about 2.5 times as wide as tall, rather
-than the three times first estimated, because its cell area came out at
-0.127 um2 a cell and 15,600 cells against the 22,000 estimated. The zones were
-trimmed to fit: the west zone is 36.3 um and the east zone 51.6 um. The data
-macros are placed on the site grid from the west, each snapped down, so the
-channels are 11.8 um and never over 12 um. The die is 86.72 um tall, so that
-the rails stay off the die edge and stacked partitions land on the top's M6
-tracks.
+The allowance for the clock tree and hold buffers is taken from the routed
+partition of the clean build of 2bd0aa1, whose final layout held 9,828 um2
+of cells, taps and macros against 9,095 um2 after synthesis, with the tap
+share. At 53%, less the tap share of 0.5%, the core needs about 18,540 um2,
+and the width is rounded to the nearest step of the 1.728 um placement grid,
+which gives 214.3 um by 86.4 um (53.1% for the content of that build). The
+finished layout must lie between 52.5% and 53.5%, which the floorplan check
+holds on the final database. The die of 214.3 um by 86.72 um is 18,582 um2,
+under the 18,750 um2 that the specification allows for the partition.
 
-The top is 254.0 um by 693.8 um: a west strip of 29.4 um, the partition
-column of 219.5 um and an east strip of 5.2 um, with eight partitions of
-86.72 um stacked.
+The partition is about 2.5 times as wide as tall, rather than the three
+times first estimated, because its cell area came out at 0.127 um2 a cell
+and 15,600 cells against the 22,000 estimated. The zones were trimmed to
+fit: the west zone is 34.1 um and the east zone 48.5 um. The data macros are
+placed on the site grid from the west, each snapped down, so the channels
+are 11.8 um and never over 12 um. The die is 86.72 um tall, so that the rails
+stay off the die edge and stacked partitions land on the top's M6 tracks.
+
+The top is 248.8 um by 693.8 um (172,630 um2, against the 175,000 um2 that
+the specification allows): a west strip of 29.4 um, the partition column of
+214.3 um and an east strip of 5.2 um, with eight partitions of 86.72 um
+stacked.
 
 The routed partition has 20,210 cells, with its clock tree and hold
 buffers, and the routed top 25,898 of its own, 4,062 of them hold cells.

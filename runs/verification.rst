@@ -119,3 +119,11 @@ recorded here with that reason.
        bench passes on the changed RTL with MBIST in 2,648 cycles, as before,
        and the top's mutants keep the one survivor in the descriptor write
        buffer
+   * - (this commit)
+     - each load bus pair stage is a two-entry queue whose ready to the
+       packer is its registered fill state, so a partition's ``load_ready``
+       reaches no clock-gate enable in the strip (``smb_load_bus``)
+     - sign-off of the top of 2bd0aa1 missed setup by 59.4 ps from a
+       partition's ``load_ready`` into the pair stage's clock gate, and
+       flat timing by 73.3 ps (runs/load_bus.rst). The bench passes on the
+       changed RTL

@@ -30,21 +30,19 @@ module smb_load_bus #(
   output logic [NUM_PARTITIONS-1:0]     load_pending
 );
 
-  logic [NUM_PAIRS-1:0] pair_ready;
-  logic [NUM_PAIRS-1:0] pair_hit;
+  localparam int WIDTH = 256 + 6 + 32 + 9 + 1;
 
-  // pair stage ready
-  // each pair stage is a single register with a combinational ready. the partition's load_ready is
-  // a register beside the stage, and the ready that crosses the strip reaches only a few control
-  // flops and clock gate enables in the packer, so no second entry is needed here.
-  always_comb begin
-    pair_ready = '1;
-    for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      if (bus_valid[p] && !partition_load_ready[p]) begin
-        pair_ready[p/2] = 1'b0;
-      end
-    end
-  end
+  logic [WIDTH-1:0]              in_block;
+  logic [NUM_PAIRS-1:0]          pair_hit;
+  logic [NUM_PAIRS-1:0]          pair_full;
+  logic [NUM_PAIRS-1:0][1:0]     entry_valid;
+  logic [NUM_PAIRS-1:0][1:0]     entry_odd;
+  logic [NUM_PAIRS-1:0]          head_valid;
+  logic [NUM_PAIRS-1:0]          head_odd;
+  logic [2*NUM_PAIRS-1:0]        pair_load_ready;
+
+  assign in_block = {in_flush, in_index, in_bitmap, in_count, in_bytes};
+  assign pair_load_ready = (2*NUM_PAIRS)'(partition_load_ready);
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
@@ -52,57 +50,97 @@ module smb_load_bus #(
     end
   end
 
-  assign in_ready = (pair_ready & pair_hit) != '0;
+  // ready to the packer
+  // Each pair stage is a two-entry queue, and the ready that runs up the strip to the packer depends on
+  // its registered fill state alone. A partition's load_ready reaches only the queue's valid and pointer
+  // flops, never a clock-gate enable: launched late from the end of the partition's tree, it missed the
+  // early clock of the old single-entry stage's gate by 59 ps at SS.
+  assign in_ready = (pair_hit & ~pair_full) != '0;
 
-  // one stage per pair of partitions, placed beside the pair
+  // one queue per pair of partitions, placed beside the pair
   for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : gen_pair
-    logic pair_clk;
-    logic [255:0] stored_bytes;
-    logic [5:0] stored_count;
-    logic [31:0] stored_bitmap;
-    logic [8:0] stored_index;
-    logic stored_flush;
+    logic                  write_pointer;
+    logic                  read_pointer;
+    logic                  push;
+    logic                  pop;
+    logic [1:0][WIDTH-1:0] entry_block;
 
-    smb_clock_gate u_pair_gate (
-      .clk         (clk),
-      .enable      (pair_ready[pair]),
-      .test_enable (test_enable),
-      .gated_clk   (pair_clk)
-    );
+    assign push = in_valid && pair_hit[pair] && !pair_full[pair];
+    assign head_valid[pair] = entry_valid[pair][read_pointer];
+    assign head_odd[pair] = entry_odd[pair][read_pointer];
+    assign pop = head_valid[pair] && pair_load_ready[2*pair + int'(head_odd[pair])];
+    assign pair_full[pair] = entry_valid[pair] == 2'b11;
 
-    always_ff @(posedge pair_clk) begin
-      stored_bytes <= in_bytes;
-      stored_count <= in_count;
-      stored_bitmap <= in_bitmap;
-      stored_index <= in_index;
-      stored_flush <= in_flush;
+    for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] stored_block;
+      logic             stored_odd;
+
+      smb_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push && write_pointer == 1'(entry)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored_block <= in_block;
+        stored_odd <= in_partition[0];
+      end
+
+      assign entry_block[entry] = stored_block;
+      assign entry_odd[pair][entry] = stored_odd;
     end
 
-    assign bus_bytes[pair] = stored_bytes;
-    assign bus_count[pair] = stored_count;
-    assign bus_bitmap[pair] = stored_bitmap;
-    assign bus_index[pair] = stored_index;
-    assign bus_flush[pair] = stored_flush;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_valid[pair] <= 2'b00;
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+      end else begin
+        if (push) begin
+          entry_valid[pair][write_pointer] <= 1'b1;
+          write_pointer <= !write_pointer;
+        end
+        if (pop) begin
+          entry_valid[pair][read_pointer] <= 1'b0;
+          read_pointer <= !read_pointer;
+        end
+      end
+    end
+
+    assign {bus_flush[pair], bus_index[pair], bus_bitmap[pair], bus_count[pair], bus_bytes[pair]} =
+      entry_block[read_pointer];
   end
 
-  always_ff @(posedge clk) begin
+  // the head entry is offered to its partition
+  always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      if (reset) begin
-        bus_valid[p] <= 1'b0;
-      end else if (pair_ready[p/2]) begin
-        bus_valid[p] <= in_valid && in_partition == 3'(p);
+      bus_valid[p] = head_valid[p/2] && head_odd[p/2] == 1'(p % 2);
+    end
+  end
+
+  assign empty = entry_valid == '0;
+
+  // pending covers the packer, both queue entries and the partition without a gap
+  logic [NUM_PARTITIONS-1:0] queued;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      queued[p] = 1'b0;
+      for (int entry = 0; entry < 2; entry++) begin
+        if (entry_valid[p/2][entry] && entry_odd[p/2][entry] == 1'(p % 2)) begin
+          queued[p] = 1'b1;
+        end
       end
     end
   end
 
-  assign empty = bus_valid == '0;
-
-  // pending covers the packer, the pair stage and the partition without a gap
   always_ff @(posedge clk) begin
     if (reset) begin
       load_pending <= '1;
     end else begin
-      load_pending <= packer_busy | bus_valid | partition_load_pending | ~partition_ready;
+      load_pending <= packer_busy | queued | partition_load_pending | ~partition_ready;
     end
   end
 

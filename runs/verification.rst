@@ -119,7 +119,7 @@ recorded here with that reason.
        bench passes on the changed RTL with MBIST in 2,648 cycles, as before,
        and the top's mutants keep the one survivor in the descriptor write
        buffer
-   * - (this commit)
+   * - acb4530
      - each load bus pair stage is a two-entry queue whose ready to the
        packer is its registered fill state, so a partition's ``load_ready``
        reaches no clock-gate enable in the strip (``smb_load_bus``)

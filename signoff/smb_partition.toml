@@ -81,3 +81,6 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # MBIST runs every macro, which makes it the peak of the two workloads (scripts/ir_drop.py measures both)
 [power]
 workload = "test=mbist"
+# macro power for IR analysis, active at 1 GHz in MBIST, added to the Liberty's own figure of each macro
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5

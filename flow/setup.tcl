@@ -41,10 +41,49 @@ proc read_timing_views {corners} {
   }
 }
 
+# Wire RC, the kit's values scaled by the ratio of extracted to estimated C and R of each layer, fitted over
+# the nets of the routed 2bd0aa1 build (scripts/rc_correlation.py). Each layer's R is raised further by the
+# ratio of extracted to estimated wire delay on the 300 worst setup paths at SS (1.31 on the partition, 1.06
+# on the top), because the net's summed R misses the long branches to the critical sinks. The layer values
+# set the global route estimate, which takes no separate clock RC, and set_wire_rc sets the placement
+# estimate. The levels are fitted apart, since the top's M5 and M7 nets read 19% and 50% more C than the
+# kit's values and the partition's M2 to M5 less.
 proc set_flow_rc {} {
   global platform
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  if {$::env(LEVEL) eq "smb_top"} {
+    # C 0.90, R 0.89
+    set_layer_rc -layer M2 -resistance 4.361E-02 -capacitance 1.666E-01
+    # C 0.98, R 0.87
+    set_layer_rc -layer M3 -resistance 3.334E-02 -capacitance 1.515E-01
+    # C 1.09, R 1.14
+    set_layer_rc -layer M4 -resistance 2.463E-02 -capacitance 2.061E-01
+    # C 1.19, R 0.99
+    set_layer_rc -layer M5 -resistance 2.017E-02 -capacitance 2.033E-01
+    # C 0.91, R 1.11
+    set_layer_rc -layer M6 -resistance 1.392E-02 -capacitance 1.598E-01
+    # C 1.50, R 0.98
+    set_layer_rc -layer M7 -resistance 1.298E-02 -capacitance 2.203E-01
+    # C 1.27, R 1.01 of the kit's signal wire
+    set_wire_rc -signal -resistance 3.251E-02 -capacitance 2.200E-01
+    # C 1.27, R 1.48 of M5 on the tree's trunk nets
+    set_wire_rc -clock -resistance 2.861E-02 -capacitance 2.177E-01
+  } else {
+    # C 0.75, R 0.86
+    set_layer_rc -layer M2 -resistance 5.196E-02 -capacitance 1.377E-01
+    # C 0.94, R 0.92
+    set_layer_rc -layer M3 -resistance 4.354E-02 -capacitance 1.446E-01
+    # C 0.91, R 0.93
+    set_layer_rc -layer M4 -resistance 2.466E-02 -capacitance 1.728E-01
+    # C 0.95, R 0.95
+    set_layer_rc -layer M5 -resistance 2.410E-02 -capacitance 1.627E-01
+    # C 1.07, R 0.94
+    set_layer_rc -layer M6 -resistance 1.468E-02 -capacitance 1.879E-01
+    # C 1.05, R 1.05 of the kit's signal wire
+    set_wire_rc -signal -resistance 3.395E-02 -capacitance 1.826E-01
+    # C 0.85, R 1.29 of M5 on the tree's trunk nets
+    set_wire_rc -clock -resistance 2.490E-02 -capacitance 1.455E-01
+  }
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

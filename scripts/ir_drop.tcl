@@ -8,7 +8,8 @@ file mkdir $out
 read_db $::env(IR_ODB)
 read_timing_views $corner
 read_sdc $::env(IR_SDC)
-set_flow_rc
+# the grid solver reads the layers' resistance, so it takes the kit's values, not the flow's estimate
+source $platform/setRC.tcl
 if {$::env(IR_SPEF) ne ""} {
   read_spef $::env(IR_SPEF)
 } else {

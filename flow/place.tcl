@@ -121,8 +121,16 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 # On the top the placer stalls near 13% overflow in the narrow strips, so it stops at 15% and
 # legalization finishes the spreading.
 set overflow_target [expr {$top eq "smb_top" ? 0.15 : 0.1}]
+# the top's scan enable gets a tree of its own after placement, so the timing-driven placer must not
+# buffer it
+if {$top eq "smb_top"} {
+  set_dont_touch [get_nets scan_enable]
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow $overflow_target \
   -pad_left 1 -pad_right 1
+if {$top eq "smb_top"} {
+  unset_dont_touch [get_nets scan_enable]
+}
 
 foreach buffer $port_buffers {
   $buffer setPlacementStatus PLACED
@@ -154,6 +162,109 @@ dict for {key flops} $tiles {
   incr tie_index
 }
 puts "scan ties: $tie_index"
+
+# scan enable tree of the top
+# Left to repair_design, one BUFx12f drove 105 scan enable pins spread over two partition rows (519.5 ps
+# of slew at SS after the later repairs). The tree is built here instead: a root beside the port, one
+# buffer per partition row chained outward from the middle of the strip, four branch buffers along each
+# row, and leaf buffers of at most 24 pins each, found by cutting each row's pins in order of height.
+# The partitions' own scan_enable pins hang on their row buffer. With the leaves straight on the row
+# buffer, their inputs reached 390 ps of slew at placement.
+if {$top eq "smb_top"} {
+  set enable_root_master   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set enable_row_master    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set enable_branch_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  set enable_leaf_master   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set enable_leaf_size 24
+  set enable_branches 4
+  set enable_index 0
+  proc enable_buffer {master input_net x y} {
+    global block enable_index
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_$enable_index]
+    set net [odb::dbNet_create $block scan_enable_net_$enable_index]
+    incr enable_index
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+  }
+
+  set partition_height [[[ord::get_db] findMaster smb_partition] getHeight]
+  set die_top [$die yMax]
+  set row_count [expr {round(double($die_top) / $partition_height)}]
+  set strip_x [expr {round(14.0 * $dbu)}]
+  # the net was kept from the timing-driven placer's repeaters, so it still reaches every pin itself
+  set enable_sinks {}
+  foreach iterm [$scan_enable getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      error "scan_enable was buffered before its tree: [[$iterm getInst] getName]"
+    }
+    lappend enable_sinks $iterm
+  }
+  set enable_rows [dict create]
+  set enable_pins [dict create]
+  foreach iterm $enable_sinks {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set row [expr {min($row_count - 1, int(($die_top - $y) / $partition_height))}]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend enable_rows $row $iterm
+    } else {
+      dict lappend enable_pins $row [list $y $x $iterm]
+    }
+    $iterm disconnect
+  }
+
+  set port_box [[lindex [[$block findBTerm scan_enable] getBPins] 0] getBBox]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set root_net [enable_buffer $enable_root_master $scan_enable [expr {2 * $dbu}] $port_y]
+  set middle [expr {$row_count / 2}]
+  set north_rows {}
+  for {set row [expr {$middle - 1}]} {$row >= 0} {incr row -1} { lappend north_rows $row }
+  set south_rows {}
+  for {set row $middle} {$row < $row_count} {incr row} { lappend south_rows $row }
+  set leaf_count 0
+  foreach rows [list $north_rows $south_rows] {
+    set input_net $root_net
+    foreach row $rows {
+      set row_y [expr {$die_top - ($row + 0.5) * $partition_height}]
+      set row_net [enable_buffer $enable_row_master $input_net $strip_x $row_y]
+      if {[dict exists $enable_rows $row]} {
+        foreach iterm [dict get $enable_rows $row] {
+          $iterm connect $row_net
+        }
+      }
+      if {[dict exists $enable_pins $row]} {
+        set pins [lsort -real -index 0 [dict get $enable_pins $row]]
+        set leaves [expr {int(ceil(double([llength $pins]) / $enable_leaf_size))}]
+        set branch_size [expr {int(ceil(double($leaves) / $enable_branches)) * $enable_leaf_size}]
+        for {set branch_first 0} {$branch_first < [llength $pins]} {incr branch_first $branch_size} {
+          set branch_pins [lrange $pins $branch_first [expr {$branch_first + $branch_size - 1}]]
+          set branch_y [expr {([lindex $branch_pins 0 0] + [lindex $branch_pins end 0]) / 2}]
+          set branch_net [enable_buffer $enable_branch_master $row_net $strip_x $branch_y]
+          for {set first 0} {$first < [llength $branch_pins]} {incr first $enable_leaf_size} {
+            set group [lrange $branch_pins $first [expr {$first + $enable_leaf_size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach pin $group {
+              set sum_y [expr {$sum_y + [lindex $pin 0]}]
+              set sum_x [expr {$sum_x + [lindex $pin 1]}]
+            }
+            set leaf_net [enable_buffer $enable_leaf_master $branch_net \
+                            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            foreach pin $group {
+              [lindex $pin 2] connect $leaf_net
+            }
+            incr leaf_count
+          }
+        }
+      }
+      set input_net $row_net
+    }
+  }
+  puts "scan enable tree: $enable_index buffers, $leaf_count leaves"
+}
 global_connect
 
 # electrical repair and legalization

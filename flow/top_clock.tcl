@@ -31,7 +31,9 @@ set partitions [top_partitions]
 
 # delay stages
 # A stage takes over every load of a clock net, so repeated calls on one net build a chain from its
-# driver. The stages are small buffers placed beside the port, where they draw little current.
+# driver. The stages are small buffers placed near the spot that the caller gives, spread over four
+# columns and eight rows around it: stacked beside the clk port they drew the top's worst static IR drop
+# (2.54% at the MBIST workload, at x = 1.6 um, 36 um from the nearest VDD strap on M9).
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set delay_index 0
 while {[[ord::get_db_block] findInst clock_delay_$delay_index] ne "NULL"} {
@@ -50,7 +52,10 @@ proc delay_stage {net x y} {
   }
   [$stage findITerm A] connect $net
   [$stage findITerm Y] connect $output
-  $stage setLocation [expr {round($x)}] [expr {round($y)}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set column [expr {($delay_index / 8) % 4}]
+  set row [expr {$delay_index % 8 - 4}]
+  $stage setLocation [expr {round($x + $column * 2.7 * $dbu)}] [expr {round($y + $row * 2.16 * $dbu)}]
   $stage setPlacementStatus PLACED
 }
 proc remove_delay_stage {net} {

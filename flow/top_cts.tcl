@@ -184,6 +184,8 @@ repair_timing -setup -skip_last_gasp -max_utilization 97
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15 -max_utilization 97 -max_buffer_percent 80
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# hold buffers load the nets they split, so slew is repaired once more after them
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

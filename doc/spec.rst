@@ -402,34 +402,35 @@ buffers:
      - 202
    * - repair allowance (5%)
      - 99
-   * - clock tree and hold buffers (0.156 um2 a flip-flop)
-     - 432
+   * - clock tree, hold buffers and repairs (0.199 um2 a flip-flop)
+     - 550
    * - six macros (2 x 16.72 x 42.0, 4 x 16.72 x 84.0)
      - 7,022
    * - total
-     - 9,732
+     - 9,851
 
-The allowance for the clock tree and hold buffers is taken from the routed
-partition of the clean build of 2bd0aa1, whose final layout held 9,828 um2
-of cells, taps and macros against 9,095 um2 after synthesis, with the tap
-share. At 53%, less the tap share of 0.5%, the core needs about 18,540 um2,
-and the width is rounded to the nearest step of the 1.728 um placement grid,
-which gives 214.3 um by 86.4 um (53.1% for the content of that build). The
-finished layout must lie between 52.5% and 53.5%, which the floorplan check
-holds on the final database. The die of 214.3 um by 86.72 um is 18,582 um2,
-under the 18,750 um2 that the specification allows for the partition.
+The allowance for the clock tree, hold buffers and repairs is taken from
+the routed partition of acb4530, whose final layout held 9,956 um2 of cells,
+taps and macros against 9,107 um2 after synthesis with the taps. At 53%,
+less the tap share of 0.5%, the core would need about 18,760 um2, or 217.7 um
+on the 1.728 um placement grid. The specification allows the partition a
+die of 18,750 um2, so the width stops at the last grid step under it,
+216.0 um by 86.4 um of core and 216.0 um by 86.72 um of die (18,732 um2).
+With the content of that build this gives 53.35%. The finished layout must
+lie between 52.5% and 53.5%, which the floorplan check holds on the final
+database.
 
 The partition is about 2.5 times as wide as tall, rather than the three
 times first estimated, because its cell area came out at 0.127 um2 a cell
 and 15,600 cells against the 22,000 estimated. The zones were trimmed to
-fit: the west zone is 34.1 um and the east zone 48.5 um. The data macros are
+fit: the west zone is 35.0 um and the east zone 49.4 um. The data macros are
 placed on the site grid from the west, each snapped down, so the channels
 are 11.8 um and never over 12 um. The die is 86.72 um tall, so that the rails
 stay off the die edge and stacked partitions land on the top's M6 tracks.
 
-The top is 248.8 um by 693.8 um (172,630 um2, against the 175,000 um2 that
+The top is 250.6 um by 693.8 um (173,831 um2, against the 175,000 um2 that
 the specification allows): a west strip of 29.4 um, the partition column of
-214.3 um and an east strip of 5.2 um, with eight partitions of 86.72 um
+216.0 um and an east strip of 5.2 um, with eight partitions of 86.72 um
 stacked.
 
 The routed partition has 20,210 cells, with its clock tree and hold

@@ -71,6 +71,13 @@ if {$top eq "smb_partition"} {
   set core_top    [expr {$core_bottom + $core_height}]
   set height      [expr {ceil(($core_top + 0.03) / 0.064) * 0.064}]
 
+  # the die may not exceed the specification's outline, so the width stops at the last grid step under it
+  set widest [expr {floor($::env(PARTITION_MAX_DIE_AREA) / $height / $block_grid + 1e-6) * $block_grid}]
+  if {$width > $widest} {
+    puts [format "width %.3f um capped at %.3f um by the die area of %.0f um2" $width $widest $::env(PARTITION_MAX_DIE_AREA)]
+    set width $widest
+  }
+
   initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list 0 $core_bottom $width $core_top] -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl

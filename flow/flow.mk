@@ -21,12 +21,14 @@ TOP_RTL       := $(sort $(wildcard rtl/top/*.sv))
 CLOCK_PERIOD_PS ?= 1000
 
 # floorplan
-# The clock tree and hold buffers of the routed partition of 2bd0aa1 took 0.156 um2 for each flop (its final
-# layout held 9,828 um2 against 9,095 um2 of synthesized cells, taps and macros).
+# The clock tree, hold buffers and repairs of the routed partition of acb4530 took 0.199 um2 for each flop
+# beyond the scan and repair allowances (its final layout held 9,956 um2 against 9,107 um2 of synthesized
+# cells, taps and macros). The die may not exceed the specification's 18,750 um2.
 CORE_UTILIZATION ?= 0.53
+PARTITION_MAX_DIE_AREA ?= 18750
 TAP_SHARE        ?= 0.005
 REPAIR_GROWTH    ?= 0.05
-CLOCK_HOLD_AREA  ?= 0.156
+CLOCK_HOLD_AREA  ?= 0.199
 PARTITION_ROWS   ?= 320
 CHANNEL_WIDTH    ?= 12.0
 
@@ -39,6 +41,7 @@ PARTITION_SDC_FILES := $(wildcard constraints/smb_partition/*.sdc)
 TOP_SDC_FILES       := $(wildcard constraints/smb_top/*.sdc)
 
 export FLOW_HOME FLOW_DIR PARTITION_DIR PARTITION_VIEWS CLOCK_PERIOD_PS CORE_UTILIZATION TAP_SHARE REPAIR_GROWTH CLOCK_HOLD_AREA PARTITION_ROWS \
+       PARTITION_MAX_DIE_AREA \
        CHANNEL_WIDTH PLACE_DENSITY
 
 # arguments: level, stage name, command. The wall time of each stage goes to logs/runtime.txt.

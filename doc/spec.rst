@@ -428,7 +428,7 @@ placed on the site grid from the west, each snapped down, so the channels
 are 11.8 um and never over 12 um. The die is 86.72 um tall, so that the rails
 stay off the die edge and stacked partitions land on the top's M6 tracks.
 
-The top is 250.6 um by 693.8 um (173,831 um2, against the 175,000 um2 that
+The top is 250.6 um by 693.8 um (173,829 um2, against the 175,000 um2 that
 the specification allows): a west strip of 29.4 um, the partition column of
 216.0 um and an east strip of 5.2 um, with eight partitions of 86.72 um
 stacked.

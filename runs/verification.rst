@@ -127,3 +127,12 @@ recorded here with that reason.
        partition's ``load_ready`` into the pair stage's clock gate, and
        flat timing by 73.3 ps (runs/load_bus.rst). The bench passes on the
        changed RTL
+   * - (TAP commit)
+     - the TAP state register keeps its four-bit encoding through
+       synthesis (``fsm_encoding`` set to ``none`` in ``smb_tap``)
+     - the ``rtl`` check of the sign-off run of 2bd0aa1 reported 66 TAP
+       registers as different from the RTL, because synthesis had recoded
+       the state register, which has no reset, as one-hot (run record "TAP
+       comparison with the RTL"). The bench passes on the changed RTL with
+       read latency 8, 32 bytes per cycle per partition and MBIST in 2,648
+       cycles

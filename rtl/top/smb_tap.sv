@@ -40,6 +40,9 @@ module smb_tap #(
   localparam logic [31:0] IdcodeValue = 32'h15B0D001;
   localparam int StatusLength = 50;
 
+  // Synthesis keeps this encoding. Recoded as one-hot, this register without a reset has no partner in the
+  // RTL comparison, and every TAP register that decodes it is then reported as different.
+  (* fsm_encoding = "none" *)
   tap_state_t state;
   tap_state_t state_next;
   logic [3:0] tms_history;

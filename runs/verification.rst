@@ -127,7 +127,7 @@ recorded here with that reason.
        partition's ``load_ready`` into the pair stage's clock gate, and
        flat timing by 73.3 ps (runs/load_bus.rst). The bench passes on the
        changed RTL
-   * - (TAP commit)
+   * - 6a15e6c
      - the TAP state register keeps its four-bit encoding through
        synthesis (``fsm_encoding`` set to ``none`` in ``smb_tap``)
      - the ``rtl`` check of the sign-off run of 2bd0aa1 reported 66 TAP

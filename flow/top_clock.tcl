@@ -201,3 +201,70 @@ proc write_clock_report {file} {
   }
   close $clock_report
 }
+
+# long leaves
+# A leaf buffer whose sinks span more than the limit in either direction keeps the sinks nearest to it,
+# and the rest move to a new buffer of the same kind, driven from the same parent net and placed at their
+# centre. This repeats until every leaf of the clock is within the limit.
+proc split_long_leaves {clock limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span_limit [expr {$limit * $dbu}]
+  set split_index 0
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_$clock [$inst getName]]} {
+      lappend pending $inst
+    }
+  }
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span_limit} continue
+    set axis [expr {$height >= $width ? 1 : 0}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set first  [lrange $sinks 0 [expr {$half - 1}]]
+    set second [lrange $sinks $half end]
+    lassign [$inst getLocation] driver_x driver_y
+    set driver_position [expr {$axis ? $driver_y : $driver_x}]
+    if {abs([lindex $first 0 $axis] - $driver_position) < abs([lindex $second end $axis] - $driver_position)} {
+      set moved $second
+    } else {
+      set moved $first
+    }
+    while {[$block findInst ${clock}_split_$split_index] ne "NULL"} {
+      incr split_index
+    }
+    set buffer [odb::dbInst_create $block [$inst getMaster] ${clock}_split_$split_index]
+    set net [odb::dbNet_create $block ${clock}_split_${split_index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moved {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s leaf %s spans %.1f um: %d sinks moved to %s" $clock [$inst getName] \
+            [expr {max($width, $height) / $dbu}] [llength $moved] [$buffer getName]]
+    lappend pending $inst $buffer
+  }
+}

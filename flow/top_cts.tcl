@@ -37,12 +37,15 @@ foreach inst $partitions {
 }
 
 # register tree
-# Sink clusters are held to 40 um: the ring registers lie sparse along the strip, and one ring_clk leaf
-# spanned 141 um with 12 sinks, whose clock pins reached 165 ps of slew at TT against 60 ps.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 20 \
-  -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# The ring and TAP registers lie sparse along the strip, and one ring_clk leaf spanned 141 um with 12 sinks,
+# whose clock pins reached 165 ps of slew at TT against 60 ps. Fixed cluster limits for the whole tree
+# instead left the clk leaves 222 ps apart, which leaf balancing could not close.
+split_long_leaves ring_clk 40.0
+split_long_leaves tck 40.0
 spread_clock_buffers {clkbuf_[0-9]*}
 estimate_parasitics -placement
 balance_leaves clk

@@ -174,7 +174,10 @@ with blocks for both partitions of a pair in flight, flush, overflow,
 partition clear, each reset, MBIST start with blocks in the stage and
 ``load_pending`` at every step showed no fault. With the stage, the
 partitions' ``load_ready`` pins reach only flip-flop inputs in the top, and
-the ready into the packer depends on registers alone.
+the ready into the packer depends on registers alone. The revised stage, a
+head register with a skid entry that replaces the read pointer multiplexer
+because its 304 selects left the path into the partitions' load inputs 74 ps
+short at SS on a trial clock tree, was worked through the same cases.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +204,28 @@ the ready into the packer depends on registers alone.
      - chain report of the scan stage and scan shift simulation of the
        stitched netlists. No bench run can cover it, because ``scan_out``
        is low in the RTL.
+   * - R3-2
+     - ``rst_n`` falls while every partition is idle. The revised stage
+       resets only its two valid bits, and its ``load_pending`` register has
+       no reset, so each bit rises only when ``status_ready`` of its
+       partition falls behind the pair reset. ``load_pending`` becomes all
+       ones 6 cycles after ``rst_n`` falls, against at most 4 under Resets.
+       In a reset during a load, the bits of partitions with blocks in flight
+       are the only ones high in those two cycles.
+     - medium
+     - The ``load_pending`` register keeps its reset to all ones on the core
+       reset, as in the present stage.
+     - ``resets``, ``ring`` (all ones is checked from the fifth cycle of
+       ``rst_n``)
+   * - R3-3
+     - The change is limited to the RTL, but the interface (Partition ports)
+       says the load inputs pass a 2:1 multiplexer on the read pointer, and
+       the specification (Write packer) says the bus data are selected by the
+       read pointer and that ``load_ready`` reaches only the queue's valid
+       and pointer registers. In the revised stage the load inputs leave the
+       head register directly, and ``load_ready`` selects the hold
+       multiplexer of all 305 head flip-flops of its pair.
+     - low
+     - Both texts are restated with the change. The specification names the
+       hold select as a load of about 305 on the ``load_ready`` path.
+     - No bench run. The fanout is timed only in top sign-off.

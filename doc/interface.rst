@@ -319,9 +319,9 @@ partition before use, and outputs leave from registers.
      - 4
      - scan segment outputs, low until stitched
 
-The MBIST command inputs arrive from pipeline registers in the top's west
-strip, and the load inputs from the two-entry queue beside each pair of
-partitions, through a 2:1 multiplexer on its read pointer. The status outputs are sampled by the top. Two more outputs serve
+The load and MBIST command inputs arrive from registers in the top's west
+strip. The load inputs leave the head register of the two-entry stage
+beside each pair of partitions. The status outputs are sampled by the top. Two more outputs serve
 the top's MBIST sequencer:
 
 .. list-table::

@@ -135,15 +135,16 @@ stages:
 Each nonzero lane j ends at packed position prefix(j), and packed bytes at
 and above the count are zero. The packed block (bytes, count, bitmap, index,
 flush) goes onto a load bus that is broadcast down the west strip, with a
-two-entry queue for each pair of partitions. The queue's head is offered to
-its partition with a valid bit for each partition, and the bus data are the
-head entry's, selected by the read pointer. Every stage is a valid/ready
+two-entry stage for each pair of partitions: a head register, whose outputs
+drive the partitions' load pins, and a skid entry. The head is offered to its
+partition with a valid bit for each partition. Every stage is a valid/ready
 stage. A partition that cannot take more blocks lowers its registered
-``load_ready``, which reaches only the queue's valid and pointer registers,
-so the head stays in place. The ready that the queue returns to the packer
-is its registered fill state alone: a queue with a free entry takes the next
-block whatever its partitions do in that cycle, and a full queue stops the
-packer's output register. No clock-gate enable in the strip depends on a
+``load_ready``, which selects the hold multiplexer of the head's 305
+flip-flops and sets the valid bits, so the head stays in place. The ready
+that the stage returns to the packer is the skid entry's registered valid
+bit alone: a stage with an empty skid entry takes the next block whatever its
+partitions do in that cycle, and a full stage stops the packer's output
+register. No clock-gate enable in the strip depends on a
 partition pin in the same cycle, because a partition's ``load_ready`` leaves
 the end of its own clock tree, later than the strip's gates are clocked
 (runs/load_bus.rst). The packer's common stage enable is a register, so the
@@ -155,7 +156,8 @@ is in order.
 Keeping the buffering for a stalled partition in the shared strip, with two
 entries in each partition, holds the flip-flop count within the scan chain
 limit (32 chains of at most 1,200). The wide data registers of the packer,
-the pair queues' entries and the status holding register are clock gated.
+the pair stages' head and skid entries and the status holding register are
+clock gated.
 
 Partition
 ---------

@@ -21,18 +21,37 @@ timing read -73.3 ps on the same path.
 Change
 ------
 
-Each pair stage is now a two-entry queue (rtl/top/smb_load_bus.sv). Entries
-are written through their own clock gates, enabled by the push and the write
-pointer alone. The head entry is offered to its partition, a partition's
-``load_ready`` reaches only the queue's valid and read pointer registers, and
-the ready returned to the packer is the queue's registered fill state. The
-ports of the top and of the partition keep their behaviour (doc/interface.rst,
-"Load flow control"). The change adds 1,232 flip-flops to the top.
+Each pair stage now holds a head register and a skid entry
+(rtl/top/smb_load_bus.sv). The head's outputs drive the partitions' load
+pins. The head is clocked through a gate enabled by a push or a valid skid
+entry, the skid entry through a gate enabled by a push, and a partition's
+``load_ready`` selects only the head's hold multiplexer and the valid bits.
+The ready returned to the packer is the skid entry's registered valid bit.
+The ports of the top and of the partition keep their behaviour
+(doc/interface.rst, "Load flow control"). The change adds about 1,224
+flip-flops to the top.
 
-The change was reviewed against the interface before it was written
-(doc/design_review.rst, section "Load bus pair stage"): no logic fault was
-found in the cases worked, and the one finding, R3-1, is the longer scan
-chains, which the chain report of the rebuilt scan stage restates.
+A first version (acb4530) was a two-entry queue whose bus data passed a
+2:1 multiplexer on its read pointer. It removed the gate path, but the clock
+tree stage of a trial top (partition of 214.3 um) put the new path from the
+read pointer through its fan-out of 304 multiplexer selects into the
+partitions' load pins 74.0 ps short at SS::
+
+    u_load_bus.gen_pair[0].read_pointer$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)  105.32  794.71 ^
+    ...
+    -74.02   slack (VIOLATED)
+
+The head register restores a flip-flop to pin path at the partition
+boundary, as in the original stage, and moves the fan-out to the
+``load_ready`` side, which has most of a cycle after the partition's output
+budget.
+
+Both versions were reviewed against the interface before they were written
+(doc/design_review.rst, section "Load bus pair stage"). R3-1 is the longer
+scan chains, which the chain report of the rebuilt scan stage restates. R3-2
+(the ``load_pending`` reset) was a gap in the proposal's text, and the RTL
+keeps the all-ones reset. R3-3 asked for the interface and specification
+texts, which follow the change.
 
 Runs
 ----
@@ -42,8 +61,11 @@ Runs
 
    * - run
      - result
-   * - ``verilator --lint-only -Wall`` on the module
+   * - ``verilator --lint-only -Wall`` on the module, both versions
      - clean
-   * - ``signoff run signoff/smb_top.toml --only bench``
+   * - ``signoff run signoff/smb_top.toml --only bench``, first version
      - pass, 16 of 16 items, 83 s; read latency 8, 32 bytes per cycle per
+       partition, MBIST 2,648 cycles
+   * - the same, head and skid version
+     - pass, 16 of 16 items, 113 s; read latency 8, 32 bytes per cycle per
        partition, MBIST 2,648 cycles

@@ -136,3 +136,10 @@ recorded here with that reason.
        comparison with the RTL"). The bench passes on the changed RTL with
        read latency 8, 32 bytes per cycle per partition and MBIST in 2,648
        cycles
+   * - (load bus revision)
+     - each load bus pair stage holds a head register, which drives the
+       partitions' load pins, and a skid entry, in place of the queue's
+       read-pointer multiplexer (``smb_load_bus``)
+     - a trial clock tree of the top put the read pointer's fan-out into the
+       partitions' load pins 74.0 ps short at SS (runs/load_bus.rst). The
+       bench passes on the changed RTL

@@ -32,14 +32,13 @@ module smb_load_bus #(
 
   localparam int WIDTH = 256 + 6 + 32 + 9 + 1;
 
-  logic [WIDTH-1:0]              in_block;
-  logic [NUM_PAIRS-1:0]          pair_hit;
-  logic [NUM_PAIRS-1:0]          pair_full;
-  logic [NUM_PAIRS-1:0][1:0]     entry_valid;
-  logic [NUM_PAIRS-1:0][1:0]     entry_odd;
-  logic [NUM_PAIRS-1:0]          head_valid;
-  logic [NUM_PAIRS-1:0]          head_odd;
-  logic [2*NUM_PAIRS-1:0]        pair_load_ready;
+  logic [WIDTH-1:0]          in_block;
+  logic [NUM_PAIRS-1:0]      pair_hit;
+  logic [NUM_PAIRS-1:0]      head_valid;
+  logic [NUM_PAIRS-1:0]      head_odd;
+  logic [NUM_PAIRS-1:0]      skid_valid;
+  logic [NUM_PAIRS-1:0]      skid_odd;
+  logic [2*NUM_PAIRS-1:0]    pair_load_ready;
 
   assign in_block = {in_flush, in_index, in_bitmap, in_count, in_bytes};
   assign pair_load_ready = (2*NUM_PAIRS)'(partition_load_ready);
@@ -51,88 +50,90 @@ module smb_load_bus #(
   end
 
   // ready to the packer
-  // Each pair stage is a two-entry queue, and the ready that runs up the strip to the packer depends on
-  // its registered fill state alone. A partition's load_ready reaches only the queue's valid and pointer
-  // flops, never a clock-gate enable: launched late from the end of the partition's tree, it missed the
-  // early clock of the old single-entry stage's gate by 59 ps at SS.
-  assign in_ready = (pair_hit & ~pair_full) != '0;
+  // Each pair stage holds a head register and a skid entry, and the ready that runs up the strip to the
+  // packer is the skid entry's registered valid bit alone. A partition's load_ready reaches only the head's
+  // input multiplexer and the valid bits, never a clock-gate enable: launched late from the end of the
+  // partition's tree, it missed the early clock of the old single-entry stage's gate by 59 ps at SS.
+  assign in_ready = (pair_hit & ~skid_valid) != '0;
 
-  // one queue per pair of partitions, placed beside the pair
+  // one stage per pair of partitions, placed beside the pair
   for (genvar pair = 0; pair < NUM_PAIRS; pair++) begin : gen_pair
-    logic                  write_pointer;
-    logic                  read_pointer;
-    logic                  push;
-    logic                  pop;
-    logic [1:0][WIDTH-1:0] entry_block;
+    logic             push;
+    logic             pop;
+    logic             head_free;
+    logic             head_clk;
+    logic             skid_clk;
+    logic [WIDTH-1:0] head_block;
+    logic [WIDTH-1:0] skid_block;
+    logic             head_partition;
+    logic             skid_partition;
 
-    assign push = in_valid && pair_hit[pair] && !pair_full[pair];
-    assign head_valid[pair] = entry_valid[pair][read_pointer];
-    assign head_odd[pair] = entry_odd[pair][read_pointer];
+    assign push = in_valid && pair_hit[pair] && !skid_valid[pair];
     assign pop = head_valid[pair] && pair_load_ready[2*pair + int'(head_odd[pair])];
-    assign pair_full[pair] = entry_valid[pair] == 2'b11;
+    assign head_free = !head_valid[pair] || pop;
 
-    for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
-      logic             entry_clk;
-      logic [WIDTH-1:0] stored_block;
-      logic             stored_odd;
+    // the head takes the skid entry or the incoming block whenever it is free, and holds otherwise
+    smb_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (push || skid_valid[pair]),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
 
-      smb_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (push && write_pointer == 1'(entry)),
-        .test_enable (test_enable),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        stored_block <= in_block;
-        stored_odd <= in_partition[0];
+    always_ff @(posedge head_clk) begin
+      if (head_free) begin
+        head_block <= skid_valid[pair] ? skid_block : in_block;
+        head_partition <= skid_valid[pair] ? skid_partition : in_partition[0];
       end
+    end
 
-      assign entry_block[entry] = stored_block;
-      assign entry_odd[pair][entry] = stored_odd;
+    // a push also writes the skid entry when the head is free, where it is not marked valid
+    smb_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (push),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_block <= in_block;
+      skid_partition <= in_partition[0];
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        entry_valid[pair] <= 2'b00;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
+        head_valid[pair] <= 1'b0;
+        skid_valid[pair] <= 1'b0;
       end else begin
-        if (push) begin
-          entry_valid[pair][write_pointer] <= 1'b1;
-          write_pointer <= !write_pointer;
-        end
-        if (pop) begin
-          entry_valid[pair][read_pointer] <= 1'b0;
-          read_pointer <= !read_pointer;
+        if (head_free) begin
+          head_valid[pair] <= skid_valid[pair] || push;
+          skid_valid[pair] <= 1'b0;
+        end else if (push) begin
+          skid_valid[pair] <= 1'b1;
         end
       end
     end
 
-    assign {bus_flush[pair], bus_index[pair], bus_bitmap[pair], bus_count[pair], bus_bytes[pair]} =
-      entry_block[read_pointer];
+    assign head_odd[pair] = head_partition;
+    assign skid_odd[pair] = skid_partition;
+    assign {bus_flush[pair], bus_index[pair], bus_bitmap[pair], bus_count[pair], bus_bytes[pair]} = head_block;
   end
 
-  // the head entry is offered to its partition
+  // the head is offered to its partition
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       bus_valid[p] = head_valid[p/2] && head_odd[p/2] == 1'(p % 2);
     end
   end
 
-  assign empty = entry_valid == '0;
+  assign empty = (head_valid | skid_valid) == '0;
 
-  // pending covers the packer, both queue entries and the partition without a gap
+  // pending covers the packer, both entries and the partition without a gap
   logic [NUM_PARTITIONS-1:0] queued;
 
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      queued[p] = 1'b0;
-      for (int entry = 0; entry < 2; entry++) begin
-        if (entry_valid[p/2][entry] && entry_odd[p/2][entry] == 1'(p % 2)) begin
-          queued[p] = 1'b1;
-        end
-      end
+      queued[p] = (head_valid[p/2] && head_odd[p/2] == 1'(p % 2)) || (skid_valid[p/2] && skid_odd[p/2] == 1'(p % 2));
     end
   end
 

@@ -136,7 +136,7 @@ recorded here with that reason.
        comparison with the RTL"). The bench passes on the changed RTL with
        read latency 8, 32 bytes per cycle per partition and MBIST in 2,648
        cycles
-   * - (load bus revision)
+   * - dc5bd9d
      - each load bus pair stage holds a head register, which drives the
        partitions' load pins, and a skid entry, in place of the queue's
        read-pointer multiplexer (``smb_load_bus``)

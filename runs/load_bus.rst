@@ -37,9 +37,11 @@ tree stage of a trial top (partition of 214.3 um) put the new path from the
 read pointer through its fan-out of 304 multiplexer selects into the
 partitions' load pins 74.0 ps short at SS::
 
-    u_load_bus.gen_pair[0].read_pointer$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)  105.32  794.71 ^
-    ...
-    -74.02   slack (VIOLATED)
+     3    3.10   62.62  105.32  794.71 ^ u_load_bus.gen_pair[0].read_pointer$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+     4    3.82   20.08   27.61  822.32 ^ place13316/Y (BUFx3_ASAP7_75t_SL)
+     ...
+                               1125.85   data arrival time
+                                -74.02   slack (VIOLATED)
 
 The head register restores a flip-flop to pin path at the partition
 boundary, as in the original stage, and moves the fan-out to the

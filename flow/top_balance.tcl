@@ -36,10 +36,16 @@ set register_root_net [[[$block findInst clock_delay_0] findITerm Y] getNet]
 lassign [port_location clk] port_x port_y
 balance clk register_gap [list delay_stage $register_root_net [expr {6.0 * $dbu}] $port_y] \
   [list remove_delay_stage $register_root_net]
+# The ring tree can come out later than the registers once its leaves are balanced on global route
+# parasitics, with no delay stage left to take out at its port (74.7 ps in a trial). The two clocks meet
+# only in shift mode, through lockup latches and synchronizers, so the gap is then reported and left to
+# the hold repair.
 set ring_port_net [[$block findBTerm ring_clk] getNet]
 lassign [port_location ring_clk] ring_x ring_y
-balance ring_clk ring_gap [list delay_stage $ring_port_net $ring_x [expr {$ring_y - 6.0 * $dbu}]] \
-  [list remove_delay_stage $ring_port_net]
+if {[catch {balance ring_clk ring_gap [list delay_stage $ring_port_net $ring_x [expr {$ring_y - 6.0 * $dbu}]] \
+              [list remove_delay_stage $ring_port_net]} message]} {
+  puts [format "ring_clk balance stopped: %s, gap %.1f ps" $message [expr {[ring_gap] * 1e12}]]
+}
 write_clock_report $reports/balance_clock.rpt
 
 check_placement -verbose

@@ -44,6 +44,10 @@ set ring_port_net [[$block findBTerm ring_clk] getNet]
 lassign [port_location ring_clk] ring_x ring_y
 if {[catch {balance ring_clk ring_gap [list delay_stage $ring_port_net $ring_x [expr {$ring_y - 6.0 * $dbu}]] \
               [list remove_delay_stage $ring_port_net]} message]} {
+  # the round that found no stage had opened its tree edit
+  if {[string match "no delay stage left*" $message]} {
+    settle_tree
+  }
   puts [format "ring_clk balance stopped: %s, gap %.1f ps" $message [expr {[ring_gap] * 1e12}]]
 }
 write_clock_report $reports/balance_clock.rpt

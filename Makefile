@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include tests/four_state/four_state.mk
 
 .PHONY: ci model-test function mutants early-partition early-top

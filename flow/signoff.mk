@@ -15,7 +15,7 @@ SIGNOFF_CHECKS := check-scan-shift check-four-state check-netlist-bench check-fl
 signoff:
 	$(MAKE) -k signoff-all
 
-signoff-all: signoff-partition signoff-top $(SIGNOFF_CHECKS)
+signoff-all: signoff-partition signoff-top $(SIGNOFF_CHECKS) handoff
 
 # the top's levels check reads the partition's run from build/signoff
 signoff-partition: $(PARTITION_FINAL) partition-abstract

@@ -1,0 +1,218 @@
+Hand-off views and timing model correlation
+===========================================
+
+``make handoff`` (flow/handoff.mk, flow/handoff.py) was run against the
+clean build of 2bd0aa1, from a scratch clone of the repository whose build
+folder linked to that build's files, with the flow scripts of 2bd0aa1. The
+top's timing model was then compared with flat timing of the same layout
+(``make correlate-model``, scripts/model_correlation.py), and the abstract
+step (flow/abstract.tcl) was changed for what the comparison found.
+
+Hand-off build check
+--------------------
+
+The target ran only its own script (14 to 21 s), and make rebuilt nothing
+upstream, with openroad, yosys and klayout replaced by commands that fail.
+A second run did nothing. It wrote 40 files (423 MB) with the manifest, and
+its checks passed::
+
+    build/smb_partition/smb_partition.lef: 657 pins checked against flow/smb_partition.pins
+    build/smb_top/smb_top.lef: 2587 pins checked against flow/smb_top.pins
+    build/smb_top/6_final.gds: smb_partition 212344 shapes, bounding box (0,0;219.456,86.72)
+    build/smb_top/6_final.gds: 8 smb_partition instances, each with 2 fakeram_256x64, 4 fakeram_256x128
+
+Each check was seen to fail once on a bad input, with flow/handoff.py run
+on copies of the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - one ``dense_data`` pin of the top's LEF moved to the west edge
+     - fail, the pin lies on the west edge where the pin order names east
+   * - lanes of the east edge reversed in the pin order file
+     - fail, 2,040 pins break the east order
+   * - the partition cell of the top's GDS emptied of its shapes
+     - fail, the cell differs from the partition's own layout
+   * - the partition cell emptied and one macro cell deleted
+     - fail, no macro cell, no layout in the partition cell, and stray top
+       cells
+   * - one clock insertion report missing
+     - fail, the view is missing
+
+The fakeram cells are empty in both GDS files, since the kit has no layout
+for them, and the check accepts them empty only by name. The SDC of every
+mode sources the sign-off tool's ``sdc.tcl`` by an absolute path, which the
+hand-off does not carry and the check reports.
+
+Correlation of the top's timing model
+-------------------------------------
+
+The model was placed in a wrapper of its own ports with the port delays,
+drivers and loads that flat timing read from constraints/smb_top/func.sdc,
+and with the clocks, uncertainty and derate of that mode. The wrapper's
+delays count from the model's ``clk`` pin plus the published insertion,
+late for ``-max`` and early for ``-min``, as flat timing counts them from a
+register near the mean arrival. Flat timing read both netlists with each
+partition copy's SPEF, as scripts/flat_timing.tcl does. Each port was
+compared at SS for setup and at FF for hold. A positive difference is a
+model more hopeful than flat timing. A flat session took 230 s at each
+corner with 4 threads, a model session under 20 s.
+
+The views that the 2bd0aa1 build wrote were hopeful by up to 104 ps on the
+setup of the read ports and up to 42 ps on the hold of the outputs, and
+their ``clk`` insertion was 20 to 37 ps short. Four causes were found:
+
+- The model writer sets the derate aside, so every setup and hold arc was
+  nominal while flat timing and sign-off derate the paths inside the block
+  by 5%. A model written with and without the derate was identical, byte
+  for byte.
+- The insertion counted the top's own 4,347 registers, not the 22,128
+  inside the partitions, which sit later.
+- With ``set_driving_cell`` dropped, every pin saw a zero slew. A 40 ps
+  slew moved the partition's arcs by 8 ps.
+- The clock-to-output arcs hold only the latest arrival, so the FF view's
+  hold check at the outputs took the late arrival.
+
+The abstract step now reads the constraints without the port delays and
+loads, which the writer sets aside anyway, keeps the driving cells for their
+slew, and writes the nominal model. It then times every setup and hold arc
+again with the derate, as the writer counts it (data arrival less clock
+latency plus the check, the largest over the endpoints), from the arrival at
+the nearest load of each port, so that the driving cell's delay stays out.
+Clock-to-output and clock tree arcs lose the driving cell's delay and stay
+nominal for the level above to derate. In the FF view they move to the
+earliest arrival. The clock report counts every register of both levels,
+the partitions' at their pin arrival plus the partition's own report, gives
+the early and late means, and has a line for each clock. The views were
+written again with it from the 2bd0aa1 layout, partition first. A session
+now takes 98 to 116 s for the partition and 256 to 278 s for the top,
+against 37 to 67 s before, most of it in the arcs timed again. The LEF files
+came out identical, and the hand-off script passed on the new views.
+
+.. list-table:: Model against flat timing, worst slack of each group (ps)
+   :header-rows: 1
+
+   * - port group
+     - check
+     - flat
+     - model before
+     - model after
+     - largest difference at one port, before
+     - largest difference at one port, after
+   * - load inputs (271)
+     - setup, SS
+     - -14.8
+     - 59.3
+     - -12.7
+     - 75.7
+     - 2.5
+   * - read inputs (80)
+     - setup, SS
+     - -18.4
+     - 69.9
+     - 9.6
+     - 104.0
+     - 30.8
+   * - load outputs (9)
+     - setup, SS
+     - 64.1
+     - 44.1
+     - 63.4
+     - -19.9
+     - -0.6
+   * - dense outputs (2,056)
+     - setup, SS
+     - 246.6
+     - 246.4
+     - 258.3
+     - -0.2
+     - 11.7
+   * - load inputs
+     - hold, FF
+     - 44.9
+     - 39.0
+     - 36.4
+     - -1.7
+     - -7.9
+   * - read inputs
+     - hold, FF
+     - 11.9
+     - 11.1
+     - 7.3
+     - -0.7
+     - -1.7
+   * - load outputs
+     - hold, FF
+     - 34.8
+     - 73.5
+     - 43.7
+     - 42.2
+     - 8.9
+   * - dense outputs
+     - hold, FF
+     - 38.2
+     - 73.4
+     - 38.2
+     - 38.8
+     - 0.6
+
+.. list-table:: Mean ``clk`` insertion from the pin (ps)
+   :header-rows: 1
+
+   * - corner
+     - flat timing
+     - model before
+     - model after
+   * - SS
+     - 573.4
+     - 553.5
+     - 569.9
+   * - FF
+     - 375.3
+     - 338.2
+     - 369.1
+
+The before run had no early and late means in the clock report, so its
+wrapper took the mean 5% early and late. ``make correlate-model`` in the
+scratch clone, on the views of the 2bd0aa1 build, gave the before column
+again and failed, in 8 minutes.
+
+Three differences stay above 5 ps, so ``make correlate-model`` still fails:
+
+- The read ports' setup, up to 30.8 ps at ``read_index[53]``. In flat
+  timing the top's hold cell ahead of the pin (HB4xp67) hands partition 5 a
+  124 ps slew, and the partition's first hold buffer then takes 63.7 ps
+  against about 30 ps. The partition's setup arcs are scalars taken at the
+  driving cell's slew, so neither the top's model nor the top's sign-off,
+  which times the partitions by their Liberty view, sees it. Flat timing has
+  these paths at -18.4 ps.
+- The outputs' setup, 3.1 to 11.7 ps (4.9 ps at the median port), not
+  traced further.
+- The hold of ``load_ready`` and ``load_pending`` at FF, 8.9 ps, and the
+  insertion, 3.5 ps short at SS and 6.2 ps at FF. Flat timing counts the
+  port delays from one register near the mean, whose early arrival at FF
+  lies 7.8 ps after the model's early mean. The partition's insertion counts
+  from the first cells behind its pin, so the top's model leaves out the
+  partition's wire from the pin to them, which is the likely rest of the
+  insertion's shortfall (not measured).
+
+The setup arcs of ``scan_enable`` grew by 0.27 ns for ``clk`` and by
+4.16 ns for ``ring_clk`` at SS (6.14 ns against the writer's 1.98 ns). The
+scan enable reaches the ``SE`` pins of the ring registers 6.67 ns after the
+port in the new timing, so the writer's own search from an unclocked input
+missed the slowest branches of that tree. Why was not traced, and the
+``scan_enable`` arcs were not compared with flat timing.
+
+What was not run
+----------------
+
+``make signoff`` was not run, so ``handoff`` as part of ``signoff-all`` ran
+only alone. The views of the new abstract step were written by hand, one
+session a corner, and not through make, because the changed script would
+rebuild the top from its floorplan on (its floorplan reads the partition's
+LEF). The top was not built again on the new partition views, whose setup
+and hold arcs are 10 to 30 ps more pessimistic. The correlation covered the
+functional mode, setup at SS and hold at FF. TT, the other modes and the
+ring and TAP ports were not compared.

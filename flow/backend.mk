@@ -7,18 +7,20 @@ PARTITION_CONSTRAINTS := $(call stamped,$(PARTITION_SDC)) $(call stamped,$(PARTI
 TOP_CONSTRAINTS       := $(call stamped,$(TOP_SDC)) $(call stamped,$(TOP_SDC_FILES))
 ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
-.PHONY: partition-cts partition-global-route partition-route partition-final partition-abstract \
-        top-cts top-global-route top-route top-final top-abstract
+.PHONY: partition-cts partition-global-route partition-route partition-eco partition-final partition-abstract \
+        top-cts top-global-route top-route top-eco top-final top-abstract
 
 partition-cts:          $(PARTITION_DIR)/4_cts.odb
 partition-global-route: $(PARTITION_DIR)/5_1_grt.odb
 partition-route:        $(PARTITION_DIR)/5_route.odb
+partition-eco:          $(PARTITION_DIR)/5_3_eco.odb
 partition-final:        $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.png
 partition-abstract:     $(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib \
                         $(PARTITION_DIR)/smb_partition_tt.lib $(PARTITION_DIR)/smb_partition_ff.lib
 top-cts:                $(TOP_DIR)/4_cts.odb
 top-global-route:       $(TOP_DIR)/5_1_grt.odb
 top-route:              $(TOP_DIR)/5_route.odb
+top-eco:                $(TOP_DIR)/5_3_eco.odb
 top-final:              $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
 top-abstract:           $(TOP_DIR)/smb_top.lef $(TOP_DIR)/smb_top_ss.lib $(TOP_DIR)/smb_top_tt.lib $(TOP_DIR)/smb_top_ff.lib
 
@@ -34,8 +36,13 @@ $(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,
 $(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/5_1_grt.odb $(call BACKEND_SCRIPTS,route.tcl)
 	$(call run_stage,smb_partition,5_2_route,MAX_ROUTING_LAYER=M6 $(ROUTE_RUN) $(FLOW_DIR)/route.tcl)
 
+$(PARTITION_DIR)/5_3_eco.odb: $(PARTITION_DIR)/5_route.odb $(call BACKEND_SCRIPTS,eco.tcl) $(call stamped,$(FLOW_DIR)/extract.tcl) \
+                              $(PARTITION_CONSTRAINTS)
+	$(call run_stage,smb_partition,5_3_eco,\
+	  SDC_FILE=$(PARTITION_SDC) MAX_ROUTING_LAYER=M6 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
+
 $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/6_final.v \
-$(PARTITION_DIR)/6_final.spef &: $(PARTITION_DIR)/5_route.odb $(call BACKEND_SCRIPTS,finish.tcl) \
+$(PARTITION_DIR)/6_final.spef &: $(PARTITION_DIR)/5_3_eco.odb $(call BACKEND_SCRIPTS,finish.tcl) \
                                  $(call stamped,$(FLOW_DIR)/stream_gds.py) $(PARTITION_CONSTRAINTS)
 	$(call run_stage,smb_partition,6_final,SDC_FILE=$(PARTITION_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
 
@@ -70,8 +77,13 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_balance.odb $(call BACKEND_SCRIPTS,global
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call BACKEND_SCRIPTS,route.tcl)
 	$(call run_stage,smb_top,5_2_route,MAX_ROUTING_LAYER=M7 $(ROUTE_RUN) $(FLOW_DIR)/route.tcl)
 
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(call BACKEND_SCRIPTS,eco.tcl) $(call stamped,$(FLOW_DIR)/extract.tcl) \
+                        $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib
+	$(call run_stage,smb_top,5_3_eco,\
+	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
+
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
-$(TOP_DIR)/6_final.spef &: $(TOP_DIR)/5_route.odb $(call BACKEND_SCRIPTS,finish.tcl) \
+$(TOP_DIR)/6_final.spef &: $(TOP_DIR)/5_3_eco.odb $(call BACKEND_SCRIPTS,finish.tcl) \
                            $(call stamped,$(FLOW_DIR)/stream_gds.py) $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/6_final.gds
 	$(call run_stage,smb_top,6_final,SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
 

@@ -1,0 +1,259 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/5_route.odb
+read_timing_views {ss ff}
+set_flow_rc
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set reports $build/reports
+set_thread_count $::env(ROUTE_THREADS)
+
+proc timing_summary {} {
+  set summary {}
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set slew [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -scenes $corner
+    set capacitance [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    dict set summary $corner [list [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+                                [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+                                [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+                                [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}] $slew $capacitance]
+  }
+  return $summary
+}
+
+proc write_timing_table {channel label summary} {
+  dict for {corner figures} $summary {
+    puts $channel [format "%-7s %-6s %9.1f %10.1f %9.1f %10.1f %10d %9d" $label $corner {*}$figures]
+  }
+}
+
+# parasitics of the routed layout
+# Extraction orders every wire again in place and drops the router's patches, after which the detailed
+# router reports broken connectivity on nets it never touched. The routed database is therefore extracted
+# in a session of its own, and this session keeps the router's wires.
+set ::env(DATABASE) $build/5_route.odb
+set ::env(SPEF) $build/5_route.spef
+exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+
+# Nets that the repairs add or change have no extracted parasitics, so placement estimates stand in for
+# them. The estimate runs first and the SPEF then replaces it on every routed net.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_route.spef
+}
+set before [timing_summary]
+
+# what needs repair
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the repair keeps 10 ps.
+set hold_margin 10
+set setup_miss 0
+set hold_miss 0
+set electrical_miss 0
+dict for {corner figures} $before {
+  lassign $figures setup_wns setup_tns hold_wns hold_tns slew capacitance
+  if {$setup_wns < 0} { set setup_miss 1 }
+  if {$hold_wns < $hold_margin} { set hold_miss 1 }
+  if {$slew + $capacitance > 0} { set electrical_miss 1 }
+}
+
+set report [open $reports/eco.rpt w]
+puts $report "stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins"
+write_timing_table $report before $before
+
+if {!$setup_miss && !$hold_miss && !$electrical_miss} {
+  file copy -force $build/5_route.odb $build/5_3_eco.odb
+  puts $report "\nnothing to repair: setup and slew met, hold at least $hold_margin ps at both corners"
+  puts $report "5_3_eco.odb is a copy of 5_route.odb"
+  close $report
+  exit
+}
+
+# placement and connections before repair
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+set original_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set original_pins [$net getName] [lsort $pins]
+}
+
+# The incremental route must be open before the first edit, since it learns of the changed nets only
+# through the database callbacks. Layers and adjustments are those of the global route stage.
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$top_layer 0.20
+global_route -start_incremental
+
+# repair
+set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
+if {$electrical_miss} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+}
+# Removing a buffer merges two nets, and the incremental global route, which holds no route of the
+# routed layout, stops on the merged net (GRT-0703). The setup repair therefore keeps every buffer.
+if {$setup_miss} {
+  repair_timing -setup -skip_buffer_removal -max_utilization $max_utilization
+}
+if {$top eq "smb_top"} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+if {$hold_miss} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
+# the hold repair can push the scan enable tree over the slew limit again
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+}
+
+# legalize new and resized cells only
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original $name]} {
+    lappend added $name
+  } elseif {[lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name record} $original {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus [lindex $record 1]
+  }
+}
+check_placement -verbose
+global_connect
+
+# nets whose pins changed, moved or were added
+set touched {}
+foreach name $resized {
+  dict set touched $name 1
+}
+dict for {name record} $original {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne [lindex $record 2]} {
+    dict set touched $name 1
+  }
+}
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    lappend pins $name/[[$iterm getMTerm] getName]
+    if {[dict exists $touched $name]} {
+      set moved 1
+    }
+  }
+  if {$moved || ![dict exists $original_pins [$net getName]] || [dict get $original_pins [$net getName]] ne [lsort $pins]} {
+    lappend changed $net
+  }
+}
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# nets whose pins lose access
+# A new cell can take the last access point of a neighbour's pin. The router then stops on that pin
+# (DRT-1231) even though its net was never changed, so such nets are routed again as well.
+pin_access
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      puts "no access to [$inst getName]/[[$iterm getMTerm] getName], routing [$net getName] again"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr rerouted
+  }
+}
+
+# detailed route of the changed nets
+# The router can still stop on a pin without access point on a net that kept its wires. That net's
+# wires are destroyed and the route runs again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/5_3_eco_maze.log \
+                       -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[incr attempts] > 3 || $pins eq {}} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "no access to $pin, routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+
+set violations 0
+set drc_report [open $reports/eco_drc.rpt]
+foreach line [split [read $drc_report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $drc_report
+
+# database before extraction, which drops the router's patches
+write_db $build/5_3_eco.odb
+
+# timing of the repaired layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+set after [timing_summary]
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > $reports/eco_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/eco_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+report_design_area
+
+write_timing_table $report after $after
+puts $report ""
+puts $report "cells added       [llength $added]"
+puts $report "cells resized     [llength $resized]"
+puts $report "nets rerouted     $rerouted"
+puts $report "router violations $violations"
+close $report

@@ -48,10 +48,15 @@ proc read_timing_views {corners} {
 # set the global route estimate, which takes no separate clock RC, and set_wire_rc sets the placement
 # estimate. The levels are fitted apart, since the top's M5 and M7 nets read 19% and 50% more C than the
 # kit's values and the partition's M2 to M5 less.
-proc set_flow_rc {} {
+# The top's clock stages keep the kit's values with the clock wire of M5. With the fitted layers, whose M5
+# and M7 read 19% and 50% more C, the tree balance on global route parasitics left the clk leaves 145 ps
+# apart after four rounds and 2,080 stages, and the registers 138 ps later than the partitions'.
+proc set_flow_rc {{purpose signal}} {
   global platform
   source $platform/setRC.tcl
-  if {$::env(LEVEL) eq "smb_top"} {
+  if {$::env(LEVEL) eq "smb_top" && $purpose eq "clock"} {
+    set_wire_rc -clock -layer M5
+  } elseif {$::env(LEVEL) eq "smb_top"} {
     # C 0.90, R 0.89
     set_layer_rc -layer M2 -resistance 4.361E-02 -capacitance 1.666E-01
     # C 0.98, R 0.87

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 read_db $build/4_cts.odb
 read_timing_views {ss ff}
-set_flow_rc
+set_flow_rc clock
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

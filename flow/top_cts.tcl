@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 read_db $build/3_scan.odb
 read_timing_views {ss ff}
-set_flow_rc
+set_flow_rc clock
 set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FILE)
 

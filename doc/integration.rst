@@ -431,14 +431,14 @@ partition p's own segment j to ``scan_out[4p+j]``.
      - length (flip-flops)
      - polarity
      - run
-   * - 0 and 1
-     - 851
+   * - 0 to 9
+     - 889
      - inverted
-     - scan stage report, clean build of 2bd0aa1
-   * - 2 to 31
-     - 850
+     - scan stage report, closure pass
+   * - 10 to 31
+     - 888
      - true
-     - scan stage report, clean build of 2bd0aa1
+     - scan stage report, closure pass
 
 MBIST runs March C- on all 48 macros at once. It starts at the Update-DR of
 MBIST_CTRL (1000) with bit 0 set. MBIST_STATUS (1001) then reads done in

@@ -745,7 +745,7 @@ segment j to ``scan_out[j]`` and leaves at ``scan_out[4p+j]``. Within a top
 segment the ``clk`` flip-flops come first, so that the ``scan_in`` port and
 the chain's first flip-flop share a clock, and a lockup latch stands where the
 segment changes to ``ring_clk``. The latch into the partition is clocked by
-the tree of the segment's last flip-flop. Every chain holds 850 or 851 flip-flops, and
+the tree of the segment's last flip-flop. Every chain holds 888 or 889 flip-flops, and
 because the scan flip-flops have only an inverting output, a chain of odd
 length inverts the shifted data. The chain report of the scan stage gives
 each chain's length and polarity.

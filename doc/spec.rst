@@ -442,7 +442,8 @@ Eight partitions therefore give 187,578 placed cells against the planned
 (runs/full_build.rst).
 
 The flip-flop count follows from the scan target. The whole block holds
-8 x 2,766 + 5,074 = 27,202 scanned flip-flops, so 32 chains come to about 850
-each, under the 1,200 limit. Each partition's flip-flops form four segments
-of about 692, and the top's are cut into 32 segments of about 159 in
-placement order.
+8 x 2,766 + 6,298 = 28,426 scanned flip-flops, so 32 chains come to 888 or
+889 each, under the 1,200 limit. Each partition's flip-flops form four
+segments of about 692, and the top's are cut into 32 segments of about 197 in
+placement order (chain report of the scan stage of the closure pass,
+runs/closure.rst).

@@ -11,6 +11,7 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include tests/four_state/four_state.mk
+include tests/formal/formal.mk
 
 .PHONY: ci model-test function mutants early-partition early-top
 

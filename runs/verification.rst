@@ -83,7 +83,8 @@ One survivor remains: ``!collar_select`` stuck at 1 in the descriptor
 store's write pop. MBIST raises the select only after eight cycles with every
 partition's load path idle, which includes a waiting descriptor write, and
 the select falls before any new block can reach the write buffer, so no port
-sequence was found that shows it. It has not been proved equivalent.
+sequence was found that shows it. It was not proved equivalent then, and
+its proof is given under Mutants after the clean build.
 
 The uncovered lines are the MBIST sequencer's unused state code and the
 packer's drop counter for partition numbers at or above
@@ -95,6 +96,124 @@ lines and branches come to 100% (final_checks.rst).
 The bench only requires ``scan_out`` to be known. The RTL ties it low, and
 once the flow has stitched the chains it follows the last flip-flop of each
 chain, which the chain shift script checks on its own.
+
+Mutants after the clean build
+-----------------------------
+
+The partition's draw on the clean build of 2bd0aa1 left mutants 4, 13 and 23
+and control mutant 99 alive, and the top's draw its control mutant 99. Three
+got a test and two a formal proof. No RTL was changed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw and mutant
+     - change
+     - answer
+   * - partition 4
+     - an empty descriptor counts as a block to fetch (``block_read``)
+     - In the ``arbitration`` run every partition reads an empty block in
+       every cycle while 16 full blocks are loaded into each, and all 128
+       must be written within 400 cycles (136 on the RTL). The mutant enables
+       a data macro for the empty block, so the row writes of that bank never
+       get a cycle.
+   * - partition 13
+     - the row register of channel 2 loads in every cycle (``read_taken``)
+     - In the ``resets`` run partition 0 reads a full block, then the same
+       block one or two cycles after ``rst_n`` falls, so that the reset cuts
+       the read before its row registers load. Until the reset ends,
+       ``dense_data`` must show zero or that block, with ``dense_valid`` low.
+       The mutant shows what its row register took from the idle macro.
+   * - partition 23
+     - a sweep write of descriptor macro 1 is not held off under the
+       collar's select (``chip_enable`` in ``smb_descriptor_store``)
+     - The proof ``sweep_collar``.
+   * - partition 99, control
+     - ``status_read_idle`` held high
+     - In the ``mbist`` run an MBIST run started while partition 0 alone is
+       read in every cycle must hold ``load_ready`` low exactly 10 cycles
+       longer than the clean run before it (2,611 cycles against 2,601),
+       because the drain counts its idle cycles only once the last read has
+       left the partition and its idle flag has passed two registers.
+   * - top 99, control
+     - the descriptor write buffer pops under the collar's select (``pop``
+       in ``smb_descriptor_store``)
+     - The proof ``pop_collar``.
+
+Mutant 13 was first taken for equivalent, but an induction counterexample of
+a miter between the partition and its mutant showed the cut read. Outside a
+reset the row register of a channel that a block does not span only feeds
+window bytes at or above the block's count, which the expansion never
+selects.
+
+The proofs are run by ``make formal`` (tests/formal/, results in
+build/formal/). Both start from all flip-flops at zero and let every macro
+output take any value in every cycle. Each is run once more on a copy of the
+RTL with one line changed, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - design
+     - engine
+     - claim
+     - changed copy that must fail
+   * - ``pop_collar``
+     - the whole top with the core reset, the MBIST start, the clears and
+       ``test_mode`` free, which leaves the TAP and the ring out
+     - abc pdr
+     - no partition's descriptor write buffer holds a write while its
+       collar's select is high, so the mutated term never changes ``pop``
+     - the select rises with the start and the descriptor store takes it one
+       register earlier
+   * - ``sweep_collar``
+     - partition 0 with the top's reset pipeline register, request steering
+       and MBIST sequencer, every other input free and ``scan_enable`` low
+     - smtbmc z3, induction depth 10
+     - no read finds a word of descriptor macro 1 that a sweep write under
+       the select has changed, because such a write comes only before the
+       March's first element writes that word or after its fifth element has
+       left it at zero
+     - the first March element reads
+
+The write buffer's select term is redundant. The load path takes the select
+one register ahead of the collar, so the last write pushed before the select
+pops in the cycle before the collar takes the macros, and no test can show
+the top's mutant. For mutant 23 the proof covers the contents of the macro.
+Its output in the cycle after such a write is not used, because that cycle
+carries neither a request nor a collar read of the macro. The proof holds
+``scan_enable`` low because in silicon a shift cycle moves every core
+flip-flop along its chain, which the RTL does not model. With the March
+writes held off by ``scan_enable`` in test mode, a clear whose sweep overlaps
+the run leaves the indexes it passed under the select with their old
+contents, while the mutant zeroes them.
+
+.. list-table:: Runs after these changes
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/smb_top.toml --only bench,coverage``, RTL of
+       dc5bd9d
+     - 11 runs pass with 19.3 s of simulation (limit 40 s), on a machine
+       with a load of about 15 on 15 cores, where the unchanged ``parity``
+       run took 4.6 s against 3.8 s before. Lines 100% (812 of 812),
+       branches 100% (329 of 329).
+   * - ``signoff run signoff/smb_partition.toml --only mutants``
+     - 29 of 30 caught (96.7%, bar 85%) and 20 of 20 in control logic,
+       against 27 of 30 and 19 of 20 on the clean build. Mutant 23 survives,
+       and ``sweep_collar`` proves it.
+   * - ``signoff run signoff/smb_top.toml --only mutants``, RTL of dc5bd9d
+       with the load bus pair stage of head register and skid entry
+     - 30 of 30 caught (2 more proved equivalent) and 19 of 20 in control
+       logic. Control mutant 99 survives, and ``pop_collar`` proves it.
+   * - ``make formal``
+     - Both proofs pass (``pop_collar`` 26 s, ``sweep_collar`` 67 s), and
+       both fail on their changed copies (at steps 261 and 15).
+
+The partition's draw mutates partition 0 alone, and the tests for mutants 13
+and 99 read partition 0 alone.
 
 RTL freeze
 ----------

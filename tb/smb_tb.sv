@@ -1426,6 +1426,7 @@ module smb_tb;
   // reads against writes on one partition
   task automatic test_arbitration();
     localparam int TARGET = 2;
+    int empty_read_done = -1;
     int fell_at = -1;
     int recovered = -1;
     longint stalls;
@@ -1433,6 +1434,26 @@ module smb_tb;
     bit delivered;
 
     power_on();
+
+    // a read of an empty block enables no data macro, so row writes pass under reads in every cycle
+    for (int p = 0; p < N; p++) begin
+      read_list[p].push_back(INDEXES - 1);
+      read_rate[p] = 100;
+    end
+    wait_cycles(LATENCY);
+    for (int i = 0; i < 16; i++) begin
+      for (int p = 0; p < N; p++) push_load(p, i, make_block(32'hFFFF_FFFF, 500 + 16 * p + i, 0), 0, 0);
+    end
+    for (int waited = 0; waited < 400 && empty_read_done < 0; waited++) begin
+      @(negedge clk);
+      if (load_queue.size() == 0 && load_pending == '0) empty_read_done = waited;
+    end
+    if (empty_read_done < 0) fail($sformatf("%0d blocks not accepted and load_pending %b after 400 cycles of reads of empty blocks", load_queue.size(), load_pending));
+    else note($sformatf("128 blocks written in %0d cycles under reads of empty blocks", empty_read_done));
+    stop_reads();
+    wait_reads_done();
+    wait_idle();
+    read_all('1);
 
     // blocks that straddle two rows, so back-to-back reads keep both banks busy
     push_load(TARGET, 300, make_block(bitmap_with_count(16, 1), 1, 0), 0, 0);
@@ -2086,7 +2107,9 @@ module smb_tb;
 
   // memory self-test
   task automatic test_mbist();
+    localparam int READ_DRAIN = 10;
     int cycles_seen;
+    int clean_low_cycles;
     int target;
     int found = 0;
     int found_partition = -1;
@@ -2115,6 +2138,19 @@ module smb_tb;
     if (value[27:24] != 4'b0100) fail($sformatf("STATUS bits 27:24 read %b after a clean run, expected 0100", value[27:24]));
     read_all('1);
     for (int p = 0; p < N; p++) check_partition_registers(p);
+
+    // reads in flight on partition 0 alone lengthen the run, because the drain counts its idle
+    // cycles only once the last read has left the partition and its idle flag has crossed the stack
+    clean_low_cycles = mbist_low_cycles;
+    for (int i = 0; i < 12; i++) read_list[0].push_back(i * 17 % INDEXES);
+    read_rate[0] = 100;
+    mbist_run(cycles_seen, status);
+    stop_reads();
+    wait_reads_done();
+    if (status != 50'b11) fail($sformatf("MBIST_STATUS after a run started under reads of partition 0 reads %h, expected 3", status));
+    if (mbist_low_cycles != clean_low_cycles + READ_DRAIN) begin
+      fail($sformatf("load_ready low for %0d cycles of a run started under reads, expected %0d", mbist_low_cycles, clean_low_cycles + READ_DRAIN));
+    end
 
     // find which partition and macro a fault on one macro model lands in
     if (!$value$plusargs("macro=%d", target)) target = 29;
@@ -2459,6 +2495,39 @@ module smb_tb;
     if (scratch_checks == 0 || idcode_checks == 0) fail("ring or TAP traffic did not run across rst_n");
     read_all('1);
     for (int p = 0; p < N; p++) check_partition_registers(p);
+
+    // a read that rst_n cuts before its row registers load still drives dense_data, with dense_valid
+    // low, from what they hold. They load only on a read, so after a first read of the same block
+    // every cycle shows either zero or that block.
+    for (int delay = 1; delay <= 2; delay++) begin
+      logic [255:0] expected;
+      logic [255:0] data;
+      bit delivered;
+      bit bad;
+      int shown = 0;
+      push_load(0, 0, make_block(32'hFFFF_FFFF, 70 + delay, 0), 0, 0);
+      push_load(0, 1, make_block(32'hFFFF_FFFF, 80 + delay, 0), 0, 1);
+      wait_idle();
+      expected = model_read(0, 1, bad);
+      read_capture(0, 1, data, delivered);
+      if (!delivered || data !== expected) fail($sformatf("index 1 of partition 0 reads %h, expected %h", data, expected));
+      wait_cycles(20);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (delay - 1) @(negedge clk);
+      read_queue[0].push_back(1);
+      repeat (12) begin
+        @(negedge clk);
+        if (s_dense_data[255:0] === expected && !s_dense_valid[0]) shown++;
+        else if (s_dense_data[255:0] !== expected && s_dense_data[255:0] !== '0) begin
+          fail($sformatf("dense_data[255:0] %h after rst_n cut a read of index 1, expected zero or %h", s_dense_data[255:0], expected));
+        end
+      end
+      if (shown == 0) fail($sformatf("a read %0d cycles after rst_n fell never left the block on dense_data with dense_valid low", delay));
+      repeat (20) @(negedge clk);
+      rst_n = 1'b1;
+      wait_ready();
+    end
   endtask
 
   // resets stepped through the ring and TAP crossings

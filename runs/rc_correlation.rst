@@ -381,11 +381,30 @@ layer. The latency mostly cancels between launch and capture, but not on
 paths from the top's ports, whose arrival follows one register's latency,
 nor between the partition's clk pin and the top's own tree.
 
-The IR drop script (``scripts/ir_drop.tcl``) also calls ``set_flow_rc``, and
-the power grid solver takes each layer's resistance from the same values.
-Its figures will therefore move with this change (the partition's M2 to M6
-12% to 25% higher, the top's M3 8% lower and M4 21% higher). It was not run
-again.
+The IR drop script (``scripts/ir_drop.tcl``) called ``set_flow_rc`` too,
+and the power grid solver takes each layer's resistance from the same
+values, so it now sources the kit's values directly.
+
+Use in the flow
+---------------
+
+The partition of the closure pass (runs/closure.rst) was built with the
+fitted values at every stage. On the top, the tree balance on global route
+parasitics with the fitted layers diverged: the clk leaves stayed 162 to
+145 ps apart over four rounds of leaf balancing, which added 2,080 stages,
+and the registers then lay 138 ps later than the partitions' with no delay
+stage left to take out::
+
+    clk leaf balancing round 0: leaf spread 162.1 ps, stage delay 20.0 ps, 796 stages
+    clk leaf balancing round 3: leaf spread 144.7 ps, stage delay 23.2 ps, 84 stages
+    clk balance round 0: gap -138.1 ps
+    Error: top_balance.tcl, 38 no delay stage left on ...
+
+The top's clock stages (flow/top_cts.tcl and flow/top_balance.tcl) therefore
+keep the kit's values with the clock wire of M5 (``set_flow_rc clock``),
+with which the same balance left the clk leaves 28.1 ps apart after four
+rounds. The top's placement, global route repairs, ECO and final timing use
+the fitted values.
 
 Not measured
 ------------

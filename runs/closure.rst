@@ -1,0 +1,111 @@
+Closure pass
+============
+
+This pass rebuilt both levels with the fixes of the closure work: the
+outline re-derived for the specification's die area, the load bus pair stage
+with a registered ready (runs/load_bus.rst), the TAP state encoding
+(runs/tap_rtl_check.rst), the corrected wire RC (runs/rc_correlation.rst),
+the top's scan enable tree, split ring leaves, spread delay stages and
+denser M8 and M9 grid, and the ECO stage after routing at both levels
+(runs/eco_stage.rst). It was run stage by stage with make in the working
+checkout, not as one ``make signoff`` from a clean checkout, and the commits
+below name what each stage ran. Figures on paths through the SRAM macros
+rest on their typical-only view and are estimates.
+
+Partition
+---------
+
+The partition was built with ``make partition-abstract partition-final
+ROUTE_THREADS=8`` (84 minutes on a loaded machine) from the flow of 40c799e,
+with the ECO stage and the view script as later committed in b6bfbd8 and
+24bf0a4, which stood in the working tree then. It used the fitted RC at every
+stage. A first
+build at 214.3 um wide (from a clock and hold allowance of 0.156 um2 a flop,
+taken from the 2bd0aa1 partition) read 53.78% in the floorplan check, over
+the 53.5% bound::
+
+    violation: utilization 53.78 % of the final layout does not round to 53 %
+
+Its routed content was 9,956 um2 against 9,828 um2 in the 219.5 um wide
+partition of 2bd0aa1, so the allowance was taken again (0.199 um2 a flop).
+At 53% that asks for 217.7 um, whose die (18,881 um2) is over the
+specification's 18,750 um2, so the floorplan now stops the width at the
+last placement step under that area, 216.0 um. The second build passed the
+floorplan check on its final database::
+
+    smb_partition: 0 violations
+      utilization 53.41 % at stage final (target 53.0 %)
+      16 plain channels, widest 11.792 um (limit 12.0 um)
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - notes
+   * - clock tree
+     - +3.1
+     - +12.4
+     - leaf spread 25.9 ps after balancing
+   * - global route
+     - +20.0
+     - +6.6
+     - no overflow
+   * - route
+     - +29.1
+     - +2.5
+     - 0 router violations after the detailed route, extracted
+   * - ECO
+     - +29.1
+     - +10.3
+     - 13 hold cells, 26 nets rerouted, 0 router violations
+       (runs/closure/smb_partition_eco.txt)
+
+``signoff run signoff/smb_partition.toml --record`` on the final layout
+ended in SIGNOFF FAIL with 27 checks passed and one failed
+(runs/closure/smb_partition_signoff.txt)::
+
+    fail drop/VSS: 0.47386 % (at most 0.4), 3.32 mV at clkbuf_3_1_0_clk_regs (77.706, 60.75)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, every mode, SS
+     - +29.1 ps
+   * - hold slack, every mode
+     - +10.1 ps (SS), +10.3 ps (FF)
+   * - clock skew, latency at SS
+     - 59.2 ps, 377 ps
+   * - clock pin slew at TT
+     - 48.7 ps
+   * - static IR drop, MBIST workload
+     - 0.474% on VSS (limit 0.4%)
+   * - power, MBIST workload, with the specification's macro powers
+     - 44.5 mW (macros 38.0 mW)
+   * - placed cells, die
+     - 21,531, 216.0 by 86.72 um (18,732 um2)
+   * - DRC, LVS, routing
+     - 0 violations, pass, 0 router violations
+   * - mutants
+     - 29 of 30, 20 of 20 in control
+   * - coverage
+     - lines 100%, branches 100%
+
+The drop lies at a clock branch buffer in data channel 0, among the channel's
+row registers and window logic, 26 um east of the descriptor column. The same
+configuration on the partition of 2bd0aa1 read 0.298%, with and without the
+specification's macro powers, so the macro powers are not its cause. The
+narrower outline packs the channel logic closer, and the channel is fed only
+by the M5 straps every 2.7 um and the M6 straps over it. A denser M5 grid in
+the channels was not tried, because it needs the partition and the top built
+again.
+
+What was not run
+----------------
+
+Each level's sign-off ran by hand, not through ``make signoff``, and no
+clean checkout was built. The partition's own checks of ``make signoff``
+other than the floorplan check ran at the top's final stage only.

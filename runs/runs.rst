@@ -240,3 +240,63 @@ view and are estimates.
      - 0 router violations
      - n/a
      - n/a
+   * - first 214.3 um partition of the closure pass (closure.rst)
+     - partition
+     - final, floorplan check
+     - +12.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - n/a (53.78% utilization, over the bound)
+     - n/a
+   * - closure pass (closure.rst)
+     - partition
+     - global route
+     - +20.0
+     - 0
+     - +6.6
+     - 0
+     - not routed
+     - n/a
+     - n/a
+   * - closure pass (closure.rst)
+     - partition
+     - ECO, sign-off
+     - +29.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 21,531
+     - 2,837
+   * - trial top on the 214.3 um partition (closure.rst, load_bus.rst)
+     - top
+     - clock tree
+     - -74.0
+     - -366.8
+     - +15.7
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - closure pass (closure.rst)
+     - top
+     - clock tree
+     - -8.7
+     - -19.5
+     - +14.6
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - closure pass (closure.rst)
+     - top
+     - global route
+     - +2.2
+     - 0
+     - +11.8
+     - 0
+     - not routed
+     - 34,528 with taps (global route log)
+     - n/a

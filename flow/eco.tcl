@@ -201,26 +201,26 @@ foreach net [$block getNets] {
 }
 
 # detailed route of the changed nets
-# The router can still stop on a pin without access point on a net that kept its wires. That net's
-# wires are destroyed and the route runs again.
-set attempts 0
+# The router can still stop on a pin without access point (DRT-1231) on a net that kept its wires. That
+# net's wires are destroyed and the route runs again, which helps only while such a net is left.
 while 1 {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/5_3_eco_maze.log \
                        -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {[incr attempts] > 3 || $pins eq {}} {
-    error $message
-  }
-  foreach {line pin} $pins {
+  set destroyed 0
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
     set net [[$block findITerm $pin] getNet]
-    puts "no access to $pin, routing [$net getName] again"
     if {[$net getWire] ne "NULL"} {
+      puts "no access to $pin, routing [$net getName] again"
       odb::dbWire_destroy [$net getWire]
       incr rerouted
+      incr destroyed
     }
+  }
+  if {$destroyed == 0} {
+    error $message
   }
 }
 

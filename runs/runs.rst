@@ -280,12 +280,22 @@ view and are estimates.
      - not routed
      - n/a
      - n/a
-   * - closure pass (closure.rst)
+   * - closure pass, fitted clock RC, balance diverged (rc_correlation.rst)
      - top
      - clock tree
      - -8.7
      - -19.5
      - +14.6
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - closure pass (closure.rst)
+     - top
+     - clock tree
+     - +4.3
+     - 0
+     - +14.8
      - n/a
      - not routed
      - n/a

@@ -103,9 +103,71 @@ by the M5 straps every 2.7 um and the M6 straps over it. A denser M5 grid in
 the channels was not tried, because it needs the partition and the top built
 again.
 
+Top
+---
+
+The top was built on the views of that partition, copied to
+build/partition_views, with ``make top-final top-abstract
+PARTITION_VIEWS=build/partition_views ROUTE_THREADS=8``. Its RTL holds the
+load bus pair stage with a head register and skid entry (dc5bd9d) and the TAP
+fix (6a15e6c). The die is 250.56 by 693.76 um (173,829 um2).
+
+The first clock tree run used the fitted RC for the clock too, and its
+balance on global route parasitics diverged (runs/rc_correlation.rst). The
+clock stages were run again from the scan stage's database with the kit's
+clock RC (commit 307b365's flow), which the figures below come from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - notes
+   * - placement
+     - +7.3
+     - before the tree
+     - scan enable tree of 299 buffers and 266 leaves, 1 pin over the slew
+       limit by 0.9 ps (none on the scan enable tree)
+   * - scan
+     - n/a
+     - n/a
+     - 32 chains of 888 or 889 flip-flops, 53 lockup latches
+   * - clock tree
+     - +4.3
+     - +14.8
+     - 25 ring_clk leaves split, 399 hold cells; skew over both levels on
+       the placement estimate 102.2 ps at SS, 87.2 ps at FF
+   * - balance on global route parasitics
+     - n/a
+     - n/a
+     - skew over both levels 131.7 to 123.7 ps at SS and 94.4 to 99.9 ps
+       at FF; the top's registers spread from 631.4 to 740.2 ps at SS
+   * - global route
+     - +2.2
+     - +11.8
+     - no overflow; 3 pins over the slew limit, worst 323.9 ps, on ring_clk
+       balance buffers
+
+The top's own registers lie 109 ps apart at SS on the global route
+estimate, while its leaf buffers lie within 28.1 ps after balancing, so the
+spread comes from behind the leaves and the gated branches, not from the
+leaf level that the balancing sees. The partitions' clk pins lie 31 ps apart
+(324.7 to 356.0 ps). Both add to the skew over the two levels.
+
+The detailed route started at 07:58 with 8 threads and read 13,819
+violations after its first pass (9,912 for the top of 2bd0aa1); its second
+pass was at 70% with 4,336 violations after 27 minutes. It had not finished
+when this record was written, so the ECO, final, sign-off and own checks of
+the top did not run in this pass.
+
 What was not run
 ----------------
 
 Each level's sign-off ran by hand, not through ``make signoff``, and no
-clean checkout was built. The partition's own checks of ``make signoff``
-other than the floorplan check ran at the top's final stage only.
+clean checkout was built. The top has no routed layout from this pass, so
+its sign-off, flat timing, the IR check at 1.25 times each workload, scan
+shift, four-state and netlist bench runs on final netlists, the SLVT share
+and the timing model correlation did not run on it. The partition's own
+checks other than the floorplan check need the top's final netlist and did
+not run either.

@@ -17,8 +17,8 @@ and build/LEVEL/5_3_eco.odb, and flow/finish.tcl now starts from that
 database. When nothing fails, 5_3_eco.odb is a copy of 5_route.odb and the
 report says so. ``make partition-eco`` and ``make top-eco`` build the stage.
 
-The runs below started from copies of the routed databases and partition
-views of the clean build of 2bd0aa1, with 6 threads.
+The diagnosis below used copies of the routed databases and partition views
+of the clean build of 2bd0aa1, with 6 threads.
 
 Cause of the earlier failure
 ----------------------------

@@ -155,11 +155,20 @@ spread comes from behind the leaves and the gated branches, not from the
 leaf level that the balancing sees. The partitions' clk pins lie 31 ps apart
 (324.7 to 356.0 ps). Both add to the skew over the two levels.
 
-The detailed route started at 07:58 with 8 threads and read 13,819
-violations after its first pass (9,912 for the top of 2bd0aa1); its second
-pass was at 70% with 4,336 violations after 27 minutes. It had not finished
-when this record was written, so the ECO, final, sign-off and own checks of
-the top did not run in this pass.
+The detailed route started with 8 threads on a machine that also ran CI
+and other jobs. It read 13,819 violations after its first pass (9,912 for
+the top of 2bd0aa1), 2,281 after the second and 1,645 after the third, each
+pass taking about 25 minutes, mostly spacing and end-of-line markers on M2
+and M3::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     V6
+    Metal Spacing       21     18    478      0     10      0      4      0      0
+    eolKeepOut           0    348    112      0     40      0     19      0      0
+
+It had not finished when this record was written, so the ECO, final,
+sign-off and own checks of the top did not run in this pass. The first pass
+found 39% more markers than on the top of 2bd0aa1, whose strip was 3.5 um
+wider and held 1,224 fewer flip-flops and no scan enable tree.
 
 What was not run
 ----------------

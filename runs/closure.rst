@@ -167,8 +167,8 @@ and M3::
 
 It had not finished when this record was written, so the ECO, final,
 sign-off and own checks of the top did not run in this pass. The first pass
-found 39% more markers than on the top of 2bd0aa1, whose strip was 3.5 um
-wider and held 1,224 fewer flip-flops and no scan enable tree.
+found 39% more markers than on the top of 2bd0aa1, whose strip of the same
+width held 1,224 fewer flip-flops and no scan enable tree.
 
 What was not run
 ----------------

@@ -50,8 +50,9 @@ The core area is the synthesized cell area, the growth of every flop into a
 scan flop, a 5% repair allowance, a clock tree and hold allowance for each
 flop and the six macros, over 53% utilization less the 0.5% tap share. The
 derivation and its present figures are in the specification (Sparse weight
-memory block, Sizes). The width is being recomputed from a new allowance,
-so the outline of the build in hand is the one in its LEF.
+memory block, Sizes). The width stops at the last placement step under the
+specification's 18,750 um2, so the partition is 216.0 um wide. The outline
+of the build in hand is the one in its LEF.
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +69,14 @@ so the outline of the build in hand is the one in its LEF.
      - 254.016
      - 693.76
      - clean build of 2bd0aa1
-   * - partition, planned
-     - 214.3
+   * - partition
+     - 216.0
      - 86.72
-     - Sparse weight memory block, Sizes
-   * - top, planned
-     - 248.8
+     - closure pass (runs/closure.rst)
+   * - top
+     - 250.56
      - 693.76
-     - Sparse weight memory block, Sizes
+     - closure pass, floorplan
 
 The views are for R0, with the north edge toward the block before it in the
 ring and the JTAG chain, since their inputs are on the north edge and their

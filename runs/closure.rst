@@ -156,19 +156,52 @@ leaf level that the balancing sees. The partitions' clk pins lie 31 ps apart
 (324.7 to 356.0 ps). Both add to the skew over the two levels.
 
 The detailed route started with 8 threads on a machine that also ran CI
-and other jobs. It read 13,819 violations after its first pass (9,912 for
-the top of 2bd0aa1), 2,281 after the second and 1,645 after the third, each
-pass taking about 25 minutes, mostly spacing and end-of-line markers on M2
-and M3::
+and other jobs, and ended with 0 violations after eleven passes in 126
+minutes (9,912 markers after the first pass and 75 minutes for the top of
+2bd0aa1). Its passes read 13,819, 2,281, 1,645, 82, 7, 7, 1, 1, 1, 1 and 0
+markers, the early ones mostly spacing and end-of-line markers on M2 and
+M3::
 
     Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     V6
     Metal Spacing       21     18    478      0     10      0      4      0      0
     eolKeepOut           0    348    112      0     40      0     19      0      0
 
-It had not finished when this record was written, so the ECO, final,
-sign-off and own checks of the top did not run in this pass. The first pass
-found 39% more markers than on the top of 2bd0aa1, whose strip of the same
-width held 1,224 fewer flip-flops and no scan enable tree.
+The first pass found 39% more markers than on the top of 2bd0aa1, whose
+strip of the same width held 1,224 fewer flip-flops and no scan enable tree.
+
+The routed top, extracted in the ECO stage's own session (5_route.spef) and
+timed with the flow's constraints at both corners before any repair::
+
+    ROUTED ss setup WNS 8.9 ps TNS 0.0 ps, hold WNS -4.9 ps TNS -4.9 ps
+    ROUTED ff setup WNS 255.6 ps TNS 0.0 ps, hold WNS -6.8 ps TNS -11.3 ps
+
+    scan_lockup_27_0/D (DLLx1_ASAP7_75t_R)  464.20  457.37   -6.83 (VIOLATED)
+    control_clear[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  418.19  416.13   -2.07 (VIOLATED)
+    u_load_bus.gen_pair[3].head_block[120]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  403.80  402.18   -1.62 (VIOLATED)
+
+One pin was over the slew limit (327.96 ps against 320 ps). The routed top of
+2bd0aa1 read -59.4 ps of setup at SS on the load bus path that the pair
+stage's registered ready removes, and 163 pins over the slew limit behind one
+scan enable buffer. These figures come from scripts/routed_timing.tcl, run
+by hand on 5_route.odb, and not from sign-off, which times four modes with
+its own extraction.
+
+The ECO stage then found 130 hold endpoints and 20 slew nets on the
+extracted routed top and inserted 128 hold cells and 5 buffers; no setup
+repair ran. Its detailed route of the changed nets stopped twice on pins
+without an access point, both scan enable pins of flip-flops next to new
+hold cells, which the stage's own check before the route had not flagged::
+
+    [ERROR DRT-1231] Pin shadow_read_count\[97\]$_SDFFE_PP0P_/SE does not have access point
+    no access to shadow_read_count\[97\]$_SDFFE_PP0P_/SE, routing scan_enable_net_85 again
+    [ERROR DRT-1231] Pin u_packer.spare_bytes\[179\]$_DFF_P_/SE does not have access point
+
+Each retry repeats the pin access of the whole top (about ten minutes), and
+the stage was still in its third route when this record was written. So
+the top's final layout, its sign-off and the own checks on final layouts did
+not run in this pass. Destroying the wires of every net with a pin on a cell
+that abuts a new cell, before the first route, is the next step for the
+stage.
 
 What was not run
 ----------------

@@ -17,10 +17,12 @@ outline, a load bus with registered ready, the TAP fix, corrected wire RC,
 designed scan enable and ring clock distribution, a denser top grid and an
 ECO stage after routing. The partition (216.0 by 86.72 um) passes 27 of the
 28 checks of `signoff run` and fails static IR drop (0.474% on VSS against
-0.4%). The top reached global route with setup and hold met on the flow's
-constraints and no overflow; its detailed route was still running when these
-figures were taken, so the top has no routed layout of this pass and no
-sign-off run. The last routed and signed-off top is the clean build of
+0.4%). The top routed with 0 violations, and extracted it meets setup on
+the flow's constraints (+8.9 ps at SS, against -59.4 ps for the top of
+2bd0aa1) and misses hold by 6.8 ps at FF on four endpoints, with one pin
+over the slew limit. Its ECO stage, which inserted 128 hold cells, was still
+rerouting when these figures were taken, so the top has no final layout of
+this pass and no sign-off run. The last signed-off top is the clean build of
 2bd0aa1 (runs/full_build.rst). No `make signoff` from a clean checkout ran
 in this pass. Each miss stands in signoff/pending with its figure.
 
@@ -52,7 +54,10 @@ on their typical-only timing view and are estimates.
 | top setup and hold at global route, flow constraints | 0 | +2.2 ps at SS, +11.8 ps at FF, no overflow | top global route | 307b365 |
 | top slew at global route | 320 ps | 3 pins, worst 323.9 ps (ring_clk balance buffers) | top global route | 307b365 |
 | core skew at global route, both levels | 100 ps | 123.7 ps at SS, 99.9 ps at FF (estimate) | top balance stage | 307b365 |
-| top setup, hold, slew, IR and clocks, routed | see limits | not measured in this pass; 2bd0aa1 missed setup by 59.4 ps, hold by 6.9 ps, slew on 163 pins, IR at 2.54% | top sign-off | 2bd0aa1 |
+| top routing | clean | 0 router violations after 11 passes | top detailed route | 307b365 |
+| top setup and hold, routed and extracted, flow constraints | 0 | +8.9 ps at SS, -6.8 ps at FF (4 endpoints), before the ECO | scripts/routed_timing.tcl | 307b365 |
+| top slew, routed | 320 ps | 1 pin, 327.96 ps (163 pins up to 519.5 ps at 2bd0aa1) | scripts/routed_timing.tcl | 307b365 |
+| top sign-off: setup, hold, slew, IR and clocks in every mode | see limits | not run in this pass; 2bd0aa1 missed setup by 59.4 ps, hold by 6.9 ps, slew on 163 pins, IR at 2.54% | top sign-off | 2bd0aa1 |
 | top DRC, LVS | clean | pass, pass | top sign-off | 2bd0aa1 |
 | CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 28 min 49 s on a loaded machine | `.ci/run` | 4c5abc4 |
 
@@ -69,13 +74,14 @@ manifest and checks, and the integration notes (doc/integration.rst).
 
 Open, each with its row in signoff/pending:
 
-- The top of this pass has no routed layout. Its detailed route started
-  from a global route with setup +2.2 ps and hold +11.8 ps and no overflow,
-  and had not finished when the session stopped. So the top's sign-off, the
-  recorded top run, flat timing across both levels, the own IR check at
-  1.25 times each workload, scan shift, four-state and netlist bench runs on
-  final netlists, and the timing model correlation on this pass's views did
-  not run.
+- The top of this pass has no final layout. It routed clean and meets setup
+  extracted (+8.9 ps), and its ECO stage was rerouting 128 hold cells when
+  the session stopped, after two stops on scan enable pins without an
+  access point (runs/closure.rst). So the top's sign-off, the recorded top
+  run, flat timing across both levels, the own IR check at 1.25 times each
+  workload, scan shift, four-state and netlist bench runs on final
+  netlists, and the timing model correlation on this pass's views did not
+  run.
 - Partition IR drop, 0.474% on VSS at a clock buffer among channel 0's
   logic against 0.4%. The 2bd0aa1 partition read 0.298% in the same
   configuration, with and without the specification's macro powers. A

@@ -310,3 +310,13 @@ view and are estimates.
      - not routed
      - 34,528 with taps (global route log)
      - n/a
+   * - closure pass (closure.rst)
+     - top
+     - routed, extracted before the ECO (flow SDC)
+     - +8.9
+     - 0
+     - -6.8
+     - 0
+     - 0 router violations
+     - n/a
+     - n/a

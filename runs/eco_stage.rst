@@ -17,8 +17,9 @@ and build/LEVEL/5_3_eco.odb, and flow/finish.tcl now starts from that
 database. When nothing fails, 5_3_eco.odb is a copy of 5_route.odb and the
 report says so. ``make partition-eco`` and ``make top-eco`` build the stage.
 
-The diagnosis below used copies of the routed databases and partition views
-of the clean build of 2bd0aa1, with 6 threads.
+The diagnosis below and the runs on the 2bd0aa1 copies used copies of the
+routed databases and partition views of the clean build of 2bd0aa1, with 6
+threads.
 
 Cause of the earlier failure
 ----------------------------
@@ -78,12 +79,16 @@ The stage destroys the wires of the net named in each such line and routes
 again, and it stops when no named net has wires left to destroy. Before
 routing it also runs pin access and destroys the wires of any net whose pin
 has no preferred access point. On both levels that check found no such
-pin, so the retry is what serves.
+pin, so the retry is what serves. The check did report the four pins of one
+cell whose preferred access points had been cleared on purpose, while an
+M1, V1 and M2 obstruction over that cell left its access points as they
+were.
 
 Editing a running script. OpenROAD reads its script as it executes it.
 The retry loop was edited while the first top run was routing, and after
 the route the run stopped on ``invalid command name "}"`` with no database
-written. The run reported below used a frozen copy of the same file.
+written. Its route is the one reported below. The second top run used a
+frozen copy of the final script.
 
 Runs
 ----
@@ -109,9 +114,184 @@ it in passes over the whole partition, and sign-off of the result found
 setup +29.1 ps and hold +10.1 ps in every mode with 0 router violations and
 DRC and LVS clean.
 
+Runs on the 2bd0aa1 copies
+--------------------------
+
+Timing is with the flow's constraints (flow.sdc), slack in ps, and slew
+and capacitance as the number of pins over the limit. The partition's
+figures come from the stage's report. The top's before figures come from
+the same extraction and timing, and its after-repair figures are the
+resizer's estimate before routing, with placement estimates for the
+changed nets. The top has no figures after routing (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, state
+     - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+     - slew pins
+     - cap pins
+   * - partition, before
+     - SS
+     - +18.5
+     - 0
+     - +34.4
+     - 0
+     - 0
+     - 0
+   * - partition, before
+     - FF
+     - +191.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 0
+   * - partition, after
+     - SS
+     - +19.2
+     - 0
+     - +34.5
+     - 0
+     - 0
+     - 0
+   * - partition, after
+     - FF
+     - +191.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 0
+   * - top, before
+     - SS
+     - -59.4
+     - -161.8
+     - -4.5
+     - -4.5
+     - 163
+     - 0
+   * - top, before
+     - FF
+     - +215.5
+     - 0
+     - -6.4
+     - -39.1
+     - 86
+     - 0
+   * - top, after repair, estimate
+     - SS
+     - -6.6
+     - -6.6
+     - +13.3
+     - 0
+     - 12
+     - 0
+   * - top, after repair, estimate
+     - FF
+     - +215.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - repairs run
+     - hold
+     - slew, setup, hold, slew again
+   * - cells added
+     - 6 hold buffers
+     - 34 buffers, 24 hold buffers
+   * - cells resized
+     - 0
+     - 96
+   * - largest legalization move
+     - 0.7 um
+     - 3.0 um
+   * - nets routed again
+     - 12
+     - 303, and 1 after DRT-1231
+   * - router violations
+     - 0 after 6 passes
+     - 154 after 31 passes
+   * - wall time
+     - 2,311 s
+     - 9,094 s to the end of the route
+
+The partition's six hold buffers moved its worst hold endpoint from
+``dense_data[109]$_SDFF_PN0_/SI`` at 5.8 ps to
+``dense_data[198]$_SDFF_PN0_/SI`` at 11.5 ps. Its 5_3_eco.odb, fed back
+to the stage as 5_route.odb, gave the report's second case::
+
+    nothing to repair: setup and slew met, hold at least 10 ps at both corners
+    5_3_eco.odb is a copy of 5_route.odb
+
+and the copy was byte for byte the input. On the top, the setup repair
+left one endpoint, the enable of the packer's spare-entry clock gate
+(``u_packer.u_spare_gate.u_cell/ENA``), 6.6 ps short by its estimate.
+
+The top's counts of cells and nets come from the stage run again up to the
+detailed route, since neither top run wrote its report. The top's route
+did not come out clean. The route that finished ended its first pass with
+3,426 violations and its fifth with 154, and the next 26 passes changed
+nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations left on the top
+     - count
+   * - on a net the repairs added
+     - 30
+   * - on clock nets, nearly all spacing on M1 and M2 within 24 um of the
+       west die edge (42 of them to VDD or VSS)
+     - 56
+   * - on other nets that existed before the stage
+     - 68
+
+The clock nets were not changed by the stage, so those 56 are probably of
+the same kind as the partition's 39, but no run of the router on the
+unchanged top was made to show it.
+
+Run time
+--------
+
+The detailed router's first two passes cover the whole die even though
+only the changed nets lack wires. On the partition the route took 31
+minutes for 12 nets: 2 minutes of pin access, 13 and 15 minutes for the
+first two passes and 3 minutes for the other four. The stage's own pin
+access check took another 3 minutes. On the top each route took about 70
+minutes (4 minutes of pin access, 27 to 31 minutes for each of the first
+two passes), and the DRT-1231 stop in the first route's third pass cost a
+whole route. That is as long as the top's original detailed route (75
+minutes with 10 threads), so the stage is incremental in what it changes
+but not in what it costs.
+
 Not run
 -------
 
 The stage did not run on a top of the closure pass, whose detailed route
-had not finished. Runs on copies of the 2bd0aa1 top were under way and are
-not recorded here.
+had not finished. Of the runs on the 2bd0aa1 copies:
+
+- The top has no 5_3_eco.odb and no timing after routing. The first top
+  run stopped after its route as described above, and the second was
+  stopped from outside after 101 minutes, in the first pass of its second
+  route.
+- Neither level went through flow/finish.tcl, sign-off or flat timing
+  from 5_3_eco.odb, and the partition's views were not written again from
+  it. The top read the views of the clean build.
+- The make rules were checked only with ``make -n``.
+- The stage ran on the partition before two later changes to the script
+  (``-skip_buffer_removal`` and the final form of the retry loop). Neither
+  path ran there, since the partition met setup and the router did not
+  stop.

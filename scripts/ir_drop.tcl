@@ -56,8 +56,9 @@ proc measure {scope} {
     set cell_power [expr {$cell_power + [lindex [sta::instance_power $inst $scene] 3]}]
   }
 
-  # An SRAM draws its rated power in every cycle in which its chip enable is high. Without a simulation
-  # every macro is taken as enabled in every cycle.
+  # An SRAM draws its rated power in every cycle in which its chip enable is high, on top of the clock pin
+  # energy that its Liberty view states, as in sign-off's power check. Without a simulation every macro is
+  # taken as enabled in every cycle.
   set macro_power 0.0
   set macro_powers {}
   foreach inst $macros {
@@ -69,7 +70,8 @@ proc measure {scope} {
         error "[get_full_name $pin] has no activity from $vcd (origin $origin)"
       }
     }
-    set power [expr {[dict get $rated [get_property $inst ref_name]] * 1e-3 * $duty}]
+    set power [expr {[dict get $rated [get_property $inst ref_name]] * 1e-3 * $duty \
+                       + [lindex [sta::instance_power $inst $scene] 3]}]
     set macro_power [expr {$macro_power + $power}]
     dict set macro_powers $inst $power
   }
@@ -124,8 +126,8 @@ if {[llength $blocks] > 0} {
 }
 
 # The solver adds a user power to the power that it takes from Liberty for the same instance, so each
-# instance gets the difference between its scaled target and its Liberty power. For the macros and the
-# partitions the Liberty power is replaced outright.
+# instance gets the difference between its scaled target and its Liberty power. The partitions' Liberty
+# power is replaced outright.
 set scale       $::env(IR_SCALE)
 set total_power 0.0
 set block_total 0.0

@@ -70,7 +70,7 @@ estimates.
 | top DRC, LVS, levels, mutants | clean, pass, pass, 26 of 30 | 0, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 6724617 |
 | flat timing over both levels | 0, skew 100 ps | setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF | scripts/flat_timing.py | 6724617 |
 | SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py | 6724617 |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | 1.49% and 1.78% (MBIST), with less macro power than sign-off counts | scripts/ir_drop.py | 6724617 |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | 2.38% and 2.67% (MBIST, VSS), with sign-off's macro power (runs/top_rebuild.rst) | scripts/ir_drop.py | see record |
 | scan shift, four-state, netlist bench, SLVT share | pass | pass, pass, pass (MBIST 2,628 cycles, latency 8), 0.10% | own checks | 6724617 |
 | hand-off views with manifest | built | 40 files, checks pass | `make handoff` | 6724617 |
 | top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
@@ -98,8 +98,6 @@ Open, each with its row in signoff/pending:
   leaves made the balance on global route parasitics diverge.
 - Flat timing: setup -13.2 ps on read_index paths repaired for hold at both
   levels, hold -5.7 ps, skew 132.7 ps at SS against 100 ps.
-- The own IR check counts only the specification's macro power, less than
-  sign-off does (runs/top_signoff.rst).
 - Core skew over both levels. The top's lockup latches and gated registers
   span 619 to 742 ps at SS on the routed top against the partitions' 609 to
   703 ps. The clock distribution redesign of

@@ -123,7 +123,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
 }
 
-# legalize new and resized cells only
+# new and resized cells
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -132,16 +132,79 @@ foreach inst [$block getInsts] {
     lappend added $name
   } elseif {[lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]} {
     lappend resized $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
-dict for {name record} $original {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus [lindex $record 1]
+
+# free rows around the new cells
+# Placed by the legalizer, the closure pass's new cells abutted routed cells, took the access points of
+# their scan pins (DRT-1231) and left 246 markers that thirty router passes never reduced. Each new or
+# resized cell is instead placed in the nearest free stretch of row that leaves clear_sites empty on both
+# sides, and every other cell stays where it was routed.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set clear_sites 3
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set box [$row getBBox]
+  lappend rows [list $row_y [$box xMin] [$box xMax] [$row getOrient]]
+}
+set moving [concat $added $resized]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [lindex [lsort -integer [lmap row $rows {lindex $row 0}]] 0]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $moving [$inst getName]] >= 0} continue
+  set box [$inst getBBox]
+  set row_y [expr {$row_base + (([$box yMin] - $row_base) / $row_height) * $row_height}]
+  for {} {$row_y < [$box yMax]} {incr row_y $row_height} {
+    dict lappend occupied $row_y [list [$box xMin] [$box xMax]]
   }
+}
+proc free_spot {row_y row_min row_max width want_x} {
+  global occupied site_width clear_sites
+  set margin [expr {$clear_sites * $site_width}]
+  set spans [lsort -integer -index 0 [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]]
+  set best ""
+  set start $row_min
+  foreach span [concat $spans [list [list $row_max $row_max]]] {
+    lassign $span low high
+    set first [expr {$start == $row_min ? $row_min : $start + $margin}]
+    set last  [expr {($low == $row_max ? $row_max : $low - $margin) - $width}]
+    if {$last >= $first} {
+      set x [expr {max($first, min($last, $want_x))}]
+      set x [expr {$row_min + (($x - $row_min + $site_width - 1) / $site_width) * $site_width}]
+      if {$x <= $last && ($best eq "" || abs($x - $want_x) < abs($best - $want_x))} {
+        set best $x
+      }
+    }
+    set start [expr {max($start, $high)}]
+  }
+  return $best
+}
+foreach name $moving {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] want_x want_y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  foreach row $rows {
+    lassign $row row_y row_min row_max orient
+    if {abs($row_y - $want_y) > 20 * $height} continue
+    set x [free_spot $row_y $row_min $row_max $width $want_x]
+    if {$x eq ""} continue
+    set distance [expr {abs($x - $want_x) + abs($row_y - $want_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $row_y $orient]
+    }
+  }
+  if {$best eq ""} {
+    error "no free row near $name"
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
 }
 check_placement -verbose
 global_connect

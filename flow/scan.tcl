@@ -343,10 +343,21 @@ if {[llength $partitions] == 0} {
     set previous [add_lockup "scan_lockup_${chain}_$latch_index" $previous $previous_domain $last_flop $beside]
     $partition_input disconnect
     $partition_input connect $previous
-    set port_net [free_port [$block findBTerm "scan_out\[$chain\]"]]
+
+    # the partition's scan output reaches its port through a buffer beside the pin, as every switching
+    # port of the top does
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [free_port $port]
     set partition_output [$partition findITerm "scan_out\[$segment_index\]"]
     $partition_output disconnect
-    $partition_output connect $port_net
+    set output_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $partition_output connect $output_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $output_net
+    [$buffer findITerm Y] connect $port_net
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [expr {[$pin xMax] + round(1.0 * $dbu)}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
   }
 }
 

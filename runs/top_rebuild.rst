@@ -46,3 +46,171 @@ The check passes on that layout with sign-off's power. Its model of the
 bumps differs from sign-off's, which read 2.77% on VSS at the top at 1.0
 times the same power, so the own figures do not stand in for sign-off's
 ``ir`` check.
+
+Clock pin slew on the top
+-------------------------
+
+Sign-off holds every clock pin to 60 ps of slew at TT, and the top's tree
+left 67 pins over (181.7 ps worst). On global route parasitics of the
+committed flow, 116 register clock pins read over 55 ps at SS, on 33 nets:
+sparse sinks along the strip (read steering's clear flags, the MBIST fail
+registers, status snapshot and TAP data registers, load bus skid flags)
+share leaves whose sinks lie up to 140 um apart, and the far sinks read up
+to 182 ps at SS. The tree builder's clustering makes these leaves; the
+earlier trials with fixed cluster limits (222 ps between leaves) and with
+every core leaf split at 40 um (balance diverged to 157.5 ps,
+runs/top_signoff.rst) are the first two attempts. Three more ran this time,
+each from the same clock tree database, judged at the balance on global
+route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - sibling split
+     - every net of a clock buffer with a clock pin over 50 ps at SS has
+       the far half of its sinks moved to a new buffer of the same kind on
+       the parent net, six rounds
+     - nets over the limit 35, 28, 32, 48, 58, 58: the new buffers load the
+       parent nets, whose leaves then slow down; leaf balancing spread 174,
+       122, 193, 139 ps by round; stopped
+   * - child repeater, BUFx12
+     - the far half moves behind a BUFx12 driven by the leaf net itself,
+       so the parent carries no more load
+     - nets over the limit 38, 27, 36; the repeaters became the latest
+       leaves and leaf balancing padded every other leaf to them: spread
+       185, 252, 310, 316 ps, then the register balance found no stage to
+       take out (``no delay stage left``)
+   * - child repeater, BUFx10
+     - as before, with a cell that leaf balancing does not count as a
+       leaf
+     - nets over the limit 38, 12, 9, 8 (converging), leaf spread 43 ps,
+       but the repeated sinks fell outside the balanced leaves: top
+       registers 548 to 769 ps at SS, skew over both levels 220.2 ps
+       against 121 to 129 ps without it
+
+None was kept. Each split moves sinks between leaves that the balancing has
+matched on a global route, and on this top every incremental global route
+moves the clock wires again (next section), so the balancing is chasing
+both. The slew miss stays in signoff/pending with its figure. A tree whose
+clustering keeps leaves short from the start, and clock nets that keep
+their layers between global routes, are the remaining approaches.
+
+Partition pins on the spine
+---------------------------
+
+On the committed flow's global route the eight partition clk pins arrive
+335 to 381 ps at SS, and at 99 to 145 ps of slew: the pair buffers of the
+spine drive two partition pins 87 um apart each, and the global router
+takes the spine's leaf nets (those reaching a clocked pin) in the signal
+layer range, so two of them ran 80 and 86 um on M3. Two changes were
+tried from the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - partition pins at SS
+     - skew over both levels, SS and FF
+   * - committed flow (global route)
+     - 335 to 381 ps
+     - 128.6 and 117.1 ps after balancing, 111 ps at global route
+   * - a buffer beside each partition pin
+     - 311 to 371 ps after balancing; 352 to 414 ps at global route
+     - 121.1 and 126.4 ps after balancing, 134.8 and 147.1 ps at global
+       route; hold -10.0 ps at FF on read_valid[5] into partition 5
+   * - pin buffers and stages ahead of the early pins' buffers
+     - 429 to 449 ps after six rounds (each round moved the latest pin
+       later: 371, 387, 394, 409, 425, 433 ps); 427 to 490 ps at global
+       route
+     - 122.6 and 96.9 ps after balancing, 143.8 and 106.3 ps at global
+       route; setup -13.1 ps at SS
+
+With the pin buffers the spine's upper nets reach M4 to M7 as trunk nets,
+but the arrival at each pin still moves by 20 to 60 ps between one global
+route and the next, because every incremental global route redraws the
+clock wires that the repairs pass through. The spine of the committed flow
+is kept. Equal pins need clock wires fixed before the repairs (a
+non-default rule or pre-routed spine), which this flow does not have.
+
+Lockup latches ahead of the partitions
+--------------------------------------
+
+The sign-off hold miss of the closure top (-6.4 ps at FF, skid_block[62]
+into scan_lockup_27_0) is a skew case: the entry latch closes on the
+rising edge of a branch of the partition's spine, brought to the mean
+arrival of the partition's registers, 109 ps after the top flop that
+launches into it. The hold repair buffered it to +15 ps on global route
+parasitics, and routing took 21 ps of that. The branches were set instead
+to 10 ps before the earliest launching flop of each branch, in the clock
+tree stage and again after the register balance on global route
+parasitics (stages added or taken out, a window of 12 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - worst hold into an entry latch at global route (FF)
+     - capture clock later than launch, worst
+   * - committed flow
+     - +15.1 ps (scan_lockup_17_0)
+     - 87.5 ps
+   * - branch target in the clock tree stage only
+     - +18.2 ps (scan_lockup_15_0)
+     - 114.4 ps (the register balance delayed the spine afterwards)
+   * - target set again on global route parasitics
+     - +18.5 ps (scan_lockup_17_0)
+     - 86.8 ps; at SS the latch closes 96 ps after its launching flop
+
+The target held in the balancing session (worst gap 11.5 ps) and was lost
+in the global route stage's own route: the spine's pair nets, which reach
+the partitions' clocked pins, are leaf nets to the global router and take
+the signal layers, and there its segments read 44 to 60 ps each at SS and
+the branch's first stage 93 ps, against about 20 ps in the clock tree
+stage. A third variant, branches tapped from the nearest trunk net of the
+top's own tree, reached the southern partitions only through six stages
+(787 ps at SS against a target near 620 ps), since the strip's southern
+140 um holds no trunk buffer. None was kept: the lockup paths are left to
+the hold repairs and the ECO stage.
+
+The rebuilt top
+---------------
+
+The top of b18317a (synthesis 13:47, placement to global route with 4
+threads a stage, 40 minutes) was routed with 8 threads in 87 minutes to 0
+router violations, on the signed-off partition's abstract. Timed on its
+extraction with the flow's constraints, it missed setup by 36.0 ps at SS on
+the output port load_pending[7] and hold by 16.2 ps at SS (the ring
+domain's clear toggle into its synchronizer, timed with clk in shift mode)
+and by 7.7 ps at FF.
+
+ECO stage with free rows around the new cells
+---------------------------------------------
+
+The legalizer placed the closure pass's ECO cells against routed cells. The
+stage now places each new or resized cell in the nearest stretch of row
+that leaves three sites free on both sides, and no other cell moves
+(flow/eco.tcl). On this top the repair resized one cell (a threshold swap
+on the load_pending[7] path) and inserted 15 hold cells; 34 nets were routed
+again::
+
+    stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins
+    before  ss         -36.0      -36.0     -16.2      -31.2          0         0
+    before  ff         189.4        0.0      -7.7      -15.5          0         0
+    after   ss           5.3        0.0      22.2        0.0          0         0
+    after   ff         224.5        0.0      -3.5       -3.5          0         0
+
+The worst hold left at FF is read_valid[5] into partition 5, where a hold
+cell would break setup (RSZ-0064). The router stopped twice on a scan
+enable pin without access point (DRT-1231, head_block[191]/SE and
+merge_data[1066]/SE), neither beside a new cell, and ran again each time;
+the third route went from 264 markers to 111 after four passes and stayed
+there for the remaining 26 (the closure pass's ECO: 246). The markers are
+no longer at the new cells: 96 of the 111 are M2 spacing between the wires
+of clock nets near the clk port (the gated trees' roots, delay stages and
+repeaters at x = 2 to 12 um) and the VDD and VSS rails, and those nets
+carry the clock tree builder's non-default rules (CTS_NDR_*), whose wider
+spacing the router applies in this session. Sign-off's routing check holds
+such nets to the LEF's spacing.

@@ -130,7 +130,14 @@ proc free_port {bterm} {
     $bterm connect $net
     return $net
   }
+  # an input keeps the buffer that placement set beside its pin, and the chain starts on its output
   if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match input_buffer_* [$inst getName]]} {
+        return [[$inst findITerm Y] getNet]
+      }
+    }
     return $net
   }
   set drivers [$net getITerms]

@@ -360,3 +360,53 @@ view and are estimates.
      - not routed
      - n/a
      - n/a
+   * - rebuilt top, committed flow on the signed-off partition (top_rebuild.rst)
+     - top
+     - detailed route
+     - -36.0 (extracted, before the ECO)
+     - -36.0
+     - -7.7 (SS: -16.2)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - rebuilt top, ECO with free rows around new cells (top_rebuild.rst)
+     - top
+     - ECO, detailed route stopped at 111 markers
+     - +5.3
+     - 0
+     - -3.5
+     - n/a
+     - 111 router markers
+     - n/a
+     - n/a
+   * - trial top, a buffer beside each partition clk pin (top_rebuild.rst)
+     - top
+     - global route
+     - 0.0
+     - 0
+     - -10.0
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - trial top, partition pins balanced on global route parasitics (top_rebuild.rst)
+     - top
+     - global route
+     - -13.1
+     - -31.0
+     - +7.2
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - trial top, lockup branches set against their launching flops (top_rebuild.rst)
+     - top
+     - global route
+     - -4.3
+     - -5.8
+     - -21.1
+     - n/a
+     - not routed
+     - n/a
+     - n/a

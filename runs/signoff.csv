@@ -17,15 +17,16 @@ smb_partition,wire_length_um,180932
 smb_top,bench_mbist_cycles,2648
 smb_top,bench_read_bytes_per_cycle_per_partition,32
 smb_top,bench_read_latency_cycles,8
-smb_top,cell_area_um2,5447.85
+smb_top,cell_area_um2,5364.99
 smb_top,core_area_um2,173728
 smb_top,die_area_um2,173829
-smb_top,excepted_endpoints,4738
+smb_top,excepted_endpoints,4714
 smb_top,exceptions,19
-smb_top,hold_slack_ns,-0.006448
+smb_top,hold_slack_ns,-0.000745
 smb_top,max_delays_ns,1
 smb_top,period_ns,1
-smb_top,setup_slack_ns,0.001971
+smb_top,power_mw,366.45
+smb_top,setup_slack_ns,0.005264
 smb_top,synth_cells,20011
-smb_top,timed_endpoints,76508
-smb_top,wire_length_um,561891
+smb_top,timed_endpoints,76500
+smb_top,wire_length_um,564784

@@ -214,3 +214,91 @@ repeaters at x = 2 to 12 um) and the VDD and VSS rails, and those nets
 carry the clock tree builder's non-default rules (CTS_NDR_*), whose wider
 spacing the router applies in this session. Sign-off's routing check holds
 such nets to the LEF's spacing.
+
+Sign-off of the rebuilt top
+---------------------------
+
+``make build/smb_top/6_final.odb`` merged the signed-off partition's GDS
+into the ECO's database (3 minutes), and ``signoff run
+signoff/smb_top.toml -j 6 --record`` ran on it in a copy of the checkout
+with its own build folder (70 minutes, DRC 69 of them), which is why lock
+and record read N/A there; its figures are copied into runs/signoff.csv.
+The pending row of the macros was removed before the run
+(runs/top_rebuild/smb_top_signoff.txt)::
+
+    SIGNOFF OPEN smb_top (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - closure top (runs/top_signoff.rst)
+     - rebuilt top with its ECO
+   * - slack
+     - setup +2.0 ps; hold -6.4 ps at FF, -4.9 ps in shift at SS
+     - setup +5.3 ps; hold -0.7 ps at FF on read_valid[5] into partition 5,
+       one endpoint in four modes
+   * - macros
+     - 12 differences from the LEF the layout was made with
+     - pass
+   * - ir (MBIST workload)
+     - VSS 2.77%, VDD 1.83% (367.2 mW)
+     - VSS 2.26% at the centre of partition 7, VDD passes (366.5 mW)
+   * - clocks
+     - 181.7 ps at TT on 67 pins
+     - 164.4 ps at TT on 68 pins
+   * - electrical
+     - 2 pins over 320 ps; 37 inputs without a buffer
+     - no slew, capacitance or fanout miss; 32 scan_out ports without a
+       buffer
+   * - routing, DRC, LVS
+     - pass, pass, pass
+     - pass (the ECO's 111 router markers are not LEF violations), pass,
+       pass
+   * - bench, gatesim, coverage, mutants, equiv, rtl, levels, goals
+     - pass
+     - pass (mutants 30 of 30, control 19 of 20 with the survivor proved
+       equivalent)
+
+The input buffers of 6f12afe removed the slew and input misses, the third
+strap of each net brought the VSS drop from 2.77% to 2.26%, and the
+rebuild on the signed-off abstract cleared the macros check.
+
+The scan_out ports are driven straight by the partitions' scan outputs,
+since the scan stage wires them after the placement's port buffers exist.
+Flat timing then showed the scan_in side: the scan stage started each
+chain on the port's own net, past the input buffer that placement had set
+beside the pin, so the 32 buffers had no load and no parasitics and the
+script could not judge any mode (``32 drivers or loads without
+parasitics, first input_buffer_scan_in_0_2518/Y``; flat timing FAIL). The
+sign-off's port buffer check had counted those buffers on the port's net.
+The scan stage now starts each chain on the buffer's output and gives each
+scan_out a BUFx2 beside its pin (10d6a46, f5b3616). Run on the rebuilt
+top's placement, the stage leaves 0 scan ports unbuffered or with a
+buffer without load, against 64 such faults on the database of this
+build; the fix has not been through a routed top.
+
+Own checks on the rebuilt top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (scripts/scan_shift_sim.py)
+     - PASS, 32 chains of 888 to 889 flops, 1,089 shift cycles
+   * - four-state netlist (scripts/four_state_sim.py)
+     - PASS, every control output known over 2,000 cycles
+   * - netlist bench (scripts/netlist_bench.py)
+     - PASS, MBIST 2,628 cycles, latency 8, 32 bytes per cycle
+   * - SLVT share (scripts/check_vt_share.py)
+     - PASS, 0.11%
+   * - IR at 1.25 times each workload (scripts/ir_drop.py)
+     - PASS, MBIST top 0.97% VDD and 1.37% VSS, summed 1.66%
+       (runs/top_rebuild/ir_drop.txt)
+   * - flat timing (scripts/flat_timing.py)
+     - FAIL, could not be judged (above)
+
+Not run on this top: the hand-off views and the model correlation, the
+partition floorplan check (the partition is the signed-off one), and a
+``make signoff`` from a clean checkout.

@@ -14,24 +14,26 @@ integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 The block is **not signed off**. The partition is: its build with the M5
 grid derived from the macro pitch (runs/partition_grid.rst, commit 7307bd7)
 gives SIGNOFF PASS in `signoff run --record` (28 checks; setup +37.9 ps,
-hold +9.8 ps, static drop 0.222%). The top of the closure pass, finished
-without its ECO stage and signed off with that partition
-(runs/top_signoff.rst), gives SIGNOFF FAIL: 21 checks pass, among them DRC,
-LVS, levels, mutants, bench and gatesim; hold misses by 6.4 ps at FF, VSS
-drop reads 2.77% against 2.0%, 67 clock pins exceed the 60 ps slew limit,
-37 inputs have no buffer, two pins exceed the slew limit by up to 8 ps, and
-the top was routed on an earlier partition abstract. Flow fixes for the
-buffers, the macro power setting and the grid are committed and wait for a
-new top build. No `make signoff` from a clean checkout has run since
-2bd0aa1. Each miss stands in signoff/pending with its figure.
+hold +9.8 ps, static drop 0.222%). The top, built again with the flow of
+b18317a on that partition's abstract, routed to 0 violations and repaired
+by its ECO stage (runs/top_rebuild.rst), meets setup in every mode and
+passes DRC, LVS, routing, macros, power, levels, mutants, bench and
+gatesim in `signoff run --record`, and misses four bars: hold by 0.7 ps at
+FF on one input (read_valid[5]), static drop on VSS (2.26% against 2.0%),
+clock pin slew at TT (164.4 ps on 68 pins against 60 ps), and 32 scan_out
+ports without a port buffer. The scan stage's fix for the last is
+committed and waits for a new top build. No `make signoff` from a clean
+checkout has run since 2bd0aa1. Each miss stands in signoff/pending with
+its figure.
 
-![routed top with the partitions' cells](runs/top_signoff/smb_top_final.png)
+![routed top with the partitions' cells](runs/top_rebuild/smb_top_final.png)
 
 ## Targets and results
 
 Figures come from the run and commit that each row names: the partition's
-from runs/partition_grid.rst, the top's from the closure pass
-(runs/closure.rst) and its sign-off (runs/top_signoff.rst). Figures that
+from runs/partition_grid.rst, the top's from the rebuilt top and its
+sign-off (runs/top_rebuild.rst), older ones from the closure pass
+(runs/closure.rst, runs/top_signoff.rst). Figures that
 involve the SRAM macros rest on their typical-only timing view and are
 estimates.
 
@@ -56,25 +58,25 @@ estimates.
 | partition ECO | no misses left | hold at FF +4.6 to +9.8 ps (SS -3.0 to +11.9 ps) with 6 cells, 0 router violations | partition ECO stage | 7307bd7 |
 | top die area | at most 175,000 um2 | 173,829 um2 (250.56 x 693.76 um) | top floorplan | 4c5abc4 |
 | scan chains | 32, at most 1,200, within 5% | 888 to 889 (0.11%), 53 lockup latches at the top | top scan stage report | 4c5abc4 |
-| top setup and hold at global route, flow constraints | 0 | +2.2 ps at SS, +11.8 ps at FF, no overflow | top global route | 307b365 |
-| top slew at global route | 320 ps | 3 pins, worst 323.9 ps (ring_clk balance buffers) | top global route | 307b365 |
-| core skew at global route, both levels | 100 ps | 123.7 ps at SS, 99.9 ps at FF (estimate) | top balance stage | 307b365 |
-| top routing | clean | 0 router violations after 11 passes | top detailed route | 307b365 |
-| top setup and hold, routed and extracted, flow constraints | 0 | +8.9 ps at SS, -6.8 ps at FF (4 endpoints), before the ECO | scripts/routed_timing.tcl | 307b365 |
-| top slew, routed | 320 ps | 1 pin, 327.96 ps (163 pins up to 519.5 ps at 2bd0aa1) | scripts/routed_timing.tcl | 307b365 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; failed rtl and record (pending rows to remove), macros, power; open ir, slack, clocks, electrical | top sign-off, `--record` | 6724617 (layout of 307b365) |
-| top setup and hold, every mode | 0 | setup +2.0 ps at SS; hold -6.4 ps at FF, -4.9 ps in shift at SS (no ECO) | top sign-off | 6724617 |
-| top static IR drop, MBIST workload | 2.0% | 2.77% VSS, 1.83% VDD (367.2 mW) | top sign-off, `--only power,ir` | 6f12afe |
-| top clock pin slew at TT | 60 ps | 181.7 ps on 67 pins of the gated trees | top sign-off | 6724617 |
-| top electrical | clean | 2 pins up to 328.0 ps; 37 inputs without a buffer | top sign-off | 6724617 |
-| top DRC, LVS, levels, mutants | clean, pass, pass, 26 of 30 | 0, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 6724617 |
-| flat timing over both levels | 0, skew 100 ps | setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF | scripts/flat_timing.py | 6724617 |
+| top setup and hold at global route, flow constraints | 0 | 0.0 ps at SS, +3.1 ps at FF, no overflow | top global route (rebuilt top) | b18317a |
+| top slew at global route | 320 ps | 3 pins, worst 335.0 ps (ring_clk balance buffers) | top global route (rebuilt top) | b18317a |
+| core skew at global route, both levels | 100 ps | 111.3 ps at SS, 111.9 ps at FF (estimate) | top global route (rebuilt top) | b18317a |
+| top routing | clean | 0 router violations, 87 min with 8 threads | top detailed route (rebuilt top) | b18317a |
+| top setup and hold, routed and extracted, flow constraints | 0 | -36.0 ps at SS (load_pending[7]); hold -16.2 ps at SS, -7.7 ps at FF, before the ECO | top ECO stage | 10d6a46 (layout of b18317a) |
+| top ECO | no misses left | setup +5.3 ps, hold -3.5 ps at FF (read_valid[5]) with 15 hold cells and 1 resize; router stopped at 111 markers (non-default rule spacing, which sign-off's routing check does not apply) | top ECO stage | 10d6a46 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open ir, slack, clocks, electrical (all in signoff/pending) | top sign-off, `--record` | 10d6a46 (layout of b18317a) |
+| top setup and hold, every mode | 0 | setup met; hold -0.7 ps at FF on read_valid[5] into partition 5 | top sign-off | 10d6a46 |
+| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW | top sign-off | 10d6a46 |
+| top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins | top sign-off | 10d6a46 |
+| top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss | top sign-off | 10d6a46 |
+| top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | 0 (3 of 3 items), pass, pass, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 10d6a46 |
+| flat timing over both levels | 0, skew 100 ps | FAIL, could not be judged on the rebuilt top (32 scan_in input buffers without load, fixed in f5b3616); closure top: setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF (6724617) | scripts/flat_timing.py | 10d6a46 |
 | SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py | 6724617 |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | 2.38% and 2.67% (MBIST, VSS), with sign-off's macro power (runs/top_rebuild.rst) | scripts/ir_drop.py | see record |
-| scan shift, four-state, netlist bench, SLVT share | pass | pass, pass, pass (MBIST 2,628 cycles, latency 8), 0.10% | own checks | 6724617 |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | 1.37% and 1.66% (MBIST, VSS), with sign-off's macro power | scripts/ir_drop.py on the rebuilt top | 10d6a46 |
+| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 10d6a46 |
 | hand-off views with manifest | built | 40 files, checks pass | `make handoff` | 6724617 |
 | top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
-| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 17 min 19 s | `.ci/run` | c63fa09 |
+| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 16 min 30 s | `.ci/run` | 10d6a46 |
 
 ## What is closed and what is open
 
@@ -89,20 +91,24 @@ manifest and checks, and the integration notes (doc/integration.rst).
 
 Open, each with its row in signoff/pending:
 
-- The top: a new build on the signed-off partition's abstract with the
-  input buffers and the denser M8 and M9 grid, then its ECO and sign-off
-  (runs/top_signoff.rst). Its ECO's incremental route has not converged on
-  a top (988 markers with 128 hold cells, 246 with 22) and stops on the same
-  pins without access point (DRT-1231) whatever it inserts.
-- Clock pin slew on the top's gated trees (181.7 ps at TT); splitting their
-  leaves made the balance on global route parasitics diverge.
-- Flat timing: setup -13.2 ps on read_index paths repaired for hold at both
-  levels, hold -5.7 ps, skew 132.7 ps at SS against 100 ps.
-- Core skew over both levels. The top's lockup latches and gated registers
-  span 619 to 742 ps at SS on the routed top against the partitions' 609 to
-  703 ps. The clock distribution redesign of
-  the plan (matched spine, balance cells that track across corners) is not
-  done.
+- The top's four sign-off misses (runs/top_rebuild.rst): hold -0.7 ps at
+  FF on read_valid[5], VSS drop 2.26% at the partitions' centres, clock pin
+  slew on sparse leaves of the strip (164.4 ps at TT), and the scan_out
+  port buffers, whose fix waits for a new top build.
+- The ECO stage's incremental route on the top stops short of zero
+  markers (111 of the clock tree's non-default rule spacing on the rebuilt
+  top, 246 and 988 on the closure pass), although sign-off's routing check
+  passes on the result.
+- Core skew over both levels and the spine. On global route parasitics the
+  partition clk pins arrive 30 to 60 ps apart and move by as much between
+  one global route and the next, because the global router takes the
+  spine's and the leaves' clock nets in the signal layers; pin buffers,
+  pin balancing and lockup branch targets were tried and not kept. The
+  clock distribution redesign of the plan (matched spine, balance cells
+  that track across corners) is not done.
+- Flat timing on the rebuilt top could not be judged (scan_in input
+  buffers without load, fixed in the scan stage); the closure top read
+  setup -13.2 ps on read_index, hold -5.7 ps, skew 132.7 ps at SS.
 - The top's clock stages keep the kit's wire RC: with the fitted values the
   tree balance on global route parasitics diverged (runs/rc_correlation.rst).
 - Hold cells: the table of runs/hold_cells.rst places 34% of the top's hold

@@ -299,6 +299,14 @@ Own checks on the rebuilt top:
    * - flat timing (scripts/flat_timing.py)
      - FAIL, could not be judged (above)
 
-Not run on this top: the hand-off views and the model correlation, the
+``make handoff`` on the same layout wrote the top's abstract and its
+timing models, one session a corner, and collected 40 files with their
+manifest (``handoff: 40 files in build/handoff``). The top's clock report
+at SS reads its core registers from 549.2 to 675.4 ps (mean 597.4 ps)::
+
+    clk registers 27699 mean 597.4 min 549.2 max 675.4 ps early 549.7 late 645.0 ps
+
+Not run on this top: the model correlation (it times the same flat netlist
+as the flat timing script, which cannot annotate this layout), the
 partition floorplan check (the partition is the signed-off one), and a
 ``make signoff`` from a clean checkout.

@@ -221,7 +221,7 @@ Sign-off of the rebuilt top
 ``make build/smb_top/6_final.odb`` merged the signed-off partition's GDS
 into the ECO's database (3 minutes), and ``signoff run
 signoff/smb_top.toml -j 6 --record`` ran on it in a copy of the checkout
-with its own build folder (70 minutes, DRC 69 of them), which is why lock
+at 463e88f with its own build folder (70 minutes, DRC 69 of them), which is why lock
 and record read N/A there; its figures are copied into runs/signoff.csv.
 The pending row of the macros was removed before the run
 (runs/top_rebuild/smb_top_signoff.txt)::

@@ -64,17 +64,17 @@ estimates.
 | top routing | clean | 0 router violations, 87 min with 8 threads | top detailed route (rebuilt top) | b18317a |
 | top setup and hold, routed and extracted, flow constraints | 0 | -36.0 ps at SS (load_pending[7]); hold -16.2 ps at SS, -7.7 ps at FF, before the ECO | top ECO stage | 10d6a46 (layout of b18317a) |
 | top ECO | no misses left | setup +5.3 ps, hold -3.5 ps at FF (read_valid[5]) with 15 hold cells and 1 resize; router stopped at 111 markers (non-default rule spacing, which sign-off's routing check does not apply) | top ECO stage | 10d6a46 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open ir, slack, clocks, electrical (all in signoff/pending) | top sign-off, `--record` | 10d6a46 (layout of b18317a) |
-| top setup and hold, every mode | 0 | setup met; hold -0.7 ps at FF on read_valid[5] into partition 5 | top sign-off | 10d6a46 |
-| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW | top sign-off | 10d6a46 |
-| top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins | top sign-off | 10d6a46 |
-| top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss | top sign-off | 10d6a46 |
-| top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | 0 (3 of 3 items), pass, pass, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 10d6a46 |
-| flat timing over both levels | 0, skew 100 ps | FAIL, could not be judged on the rebuilt top (32 scan_in input buffers without load, fixed in f5b3616); closure top: setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF (6724617) | scripts/flat_timing.py | 10d6a46 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open ir, slack, clocks, electrical (all in signoff/pending) | top sign-off, `--record` | 463e88f (layout of b18317a, ECO of 10d6a46) |
+| top setup and hold, every mode | 0 | setup met; hold -0.7 ps at FF on read_valid[5] into partition 5 | top sign-off | 463e88f |
+| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW | top sign-off | 463e88f |
+| top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins | top sign-off | 463e88f |
+| top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss | top sign-off | 463e88f |
+| top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | 0 (3 of 3 items), pass, pass, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 463e88f |
+| flat timing over both levels | 0, skew 100 ps | FAIL, could not be judged on the rebuilt top (32 scan_in input buffers without load, fixed in f5b3616); closure top: setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF (6724617) | scripts/flat_timing.py | 463e88f |
 | SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py | 6724617 |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | 1.37% and 1.66% (MBIST, VSS), with sign-off's macro power | scripts/ir_drop.py on the rebuilt top | 10d6a46 |
-| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 10d6a46 |
-| hand-off views with manifest | built | 40 files, checks pass | `make handoff` | 6724617 |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | 1.37% and 1.66% (MBIST, VSS), with sign-off's macro power | scripts/ir_drop.py on the rebuilt top | 463e88f |
+| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 463e88f |
+| hand-off views with manifest | built | 40 files, checks pass, on the rebuilt top | `make handoff` | 463e88f |
 | top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
 | CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 16 min 30 s | `.ci/run` | 10d6a46 |
 

@@ -76,7 +76,7 @@ estimates.
 | scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 463e88f |
 | hand-off views with manifest | built | 40 files, checks pass, on the rebuilt top | `make handoff` | 463e88f |
 | top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
-| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 16 min 30 s | `.ci/run` | 10d6a46 |
+| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 14 min 3 s | `.ci/run` | 0d2513b |
 
 ## What is closed and what is open
 

@@ -161,38 +161,33 @@ set supply $::env(IR_SUPPLY)
 set_pdnsim_net_voltage -net VDD -voltage $supply -corner $corner
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner $corner
 
-# The partition is fed through its M6 pins, the top through bumps. Each bump is a pad-sized square over a
-# crossing of its own net's M8 and M9 straps, which gives a group of source points on the M9 strap.
+# The partition is fed through its M6 pins, the top through the bumps of scripts/bump_sources.py, each a
+# pad-sized square over its strap. Only those straps carry bumps, so the straps between them do not feed.
 set pad $::env(IR_BUMP_PAD)
+set bumps {}
+if {[llength $blocks] > 0} {
+  set die [$block getDieArea]
+  set listing [exec python3 scripts/bump_sources.py [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+                 --format centres]
+  foreach line [split [string trim $listing] "\n"] {
+    lassign $line net x y
+    dict lappend bumps $net [list $x $y]
+  }
+}
 foreach {net voltage} [list VDD $supply VSS 0.0] {
   set sources {}
   if {[llength $blocks] > 0} {
-    set columns {}
-    set rows {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} continue
-        switch [[$box getTechLayer] getName] {
-          M9 { lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
-          M8 { lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] }
-        }
-      }
-    }
-    set columns [lsort -real -unique $columns]
-    set rows [lsort -real -unique $rows]
-    if {[llength $columns] == 0 || [llength $rows] == 0} {
-      error "$net has [llength $columns] M9 and [llength $rows] M8 straps, no bumps can be placed"
+    if {![dict exists $bumps $net]} {
+      error "scripts/bump_sources.py gives no bumps for $net"
     }
     set sources [list -vsrc $out/$net.vsrc]
     set channel [open $out/$net.vsrc w]
-    foreach x $columns {
-      foreach y $rows {
-        puts $channel [format "%.3f,%.3f,%.3f,%.3f" $x $y $pad $voltage]
-      }
+    foreach bump [dict get $bumps $net] {
+      puts $channel [format "%.3f,%.3f,%.3f,%.3f" {*}$bump $pad $voltage]
     }
     close $channel
-    utl::metric_integer "ir__bumps__net:$net" [expr {[llength $columns] * [llength $rows]}]
-    puts "$net: [expr {[llength $columns] * [llength $rows]}] bumps of $pad um"
+    utl::metric_integer "ir__bumps__net:$net" [llength [dict get $bumps $net]]
+    puts "$net: [llength [dict get $bumps $net]] bumps of $pad um"
   }
   analyze_power_grid -net $net -corner $corner -voltage_file $out/$net.voltage.csv {*}$sources
 }

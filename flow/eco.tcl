@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $build/5_route.odb
-read_timing_views {ss ff}
+# the typical corner serves the clock pin slew of the top, the one level that misses it
+set corners [expr {$top eq "smb_top" ? {ss ff tt} : {ss ff}}]
+read_timing_views $corners
 set_flow_rc
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -45,10 +47,38 @@ exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2
 # Nets that the repairs add or change have no extracted parasitics, so placement estimates stand in for
 # them. The estimate runs first and the SPEF then replaces it on every routed net.
 estimate_parasitics -placement
-foreach corner {ss ff} {
+foreach corner $corners {
   read_spef -corner $corner $build/5_route.spef
 }
 set before [timing_summary]
+
+# clock pins over the slew limit
+# Sign-off holds every register clock pin to 60 ps at the typical corner. A leaf that also reaches a few
+# sinks far from its buffer misses it on the wire alone (164 ps on the rebuilt top, three sinks 60 to 90 um
+# from their buffer). Those sinks get a buffer of their own on the leaf, placed among them, and the hold
+# and setup repairs below time the new arrivals.
+set clock_slew_target 50.0
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes tt $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {match low high} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+    set worst [expr {max($worst, $high)}]
+  }
+  return $worst
+}
+proc slow_clock_pins {target} {
+  set slow {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[typical_slew $pin] > $target} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+set slow_clock_before [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_target] : {}}]
+set clock_miss [expr {[llength $slow_clock_before] > 0}]
 
 # what needs repair
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the partition's repair
@@ -70,9 +100,9 @@ set report [open $reports/eco.rpt w]
 puts $report "stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins"
 write_timing_table $report before $before
 
-if {!$setup_miss && !$hold_miss && !$electrical_miss} {
+if {!$setup_miss && !$hold_miss && !$electrical_miss && !$clock_miss} {
   file copy -force $build/5_route.odb $build/5_3_eco.odb
-  puts $report "\nnothing to repair: setup and slew met, hold at least $hold_margin ps at both corners"
+  puts $report "\nnothing to repair: setup, slew and clock pin slew met, hold at least $hold_margin ps at both corners"
   puts $report "5_3_eco.odb is a copy of 5_route.odb"
   close $report
   exit
@@ -102,9 +132,175 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$top_layer 0.20
 global_route -start_incremental
 
+# far sinks of slow clock leaves
+set slow_nets {}
+foreach pin $slow_clock_before {
+  dict lappend slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+}
+set clock_splits {}
+set split_nets {}
+proc centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+proc sink_arrivals {sinks} {
+  set late 0.0
+  set early 0.0
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  return [list [expr {$late / [llength $sinks]}] [expr {$early / [llength $sinks]}]]
+}
+proc worst_typical_slew {sinks} {
+  set worst 0.0
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    set worst [expr {max($worst, [typical_slew [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+  }
+  return $worst
+}
+# A master swapped through odb drops the estimate of its nets, which then time as ideal wires
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+# A buffer on the leaf drives the far sinks. Its size and its place on the line from the leaf buffer to
+# the sinks are chosen so that they keep their arrival at SS and FF as nearly as the slew target allows.
+# Beside the sinks it added 12 to 58 ps at SS, since their old wire still led to it, and a copy of the leaf
+# buffer fed from the parent net took 5 to 66 ps away. Either way the scan paths between the far sinks
+# and their old neighbours missed hold at over 100 endpoints.
+proc split_leaf {net driver_inst moved} {
+  global block clock_splits split_nets clock_slew_target
+  set before [sink_arrivals $moved]
+  set index [llength $clock_splits]
+  set pins [lmap sink $moved {sta::find_pin [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
+  lassign [centroid $moved] sink_x sink_y
+  lassign [$driver_inst getLocation] driver_x driver_y
+  insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $sink_x] [ord::dbu_to_microns $sink_y]] \
+    -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
+  set split_net [[lindex $moved 0 0] getNet]
+  set buffer [[$split_net getFirstOutput] getInst]
+  $split_net setSigType CLOCK
+  set master_name [[$driver_inst getMaster] getName]
+  set best ""
+  if {[regexp {^BUF[^_]*(_.*)$} $master_name -> suffix]} {
+    foreach fraction {1.0 0.75 0.5 0.25} {
+      set x [expr {round($driver_x + $fraction * ($sink_x - $driver_x))}]
+      set y [expr {round($driver_y + $fraction * ($sink_y - $driver_y))}]
+      $buffer setLocation $x $y
+      foreach size {BUFx4f BUFx6f BUFx8 BUFx12f} {
+        set master [[ord::get_db] findMaster $size$suffix]
+        if {$master eq "NULL"} continue
+        $buffer swapMaster $master
+        estimate_nets [list $net $split_net]
+        lassign [sink_arrivals $moved] late early
+        set cost [expr {abs($late - [lindex $before 0]) + abs($early - [lindex $before 1])}]
+        set fits [expr {[worst_typical_slew $moved] <= $clock_slew_target}]
+        if {$best eq "" || ($fits && ![lindex $best 2]) || ($fits == [lindex $best 2] && $cost < [lindex $best 1])} {
+          set best [list $master $cost $fits $x $y]
+        }
+      }
+    }
+    lassign $best master cost fits x y
+    $buffer swapMaster $master
+    $buffer setLocation $x $y
+    estimate_nets [list $net $split_net]
+  }
+  lassign [sink_arrivals $moved] late early
+  lappend split_nets $net $split_net
+  lappend clock_splits [list [$net getName] [llength $moved] [[$buffer getMaster] getName] \
+                          [expr {$late - [lindex $before 0]}] [expr {$early - [lindex $before 1]}]]
+}
+dict for {net slow_iterms} $slow_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    puts "clock net [$net getName]: driver is no buffer, left as it is"
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  if {[llength $slow_iterms] < [llength $sinks]} {
+    # the far sinks on each side of the buffer along the strip
+    foreach side {north south} {
+      set nearest ""
+      foreach sink $sinks {
+        lassign $sink iterm x y distance
+        if {($side eq "north") != ($y >= $driver_y) || [lsearch -exact $slow_iterms $iterm] < 0} continue
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq ""} continue
+      set moved {}
+      foreach sink $sinks {
+        lassign $sink iterm x y distance
+        if {($side eq "north") == ($y >= $driver_y) && $distance >= 0.8 * $nearest} {
+          lappend moved $sink
+        }
+      }
+      split_leaf $net $driver_inst $moved
+    }
+    continue
+  }
+  # Every sink is slow. A tight group gets its own buffer beside it, and a spread one is cut in two halves
+  # along its longer side, the far half on a buffer of its own.
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($span_x, $span_y) < 10000 || [llength $sinks] < 2} {
+    split_leaf $net $driver_inst $sinks
+    continue
+  }
+  set axis [expr {$span_x > $span_y ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  set low [lrange $ordered 0 [expr {$half - 1}]]
+  set high [lrange $ordered $half end]
+  set driver_side [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_distance [expr {abs([lindex [centroid $low] [expr {$axis - 1}]] - $driver_side)}]
+  set high_distance [expr {abs([lindex [centroid $high] [expr {$axis - 1}]] - $driver_side)}]
+  split_leaf $net $driver_inst [expr {$low_distance > $high_distance ? $low : $high}]
+}
+
+# Edits made through odb bypass the repair's own bookkeeping of parasitics, and the next repair stops on
+# them (EST-0104). Every net is therefore estimated again, the extraction read again, and the changed nets
+# estimated on their own.
+proc estimate_again {nets} {
+  global build corners
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+  }
+  estimate_nets [lsort -unique $nets]
+}
+if {[llength $split_nets] > 0} {
+  estimate_again $split_nets
+}
+foreach split $clock_splits {
+  puts [format "leaf %s, %d far sinks on %s, arrival change %+.1f ps at SS, %+.1f ps at FF" {*}$split]
+}
+
 # repair
 set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
-if {$electrical_miss} {
+if {$electrical_miss || $clock_miss} {
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
 }
 # Removing a buffer merges two nets, and the incremental global route, which holds no route of the
@@ -115,8 +311,73 @@ if {$setup_miss} {
 if {$top eq "smb_top"} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
-if {$hold_miss} {
+if {$hold_miss || $clock_miss} {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
+
+# hold endpoints that the repair leaves
+# repair_timing -hold gives up (RSZ-0064) where its buffer at the driver would also delay a setup-critical
+# load of the same net, as on read_valid[5] into partition 5 of the rebuilt top. A delay cell in front of
+# the failing pin alone mends those: the smallest that lifts its hold to the margin and keeps setup met.
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set pin_delays {}
+set delay_nets {}
+# the endpoints are read before any edit, which frees the path objects
+set left_pins {}
+if {$top eq "smb_top"} {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend left_pins [$path pin]
+  }
+}
+foreach pin $left_pins {
+  # output ports are left to the port budget
+  if {[$pin is_top_level_port]} continue
+  set load [sta::sta_to_db_pin $pin]
+  set source_net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  if {!$found} {
+    set box [[$load getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set index [llength $pin_delays]
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list [get_full_name $pin]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_pin_$index -net_name hold_pin_net_$index
+  set delay_net [$load getNet]
+  set delay_inst [[$delay_net getFirstOutput] getInst]
+  set chosen ""
+  foreach cell $delay_cells {
+    $delay_inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_nets [list $source_net $delay_net]
+    if {[get_property $pin slack_max] < 0} break
+    set chosen $cell
+    if {[get_property $pin slack_min] >= $hold_margin} break
+  }
+  if {$chosen eq ""} {
+    $load disconnect
+    odb::dbInst_destroy $delay_inst
+    $load connect $source_net
+    odb::dbNet_destroy $delay_net
+    lappend delay_nets $source_net
+    puts "hold at [get_full_name $pin]: no delay cell keeps setup met"
+    continue
+  }
+  $delay_inst swapMaster [[ord::get_db] findMaster $chosen]
+  estimate_nets [list $source_net $delay_net]
+  lappend pin_delays [list [get_full_name $pin] $chosen [get_property $pin slack_min] [get_property $pin slack_max]]
+  lappend delay_nets $source_net $delay_net
+}
+# the repairs above changed nets too, whose estimates a new read of the extraction would overwrite
+if {[llength $delay_nets] > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
+    if {![dict exists $original_pins [$net getName]] || [dict get $original_pins [$net getName]] ne $pins} {
+      lappend delay_nets $net
+    }
+  }
+  estimate_again $delay_nets
 }
 # the hold repair can push the scan enable tree over the slew limit again
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
@@ -168,6 +429,8 @@ proc free_spot {row_y row_min row_max width want_x} {
   set start $row_min
   foreach span [concat $spans [list [list $row_max $row_max]]] {
     lassign $span low high
+    # a block that reaches past the row's end, such as a partition, ends the row there
+    set low [expr {min($low, $row_max)}]
     set first [expr {$start == $row_min ? $row_min : $start + $margin}]
     set last  [expr {($low == $row_max ? $row_max : $low - $margin) - $width}]
     if {$last >= $first} {
@@ -306,10 +569,11 @@ write_db $build/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
-foreach corner {ss ff} {
+foreach corner $corners {
   read_spef -corner $corner $build/5_3_eco.spef
 }
 set after [timing_summary]
+set slow_clock_after [expr {$top eq "smb_top" ? [slow_clock_pins 60.0] : {}}]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew} \
   -format full_clock_expanded > $reports/eco_setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/eco_hold_ff.rpt
@@ -320,6 +584,18 @@ write_timing_table $report after $after
 puts $report ""
 puts $report "cells added       [llength $added]"
 puts $report "cells resized     [llength $resized]"
+puts $report "clock pins over $clock_slew_target ps at TT before repair: [llength $slow_clock_before]"
+foreach split $clock_splits {
+  puts $report [format "  leaf %s, %d far sinks on %s, arrival change %+.1f ps at SS, %+.1f ps at FF" {*}$split]
+}
+puts $report "clock pins over 60 ps at TT after extraction: [llength $slow_clock_after]"
+foreach pin $slow_clock_after {
+  puts $report [format "  %s %.1f ps" [get_full_name $pin] [typical_slew $pin]]
+}
+puts $report "hold delay cells at single pins: [llength $pin_delays]"
+foreach delay $pin_delays {
+  puts $report [format "  %s %s, hold %.1f ps, setup %.1f ps before extraction" {*}$delay]
+}
 puts $report "nets rerouted     $rerouted"
 puts $report "router violations $violations"
 close $report

@@ -53,11 +53,11 @@ foreach corner $corners {
 set before [timing_summary]
 
 # clock pins over the slew limit
-# Sign-off holds every register clock pin to 60 ps at the typical corner. A leaf that also reaches a few
-# sinks far from its buffer misses it on the wire alone (164 ps on the rebuilt top, three sinks 60 to 90 um
-# from their buffer). Those sinks get a buffer of their own on the leaf, placed among them, and the hold
-# and setup repairs below time the new arrivals.
-set clock_slew_target 50.0
+# Sign-off holds every register clock pin to 60 ps at the typical corner. The stage reports the pins over
+# it before and after the repair. Buffers added here on the slow leaves beside their far sinks moved those
+# sinks' arrival by up to 29 ps, and the hold cells and the reroute that followed did not converge
+# (runs/top_grid_eco.rst), so the leaves are left as the tree builder made them.
+set clock_slew_limit 60.0
 proc typical_slew {pin} {
   sta::redirect_string_begin
   report_slews -scenes tt $pin
@@ -77,8 +77,7 @@ proc slow_clock_pins {target} {
   }
   return $slow
 }
-set slow_clock_before [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_target] : {}}]
-set clock_miss [expr {[llength $slow_clock_before] > 0}]
+set slow_clock_before [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_limit] : {}}]
 
 # what needs repair
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the partition's repair
@@ -100,9 +99,9 @@ set report [open $reports/eco.rpt w]
 puts $report "stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins"
 write_timing_table $report before $before
 
-if {!$setup_miss && !$hold_miss && !$electrical_miss && !$clock_miss} {
+if {!$setup_miss && !$hold_miss && !$electrical_miss} {
   file copy -force $build/5_route.odb $build/5_3_eco.odb
-  puts $report "\nnothing to repair: setup, slew and clock pin slew met, hold at least $hold_margin ps at both corners"
+  puts $report "\nnothing to repair: setup and slew met, hold at least $hold_margin ps at both corners"
   puts $report "5_3_eco.odb is a copy of 5_route.odb"
   close $report
   exit
@@ -132,175 +131,9 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$top_layer 0.20
 global_route -start_incremental
 
-# far sinks of slow clock leaves
-set slow_nets {}
-foreach pin $slow_clock_before {
-  dict lappend slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
-}
-set clock_splits {}
-set split_nets {}
-proc centroid {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
-proc sink_arrivals {sinks} {
-  set late 0.0
-  set early 0.0
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-  }
-  return [list [expr {$late / [llength $sinks]}] [expr {$early / [llength $sinks]}]]
-}
-proc worst_typical_slew {sinks} {
-  set worst 0.0
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    set worst [expr {max($worst, [typical_slew [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
-  }
-  return $worst
-}
-# A master swapped through odb drops the estimate of its nets, which then time as ideal wires
-proc estimate_nets {nets} {
-  foreach net $nets {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-  }
-}
-# A buffer on the leaf drives the far sinks. Its size and its place on the line from the leaf buffer to
-# the sinks are chosen so that they keep their arrival at SS and FF as nearly as the slew target allows.
-# Beside the sinks it added 12 to 58 ps at SS, since their old wire still led to it, and a copy of the leaf
-# buffer fed from the parent net took 5 to 66 ps away. Either way the scan paths between the far sinks
-# and their old neighbours missed hold at over 100 endpoints.
-proc split_leaf {net driver_inst moved} {
-  global block clock_splits split_nets clock_slew_target
-  set before [sink_arrivals $moved]
-  set index [llength $clock_splits]
-  set pins [lmap sink $moved {sta::find_pin [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
-  lassign [centroid $moved] sink_x sink_y
-  lassign [$driver_inst getLocation] driver_x driver_y
-  insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins $pins \
-    -location [list [ord::dbu_to_microns $sink_x] [ord::dbu_to_microns $sink_y]] \
-    -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
-  set split_net [[lindex $moved 0 0] getNet]
-  set buffer [[$split_net getFirstOutput] getInst]
-  $split_net setSigType CLOCK
-  set master_name [[$driver_inst getMaster] getName]
-  set best ""
-  if {[regexp {^BUF[^_]*(_.*)$} $master_name -> suffix]} {
-    foreach fraction {1.0 0.75 0.5 0.25} {
-      set x [expr {round($driver_x + $fraction * ($sink_x - $driver_x))}]
-      set y [expr {round($driver_y + $fraction * ($sink_y - $driver_y))}]
-      $buffer setLocation $x $y
-      foreach size {BUFx4f BUFx6f BUFx8 BUFx12f} {
-        set master [[ord::get_db] findMaster $size$suffix]
-        if {$master eq "NULL"} continue
-        $buffer swapMaster $master
-        estimate_nets [list $net $split_net]
-        lassign [sink_arrivals $moved] late early
-        set cost [expr {abs($late - [lindex $before 0]) + abs($early - [lindex $before 1])}]
-        set fits [expr {[worst_typical_slew $moved] <= $clock_slew_target}]
-        if {$best eq "" || ($fits && ![lindex $best 2]) || ($fits == [lindex $best 2] && $cost < [lindex $best 1])} {
-          set best [list $master $cost $fits $x $y]
-        }
-      }
-    }
-    lassign $best master cost fits x y
-    $buffer swapMaster $master
-    $buffer setLocation $x $y
-    estimate_nets [list $net $split_net]
-  }
-  lassign [sink_arrivals $moved] late early
-  lappend split_nets $net $split_net
-  lappend clock_splits [list [$net getName] [llength $moved] [[$buffer getMaster] getName] \
-                          [expr {$late - [lindex $before 0]}] [expr {$early - [lindex $before 1]}]]
-}
-dict for {net slow_iterms} $slow_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-    puts "clock net [$net getName]: driver is no buffer, left as it is"
-    continue
-  }
-  set driver_inst [$driver getInst]
-  lassign [$driver_inst getLocation] driver_x driver_y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-  }
-  if {[llength $slow_iterms] < [llength $sinks]} {
-    # the far sinks on each side of the buffer along the strip
-    foreach side {north south} {
-      set nearest ""
-      foreach sink $sinks {
-        lassign $sink iterm x y distance
-        if {($side eq "north") != ($y >= $driver_y) || [lsearch -exact $slow_iterms $iterm] < 0} continue
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-      if {$nearest eq ""} continue
-      set moved {}
-      foreach sink $sinks {
-        lassign $sink iterm x y distance
-        if {($side eq "north") == ($y >= $driver_y) && $distance >= 0.8 * $nearest} {
-          lappend moved $sink
-        }
-      }
-      split_leaf $net $driver_inst $moved
-    }
-    continue
-  }
-  # Every sink is slow. A tight group gets its own buffer beside it, and a spread one is cut in two halves
-  # along its longer side, the far half on a buffer of its own.
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($span_x, $span_y) < 10000 || [llength $sinks] < 2} {
-    split_leaf $net $driver_inst $sinks
-    continue
-  }
-  set axis [expr {$span_x > $span_y ? 1 : 2}]
-  set ordered [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $ordered] / 2}]
-  set low [lrange $ordered 0 [expr {$half - 1}]]
-  set high [lrange $ordered $half end]
-  set driver_side [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set low_distance [expr {abs([lindex [centroid $low] [expr {$axis - 1}]] - $driver_side)}]
-  set high_distance [expr {abs([lindex [centroid $high] [expr {$axis - 1}]] - $driver_side)}]
-  split_leaf $net $driver_inst [expr {$low_distance > $high_distance ? $low : $high}]
-}
-
-# Edits made through odb bypass the repair's own bookkeeping of parasitics, and the next repair stops on
-# them (EST-0104). Every net is therefore estimated again, the extraction read again, and the changed nets
-# estimated on their own.
-proc estimate_again {nets} {
-  global build corners
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $build/5_route.spef
-  }
-  estimate_nets [lsort -unique $nets]
-}
-if {[llength $split_nets] > 0} {
-  estimate_again $split_nets
-}
-foreach split $clock_splits {
-  puts [format "leaf %s, %d far sinks on %s, arrival change %+.1f ps at SS, %+.1f ps at FF" {*}$split]
-}
-
 # repair
 set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
-if {$electrical_miss || $clock_miss} {
+if {$electrical_miss} {
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
 }
 # Removing a buffer merges two nets, and the incremental global route, which holds no route of the
@@ -311,8 +144,26 @@ if {$setup_miss} {
 if {$top eq "smb_top"} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
-if {$hold_miss || $clock_miss} {
+if {$hold_miss} {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
+
+# Edits made through odb bypass the repair's own bookkeeping of parasitics. A swapped master drops the
+# estimate of its nets, which then time as ideal wires, and the next repair stops on the edited nets
+# (EST-0104). The nets are therefore estimated on their own after each swap, and after the last edit
+# every net is estimated again, the extraction read again and the changed nets estimated once more.
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+proc estimate_again {nets} {
+  global build corners
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+  }
+  estimate_nets [lsort -unique $nets]
 }
 
 # hold endpoints that the repair leaves
@@ -573,7 +424,7 @@ foreach corner $corners {
   read_spef -corner $corner $build/5_3_eco.spef
 }
 set after [timing_summary]
-set slow_clock_after [expr {$top eq "smb_top" ? [slow_clock_pins 60.0] : {}}]
+set slow_clock_after [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_limit] : {}}]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew} \
   -format full_clock_expanded > $reports/eco_setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/eco_hold_ff.rpt
@@ -584,11 +435,7 @@ write_timing_table $report after $after
 puts $report ""
 puts $report "cells added       [llength $added]"
 puts $report "cells resized     [llength $resized]"
-puts $report "clock pins over $clock_slew_target ps at TT before repair: [llength $slow_clock_before]"
-foreach split $clock_splits {
-  puts $report [format "  leaf %s, %d far sinks on %s, arrival change %+.1f ps at SS, %+.1f ps at FF" {*}$split]
-}
-puts $report "clock pins over 60 ps at TT after extraction: [llength $slow_clock_after]"
+puts $report "clock pins over $clock_slew_limit ps at TT: [llength $slow_clock_before] before, [llength $slow_clock_after] after"
 foreach pin $slow_clock_after {
   puts $report [format "  %s %.1f ps" [get_full_name $pin] [typical_slew $pin]]
 }

@@ -356,7 +356,10 @@ centred at 12.5 um and VDD at 37.5 um, and two without bumps, VDD at 2.5 and
 edge, on M8 from the core's south edge, 0.27 um above the die's. The 2bd0aa1
 layout holds only the bumped straps, and the closure pass's top the bumped
 straps and those at 2.5 and 27.5 um. An earlier script also asked for a
-second bumped strap 3 um from the first, which pdngen never built.
+second bumped strap 3 um from the first, which pdngen never built. The final
+stage fills the gaps between these straps with 1.6 um straps of alternating
+nets, so that each net has eight straps in every 50 um on both layers. They
+carry current between the bumped straps but are not supply pins themselves.
 
 Bumps must land on the bumped M9 straps at a 50 um pitch for each supply,
 VDD at (37.5 + 50 i, 37.5 + 50 j) um and VSS at (12.5 + 50 i, 12.5 + 50 j)

@@ -315,6 +315,14 @@ apart. Bumps sit on the first of each (VSS 12.5 um, VDD 37.5 um) at a 50 um pitc
 each supply, with VSS offset by half a pitch in both directions from VDD, so
 that the two supplies alternate in a checkerboard. Each bump is modelled as
 a group of source points along 16 um of its strap, the size of its pad.
+After routing, every gap between those straps that takes a 1.6 um strap with
+1.2 um of space on both sides gets one, of the net opposite its western or
+southern neighbour, which gives each net eight straps in every 50 um on both
+layers (10 more per 50 um, 137 on M8 and 49 on M9). Sign-off's drop analysis
+takes a partition's current in on its M6 pins at the partition's centre,
+25 um from the nearest VSS bumps, so the current crosses M8 and M9 to reach
+them, and the added straps halve that resistance. M8 and M9 carry no signals,
+so the straps go in at the final stage.
 
 Budgets
 -------

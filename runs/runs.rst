@@ -410,3 +410,33 @@ view and are estimates.
      - not routed
      - n/a
      - n/a
+   * - clean build of 808d3be, partition (clean_build.rst)
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +9.8
+     - n/a
+     - 0 router violations
+     - n/a
+     - 2,819
+   * - clean build of 808d3be, top (clean_build.rst)
+     - top
+     - global route
+     - -7.3
+     - -8.4
+     - +5.2
+     - n/a
+     - not routed at this row
+     - n/a
+     - n/a
+   * - rebuilt top, ECO with leaf buffers kept at their arrival (top_grid_eco.rst)
+     - top
+     - ECO, stopped in the first detailed route pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,209 markers halfway through the first pass
+     - n/a
+     - n/a

@@ -7,13 +7,13 @@ smb_partition,core_area_um2,18662.4
 smb_partition,die_area_um2,18731.5
 smb_partition,excepted_endpoints,0
 smb_partition,exceptions,9
-smb_partition,hold_slack_ns,0.009766
+smb_partition,hold_slack_ns,0.009765
 smb_partition,period_ns,1
 smb_partition,power_mw,44.4731
 smb_partition,setup_slack_ns,0.03788
 smb_partition,synth_cells,15570
 smb_partition,timed_endpoints,29005
-smb_partition,wire_length_um,180932
+smb_partition,wire_length_um,180940
 smb_top,bench_mbist_cycles,2648
 smb_top,bench_read_bytes_per_cycle_per_partition,32
 smb_top,bench_read_latency_cycles,8

@@ -1,0 +1,68 @@
+Clean build of 808d3be
+======================
+
+``make signoff`` ran in a fresh clone of 808d3be with an empty build folder
+(a link to a new folder under /var/cache), the stage scripts at their
+committed thread counts (4, and 8 for detailed routing and the ECO stage).
+The target is serial, so after the partition's views it would have run the
+partition's sign-off (22 minutes) before the first stage of the top. When
+that sign-off started, the build's process group was stopped and the same
+target resumed with ``make -j2 signoff``, which ran the partition's sign-off
+beside the top's stages. Make took up every stage that had finished.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - synthesis, floorplan, placement, scan
+     - 224 s
+   * - clock tree, global route
+     - 338 s
+   * - detailed route (8 threads)
+     - 2,231 s
+   * - ECO stage
+     - 2,045 s
+   * - final, three timing views, picture
+     - 452 s
+   * - sign-off, ``--record``
+     - 1,349 s
+
+The ECO stage added 6 hold cells (hold at FF +4.6 ps before, +9.8 ps after,
+SS +11.9 ps) and routed them to 0 violations. The final netlist is the
+signed-off partition's exactly (same SHA-256 as that of 7307bd7), and the
+routed wire differs by 8 um of 180,940. Sign-off::
+
+    SIGNOFF PASS smb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... die_area_um2=18732 ... power_mw=44.473 period_ns=1 setup_slack_ns=0.03788 hold_slack_ns=0.009765 ...
+
+Top
+---
+
+The top's stages to global route took 52, 21, 668, 11, 782, 592 and 972 s
+(synthesis to global route). At global route, with the scan stage of
+f5b3616 and 10d6a46 (a BUFx2 at every scan_out port, chains starting on the
+scan_in input buffers), the flow read setup -7.3 ps at SS, hold +5.2 ps at
+FF and core skew over both levels of 152.4 ps at SS and 116.3 ps at FF on
+its estimate.
+
+In the database after the tree's balance on global route parasitics
+(4_1_balance.odb), every one of the 64 scan ports has a single buffer beside
+it: 39 of the scan stage's (input buffers of scan_in, the BUFx2 of each
+scan_out) and 25 hold cells (HB4xp67) that the tree stage's hold repair put
+between a scan_in port and its input buffer. The rebuilt top of
+runs/top_rebuild.rst had none (0 of 64), which sign-off's electrical check
+failed.
+
+The build was stopped in the top's detailed route (fourth pass, 1,395
+markers after the third; started 01:28, stopped 03:18), to give its cores to
+the ECO trial of runs/top_grid_eco.rst, since the rest (route, ECO stage,
+final stage, sign-off and the own checks, about three more hours) could not
+end inside the session. Not run therefore: the top's route, ECO, final
+stage, hand-off views, the top's sign-off, and the own checks of the final
+layouts (scan shift, four-state, netlist bench, flat timing, threshold
+share, IR drop). A whole ``make signoff`` takes about 5.5 hours with two
+jobs, and the next clean run has to start at the beginning of a session.

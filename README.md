@@ -11,20 +11,26 @@ integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 
 ![routed partition](runs/partition_grid/smb_partition_final.png)
 
-The block is **not signed off**. The partition is: its build with the M5
-grid derived from the macro pitch (runs/partition_grid.rst, commit 7307bd7)
-gives SIGNOFF PASS in `signoff run --record` (28 checks; setup +37.9 ps,
-hold +9.8 ps, static drop 0.222%). The top, built again with the flow of
-b18317a on that partition's abstract, routed to 0 violations and repaired
-by its ECO stage (runs/top_rebuild.rst), meets setup in every mode and
-passes DRC, LVS, routing, macros, power, levels, mutants, bench and
-gatesim in `signoff run --record`, and misses four bars: hold by 0.7 ps at
-FF on one input (read_valid[5]), static drop on VSS (2.26% against 2.0%),
-clock pin slew at TT (164.4 ps on 68 pins against 60 ps), and 32 scan_out
-ports without a port buffer. The scan stage's fix for the last is
-committed and waits for a new top build. No `make signoff` from a clean
-checkout has run since 2bd0aa1. Each miss stands in signoff/pending with
-its figure.
+The block is **not signed off**. The partition is: `make signoff` from a
+clean clone of 808d3be rebuilt it to the same netlist as the signed-off
+build of 7307bd7 and gave SIGNOFF PASS in `signoff run --record` (28
+checks; setup +37.9 ps, hold +9.8 ps, static drop 0.222%;
+runs/clean_build.rst). That run was stopped in the top's detailed route,
+since its rest could not end inside the session. The top's last sign-off
+is the rebuilt top's (runs/top_rebuild.rst, 463e88f): setup met in every
+mode, DRC, LVS, routing, macros, power, levels, mutants, bench and gatesim
+pass, and four bars miss: hold by 0.7 ps at FF on read_valid[5], static
+drop on VSS (2.26% against 2.0%), clock pin slew at TT (164.4 ps on 68 pins
+against 60 ps), and 32 scan_out ports without a port buffer. The flow now
+carries a fix for three of them, none yet through a top sign-off: the scan
+stage buffers all 64 scan ports (seen in the clean build's tree database),
+the ECO stage puts a delay cell in front of each hold endpoint that
+repair_timing leaves, and the final stage fills the gaps between the M8
+and M9 straps, with which sign-off's own drop scripts read 1.40% on VSS
+and 0.78% on VDD on the rebuilt top's layout (runs/top_grid_eco.rst). The
+clock pin slew stays open: buffers on the slow leaves in the ECO stage
+moved scan hold and the ECO route did not converge. Each miss stands in
+signoff/pending with its figure.
 
 ![routed top with the partitions' cells](runs/top_rebuild/smb_top_final.png)
 
@@ -45,7 +51,7 @@ estimates.
 | mutants, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equivalent by SBY | partition sign-off | 7307bd7 |
 | mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; the survivor proved equivalent by SBY | `--only mutants`, CI run | 4c5abc4 |
 | coverage (lines, branches) | 90% | 100%, 100% with two exclusions | partition sign-off | 7307bd7 |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (runs/partition_grid.rst) | partition sign-off, `--record` | 7307bd7 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (runs/partition_grid.rst), again from a clean clone (runs/clean_build.rst) | partition sign-off, `--record` | 7307bd7, 808d3be |
 | partition die area | at most 18,750 um2 | 18,732 um2 (216.0 x 86.72 um) | partition sign-off, goals | 7307bd7 |
 | partition utilization, final | 52.5% to 53.5% | 53.31% | floorplan check, stage final | 7307bd7 |
 | plain channels | at most 12 um | 11.79 um | floorplan check, stage final | 7307bd7 |
@@ -66,17 +72,18 @@ estimates.
 | top ECO | no misses left | setup +5.3 ps, hold -3.5 ps at FF (read_valid[5]) with 15 hold cells and 1 resize; router stopped at 111 markers (non-default rule spacing, which sign-off's routing check does not apply) | top ECO stage | 10d6a46 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open ir, slack, clocks, electrical (all in signoff/pending) | top sign-off, `--record` | 463e88f (layout of b18317a, ECO of 10d6a46) |
 | top setup and hold, every mode | 0 | setup met; hold -0.7 ps at FF on read_valid[5] into partition 5 | top sign-off | 463e88f |
-| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW | top sign-off | 463e88f |
-| top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins | top sign-off | 463e88f |
-| top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss | top sign-off | 463e88f |
+| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW; 1.40% VSS and 0.78% VDD with the final stage's straps between, from sign-off's own drop scripts on the same layout (not a sign-off run) | top sign-off; runs/top_grid_eco.rst | 463e88f; d8ce14d |
+| top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins; ECO leaf buffers tried and taken out (runs/top_grid_eco.rst) | top sign-off | 463e88f |
+| top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss. All 64 scan ports buffered in the clean build's tree database | top sign-off; runs/clean_build.rst | 463e88f; 808d3be |
 | top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | 0 (3 of 3 items), pass, pass, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 463e88f |
 | flat timing over both levels | 0, skew 100 ps | FAIL, could not be judged on the rebuilt top (32 scan_in input buffers without load, fixed in f5b3616); closure top: setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF (6724617) | scripts/flat_timing.py | 463e88f |
 | SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py | 6724617 |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | 1.37% and 1.66% (MBIST, VSS), with sign-off's macro power | scripts/ir_drop.py on the rebuilt top | 463e88f |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | FAIL on the rebuilt top since the bump model follows the bump map: 2.89% and 3.19% (MBIST, VSS); 1.56% and 1.85% with the final stage's straps between | scripts/ir_drop.py on the rebuilt top | 59a0b1e, d8ce14d |
 | scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 463e88f |
 | hand-off views with manifest | built | 40 files, checks pass, on the rebuilt top | `make handoff` | 463e88f |
 | top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
 | CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 14 min 3 s | `.ci/run` | 0d2513b |
+| `make signoff` from a clean clone | both levels, every own check | partition SIGNOFF PASS; stopped in the top's detailed route, 4 h 6 min in (top sign-off and own checks not run) | runs/clean_build.rst | 808d3be |
 
 ## What is closed and what is open
 
@@ -91,21 +98,30 @@ manifest and checks, and the integration notes (doc/integration.rst).
 
 Open, each with its row in signoff/pending:
 
-- The top's four sign-off misses (runs/top_rebuild.rst): hold -0.7 ps at
-  FF on read_valid[5], VSS drop 2.26% at the partitions' centres, clock pin
-  slew on sparse leaves of the strip (164.4 ps at TT), and the scan_out
-  port buffers, whose fix waits for a new top build.
+- The top's four sign-off misses of the rebuilt top (runs/top_rebuild.rst).
+  Three have fixes in the flow that no top sign-off has run on yet: the
+  scan port buffers (f5b3616, 10d6a46), the ECO stage's delay cell in front
+  of each hold endpoint that repair_timing leaves (620c30c), and the M8 and
+  M9 straps between the floorplan's (d8ce14d). The fourth, clock pin slew on
+  sparse leaves of the strip (164.4 ps at TT), has no fix: leaf buffers in
+  the ECO stage moved scan hold and did not route (runs/top_grid_eco.rst),
+  and the fix belongs in the clock tree stage.
+- The own IR check fails on the rebuilt top (2.89% on VSS at 1.25 times
+  MBIST) since its bumps follow the bump map; the straps of d8ce14d bring
+  it to 1.56% on the same layout.
 - The ECO stage's incremental route on the top stops short of zero
   markers (111 of the clock tree's non-default rule spacing on the rebuilt
   top, 246 and 988 on the closure pass), although sign-off's routing check
-  passes on the result.
+  passes on the result, and it can stop on a pin without access point
+  (DRT-1231) and start again.
 - Core skew over both levels and the spine. On global route parasitics the
   partition clk pins arrive 30 to 60 ps apart and move by as much between
   one global route and the next, because the global router takes the
   spine's and the leaves' clock nets in the signal layers; pin buffers,
   pin balancing and lockup branch targets were tried and not kept. The
   clock distribution redesign of the plan (matched spine, balance cells
-  that track across corners) is not done.
+  that track across corners) is not done. The clean build's top read
+  152.4 ps at SS on its global route estimate.
 - Flat timing on the rebuilt top could not be judged (scan_in input
   buffers without load, fixed in the scan stage); the closure top read
   setup -13.2 ps on read_index, hold -5.7 ps, skew 132.7 ps at SS.
@@ -114,8 +130,10 @@ Open, each with its row in signoff/pending:
 - Hold cells: the table of runs/hold_cells.rst places 34% of the top's hold
   cells on paths that met hold without them. Its fixes (scan chains ordered
   by clock leaf, partition input hold margins) are not in the flow.
-- Clean `make signoff` from an empty build folder, with `--record` at both
-  levels, and the release.
+- A whole `make signoff` from a clean checkout: the run of 808d3be signed
+  off the partition and was stopped in the top's route (runs/clean_build.rst).
+  It takes about 5.5 hours with the two jobs that `make signoff` now uses,
+  and the release run (`make signoff RELEASE=1`) is the same length.
 
 ## Building and testing
 
@@ -135,9 +153,10 @@ placed partition and on the top's synthesized netlist.
 
 `make signoff` rebuilds both levels from the RTL to GDS, writes the hand-off
 views, runs `signoff run --record` on the partition and then on the top, and
-runs the project's own checks of the final layouts (flow/signoff.mk). It
-takes hours and runs outside CI. Every check runs even when an earlier one
-fails, and the target fails when any of them does.
+runs the project's own checks of the final layouts (flow/signoff.mk), two
+jobs at a time. It takes about 5.5 hours and runs outside CI. `make signoff
+RELEASE=1` adds the release bars to both sign-off runs. Every check runs
+even when an earlier one fails, and the target fails when any of them does.
 
 Flow stages, one script each in flow/, with databases in build/:
 
@@ -152,6 +171,8 @@ The top's global route target first runs `flow/top_balance.tcl`
 route parasitics. The ECO stage (`flow/eco.tcl`, 5_3_eco.odb) times the
 extracted routed layout at both corners, repairs what misses and reroutes
 only the changed nets; with nothing to repair it copies the routed database.
+The final stage (`flow/finish.tcl`) places the fillers, fills the gaps
+between the top's M8 and M9 straps, and writes the GDS, netlist and SPEF.
 
 `make handoff` (part of `make signoff`) collects the hand-off views into
 build/handoff with a manifest (MANIFEST.tsv): both levels' GDS (the top's

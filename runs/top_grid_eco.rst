@@ -168,3 +168,37 @@ the stage. The clock pin slew stays open. The cause is the tree builder's
 clustering, which puts sinks 60 to 140 um apart on one leaf; a fix belongs
 in the clock tree stage, where the balance and the scan order are built
 around it.
+
+Hold at read_valid[5]
+---------------------
+
+On the rebuilt top the ECO stage's ``repair_timing -hold`` stopped at
+-3.5 ps on ``gen_partition[5].u_partition/read_valid`` (RSZ-0064), which
+sign-off read as -0.7 ps at FF. The port's AND gate also feeds the read
+counter, so a buffer at the gate's output would delay both loads. The
+stage now inserts a delay cell in front of each endpoint that the repair
+leaves under its margin, on that pin alone, and keeps the smallest of
+BUFx2, HB1xp67 to HB4xp67 that lifts the pin's hold to the margin with
+setup met. In a session on the rebuilt top's final layout with sign-off's
+parasitics, an HB1xp67 in front of that pin gave it hold +23.0 ps and
+setup +51.4 ps (from -3.5 and +117.1 ps).
+
+Three faults of the stage showed on the way, each fixed:
+
+- A new cell beside a partition pin was put off its row: the free stretch
+  search ended a row at the partition's edge plus the clearance, past the
+  row's end (DPL-0004 on ``hold_pin_0``).
+- The endpoints' path objects were read after the first edit, which frees
+  them, and the session crashed in ``sta::Path::vertex``.
+- A master swapped through odb drops the estimate of its nets, which then
+  time as ideal wires: a leaf buffer's far sinks read 27 ps earlier than
+  with the estimate. The nets are now estimated again after each swap.
+
+The stage of 620c30c, with the delay cells and without the leaf buffers,
+ran on the rebuilt top's routed database: 17 hold endpoints, 15 hold
+cells as before. Its incremental route stopped twice on scan enable pins
+without an access point (DRT-1231, on ``u_load_bus.gen_pair[0].head_block[191]``
+and ``u_packer.merge_data[1066]``), and each stop restarted the route's
+first pass, about 30 minutes on 8 threads. It was in its third start at
+the end of the session, so this layout has no extracted timing and no
+sign-off.

@@ -125,16 +125,16 @@ if {$top eq "smb_top"} {
       if {$net ne $name} continue
       set new_row [expr {$row in $new_m8}]
       foreach column [concat $old_m9 $new_m9] {
-        lassign $column x bottom top width column_net
+        lassign $column x column_low column_high width column_net
         if {$column_net ne $name || (!$new_row && $column ni $new_m9)} continue
-        if {$x < $low || $x > $high || $y < $bottom || $y > $top} continue
+        if {$x < $low || $x > $high || $y < $column_low || $y > $column_high} continue
         odb::dbSBox_create $swire [crossing_via M8 $width $height] $x $y STRIPE
         incr cuts
       }
       if {!$new_row} continue
       foreach column $m7 {
-        lassign $column x bottom top width column_net
-        if {$column_net ne $name || $x < $low || $x > $high || $y < $bottom || $y > $top} continue
+        lassign $column x column_low column_high width column_net
+        if {$column_net ne $name || $x < $low || $x > $high || $y < $column_low || $y > $column_high} continue
         odb::dbSBox_create $swire [crossing_via M7 $width $height] $x $y STRIPE
         incr cuts
       }

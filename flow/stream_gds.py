@@ -12,13 +12,14 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 
 # The technology file names its LEF relative to the DEF's folder, and a DEF read from elsewhere would lose
-# its vias, so every LEF is given here by its full path.
+# its vias, so every LEF is given here by its full path. A relative path is read from the DEF's folder too,
+# where the partition's LEF under the default PARTITION_VIEWS is not found.
 lefdef = options.lefdef_config
 lefdef.read_lef_with_def = False
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lef_files += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x64", "fakeram_256x128")]
-lef_files += [path for path in extra_lef.split() if path] if "extra_lef" in globals() else []
+lef_files += [os.path.abspath(path) for path in extra_lef.split() if path] if "extra_lef" in globals() else []
 lefdef.lef_files = lef_files
 
 layout = pya.Layout()

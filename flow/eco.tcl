@@ -55,8 +55,8 @@ set before [timing_summary]
 # clock pins over the slew limit
 # Sign-off holds every register clock pin to 60 ps at the typical corner. The stage reports the pins over
 # it before and after the repair. Buffers added here on the slow leaves beside their far sinks moved those
-# sinks' arrival by up to 29 ps, and the hold cells and the reroute that followed did not converge
-# (runs/top_grid_eco.rst), so the leaves are left as the tree builder made them.
+# sinks' arrival by up to 29 ps, and the hold cells and the reroute that followed quadrupled the router's
+# markers (runs/top_grid_eco.rst), so the leaves are left as the tree builder made them.
 set clock_slew_limit 60.0
 proc typical_slew {pin} {
   sta::redirect_string_begin

@@ -437,6 +437,6 @@ view and are estimates.
      - n/a
      - n/a
      - n/a
-     - 1,209 markers halfway through the first pass
+     - 456 markers in the first 30% of the first pass (114 without the leaf buffers)
      - n/a
      - n/a

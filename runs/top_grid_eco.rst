@@ -160,11 +160,14 @@ its arrival figures are not given. The other two:
 The far sinks sit on scan paths whose hold was repaired to a few
 picoseconds against their old arrival, so any change of that size moves
 scan hold. With the last placement, hold repair needed 35 cells at 159
-endpoints, the incremental route stopped once on a scan enable pin
-(DRT-1231) and, after its restart, read 1,209 markers halfway through its
-first pass, against 264 for the ECO of runs/top_rebuild.rst at the same
-point. The run was stopped there, and the leaf buffers were taken out of
-the stage. The clock pin slew stays open. The cause is the tree builder's
+endpoints, and the incremental route read 456 markers in the first 30% of
+its first pass, four times the 114 of the same stage without the leaf
+buffers (below), against 32 for the ECO of runs/top_rebuild.rst.
+It then stopped on a scan enable pin without an access point (DRT-1231)
+and started again; the router's count after a restart also holds the
+markers of the stopped start, so its 912 and 1,209 are no measure of the
+second start alone. The run was stopped there, and the leaf buffers were
+taken out of the stage. The clock pin slew stays open. The cause is the tree builder's
 clustering, which puts sinks 60 to 140 um apart on one leaf; a fix belongs
 in the clock tree stage, where the balance and the scan order are built
 around it.

@@ -29,7 +29,7 @@ repair_timing leaves, and the final stage fills the gaps between the M8
 and M9 straps, with which sign-off's own drop scripts read 1.40% on VSS
 and 0.78% on VDD on the rebuilt top's layout (runs/top_grid_eco.rst). The
 clock pin slew stays open: buffers on the slow leaves in the ECO stage
-moved scan hold and the ECO route did not converge. Each miss stands in
+moved scan hold and quadrupled the ECO route's markers. Each miss stands in
 signoff/pending with its figure.
 
 ![routed top with the partitions' cells](runs/top_rebuild/smb_top_final.png)

@@ -112,6 +112,20 @@ The own check on the same two layouts, after its bump model was corrected
      - 1.43%, 1.49%
      - 3.0%
 
+Sign-off on the final stage with the straps
+-------------------------------------------
+
+The final stage of 94a6df2 ran on the rebuilt top's ECO database (the
+layout that signed off OPEN in runs/top_rebuild.rst): 137 straps on M8, 49
+on M9, 13,882 via arrays, GDS written with 129 cells. Sign-off's grid, power
+and ir checks on it (``signoff run signoff/smb_top.toml --only
+grid,power,ir``)::
+
+    grid   pass  7 of 7 items (both nets fed and in one piece)
+    power  pass  366.5 mW on the run test=mbist, mode func, corner TT
+    drop/VDD  pass  0.78414 % (at most 2), 5.49 mV at clk_balance_1554 (4.59, 365.04)
+    drop/VSS  pass  1.3986 % (at most 2), 9.79 mV at gen_partition[4].u_partition (137.376, 303.478)
+
 Own IR check and the bumps
 --------------------------
 

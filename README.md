@@ -22,12 +22,13 @@ mode, DRC, LVS, routing, macros, power, levels, mutants, bench and gatesim
 pass, and four bars miss: hold by 0.7 ps at FF on read_valid[5], static
 drop on VSS (2.26% against 2.0%), clock pin slew at TT (164.4 ps on 68 pins
 against 60 ps), and 32 scan_out ports without a port buffer. The flow now
-carries a fix for three of them, none yet through a top sign-off: the scan
+carries a fix for three of them, none yet through a whole top sign-off: the scan
 stage buffers all 64 scan ports (seen in the clean build's tree database),
 the ECO stage puts a delay cell in front of each hold endpoint that
 repair_timing leaves, and the final stage fills the gaps between the M8
-and M9 straps, with which sign-off's own drop scripts read 1.40% on VSS
-and 0.78% on VDD on the rebuilt top's layout (runs/top_grid_eco.rst). The
+and M9 straps. With the last, sign-off's grid, power and ir checks pass on
+the rebuilt top's layout (VSS 1.40%, VDD 0.78% against 2.0%;
+runs/top_grid_eco.rst). The
 clock pin slew stays open: buffers on the slow leaves in the ECO stage
 moved scan hold and quadrupled the ECO route's markers. Each miss stands in
 signoff/pending with its figure.
@@ -72,13 +73,13 @@ estimates.
 | top ECO | no misses left | setup +5.3 ps, hold -3.5 ps at FF (read_valid[5]) with 15 hold cells and 1 resize; router stopped at 111 markers (non-default rule spacing, which sign-off's routing check does not apply) | top ECO stage | 10d6a46 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open ir, slack, clocks, electrical (all in signoff/pending) | top sign-off, `--record` | 463e88f (layout of b18317a, ECO of 10d6a46) |
 | top setup and hold, every mode | 0 | setup met; hold -0.7 ps at FF on read_valid[5] into partition 5 | top sign-off | 463e88f |
-| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW; 1.40% VSS and 0.78% VDD with the final stage's straps between, from sign-off's own drop scripts on the same layout (not a sign-off run) | top sign-off; runs/top_grid_eco.rst | 463e88f; d8ce14d |
+| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW; with the final stage's straps between, 1.40% VSS and 0.78% VDD | top sign-off; `--only grid,power,ir` on the same layout with the final stage of 94a6df2 | 463e88f; 94a6df2 |
 | top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins; ECO leaf buffers tried and taken out (runs/top_grid_eco.rst) | top sign-off | 463e88f |
 | top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss. All 64 scan ports buffered in the clean build's tree database | top sign-off; runs/clean_build.rst | 463e88f; 808d3be |
 | top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | 0 (3 of 3 items), pass, pass, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 463e88f |
 | flat timing over both levels | 0, skew 100 ps | FAIL, could not be judged on the rebuilt top (32 scan_in input buffers without load, fixed in f5b3616); closure top: setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF (6724617) | scripts/flat_timing.py | 463e88f |
 | SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py | 6724617 |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | FAIL on the rebuilt top since the bump model follows the bump map: 2.89% and 3.19% (MBIST, VSS); 1.56% and 1.85% with the final stage's straps between | scripts/ir_drop.py on the rebuilt top | 59a0b1e, d8ce14d |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | FAIL on the rebuilt top since the bump model follows the bump map: 2.89% and 3.19% (MBIST, VSS); 1.56% and 1.85% with the final stage's straps between | scripts/ir_drop.py on the rebuilt top, and with the final stage of 94a6df2 | 59a0b1e, 94a6df2 |
 | scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 463e88f |
 | hand-off views with manifest | built | 40 files, checks pass, on the rebuilt top | `make handoff` | 463e88f |
 | top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
@@ -102,13 +103,14 @@ Open, each with its row in signoff/pending:
   Three have fixes in the flow that no top sign-off has run on yet: the
   scan port buffers (f5b3616, 10d6a46), the ECO stage's delay cell in front
   of each hold endpoint that repair_timing leaves (620c30c), and the M8 and
-  M9 straps between the floorplan's (d8ce14d). The fourth, clock pin slew on
+  M9 straps between the floorplan's (94a6df2), with which sign-off's ir
+  check passes on the rebuilt top. The fourth, clock pin slew on
   sparse leaves of the strip (164.4 ps at TT), has no fix: leaf buffers in
   the ECO stage moved scan hold and did not route (runs/top_grid_eco.rst),
   and the fix belongs in the clock tree stage.
 - The own IR check fails on the rebuilt top (2.89% on VSS at 1.25 times
-  MBIST) since its bumps follow the bump map; the straps of d8ce14d bring
-  it to 1.56% on the same layout.
+  MBIST) since its bumps follow the bump map; the final stage's straps
+  bring it to 1.56% on the same layout.
 - The ECO stage's incremental route on the top stops short of zero
   markers (111 of the clock tree's non-default rule spacing on the rebuilt
   top, 246 and 988 on the closure pass), although sign-off's routing check

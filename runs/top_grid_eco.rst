@@ -126,6 +126,19 @@ grid,power,ir``)::
     drop/VDD  pass  0.78414 % (at most 2), 5.49 mV at clk_balance_1554 (4.59, 365.04)
     drop/VSS  pass  1.3986 % (at most 2), 9.79 mV at gen_partition[4].u_partition (137.376, 303.478)
 
+Its DRC (``--only drc``, 38 minutes with 14 jobs) passes as well::
+
+    PASS  drc          3 of 3 items passed, 2279 s
+            note: the deck ran on 364 of the die's 1820 windows; --seed draws others
+            note: 499191 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Of the markers that are not judged, V7.M8.AUX.2 (a V7 cut as wide as its M8
+across the strap) rose from 142,617 to 324,142 with the new V7 arrays,
+which follow the grid's own via rule. The own IR check on this layout
+gives the figures of the table above (runs/top_grid_eco/own_ir_final_stage.txt,
+IR DROP PASS). Timing, electrical, LVS and the rest of sign-off were not
+run on it; the straps carry no signals and change no cell.
+
 Own IR check and the bumps
 --------------------------
 

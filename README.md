@@ -26,8 +26,8 @@ carries a fix for three of them, none yet through a whole top sign-off: the scan
 stage buffers all 64 scan ports (seen in the clean build's tree database),
 the ECO stage puts a delay cell in front of each hold endpoint that
 repair_timing leaves, and the final stage fills the gaps between the M8
-and M9 straps. With the last, sign-off's grid, power and ir checks pass on
-the rebuilt top's layout (VSS 1.40%, VDD 0.78% against 2.0%;
+and M9 straps. With the last, sign-off's grid, power, ir and drc checks
+pass on the rebuilt top's layout (VSS 1.40%, VDD 0.78% against 2.0%;
 runs/top_grid_eco.rst). The
 clock pin slew stays open: buffers on the slow leaves in the ECO stage
 moved scan hold and quadrupled the ECO route's markers. Each miss stands in
@@ -73,7 +73,7 @@ estimates.
 | top ECO | no misses left | setup +5.3 ps, hold -3.5 ps at FF (read_valid[5]) with 15 hold cells and 1 resize; router stopped at 111 markers (non-default rule spacing, which sign-off's routing check does not apply) | top ECO stage | 10d6a46 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open ir, slack, clocks, electrical (all in signoff/pending) | top sign-off, `--record` | 463e88f (layout of b18317a, ECO of 10d6a46) |
 | top setup and hold, every mode | 0 | setup met; hold -0.7 ps at FF on read_valid[5] into partition 5 | top sign-off | 463e88f |
-| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW; with the final stage's straps between, 1.40% VSS and 0.78% VDD | top sign-off; `--only grid,power,ir` on the same layout with the final stage of 94a6df2 | 463e88f; 94a6df2 |
+| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW; with the final stage's straps between, 1.40% VSS and 0.78% VDD, DRC still passing | top sign-off; `--only grid,power,ir` and `--only drc` on the same layout with the final stage of 94a6df2 | 463e88f; 94a6df2 |
 | top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins; ECO leaf buffers tried and taken out (runs/top_grid_eco.rst) | top sign-off | 463e88f |
 | top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss. All 64 scan ports buffered in the clean build's tree database | top sign-off; runs/clean_build.rst | 463e88f; 808d3be |
 | top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | 0 (3 of 3 items), pass, pass, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 463e88f |

@@ -61,8 +61,8 @@ The build was stopped in the top's detailed route (fourth pass, 1,395
 markers after the third; started 01:28, stopped 03:18), to give its cores to
 the ECO trial of runs/top_grid_eco.rst, since the rest (route, ECO stage,
 final stage, sign-off and the own checks, about three more hours) could not
-end inside the session. Not run therefore: the top's route, ECO, final
+end in the time that was left. Not run therefore: the top's route, ECO, final
 stage, hand-off views, the top's sign-off, and the own checks of the final
 layouts (scan shift, four-state, netlist bench, flat timing, threshold
 share, IR drop). A whole ``make signoff`` takes about 5.5 hours with two
-jobs, and the next clean run has to start at the beginning of a session.
+jobs, and the next clean run needs that much machine time in one piece.

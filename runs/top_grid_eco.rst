@@ -229,6 +229,5 @@ ran on the rebuilt top's routed database: 17 hold endpoints, 15 hold
 cells as before. Its incremental route stopped twice on scan enable pins
 without an access point (DRT-1231, on ``u_load_bus.gen_pair[0].head_block[191]``
 and ``u_packer.merge_data[1066]``), and each stop restarted the route's
-first pass, about 30 minutes on 8 threads. It was in its third start at
-the end of the session, so this layout has no extracted timing and no
-sign-off.
+first pass, about 30 minutes on 8 threads. It was stopped in its third
+start, so this layout has no extracted timing and no sign-off.

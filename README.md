@@ -16,7 +16,7 @@ clean clone of 808d3be rebuilt it to the same netlist as the signed-off
 build of 7307bd7 and gave SIGNOFF PASS in `signoff run --record` (28
 checks; setup +37.9 ps, hold +9.8 ps, static drop 0.222%;
 runs/clean_build.rst). That run was stopped in the top's detailed route,
-since its rest could not end inside the session. The top's last sign-off
+and its top stages were not finished. The top's last sign-off
 is the rebuilt top's (runs/top_rebuild.rst, 463e88f): setup met in every
 mode, DRC, LVS, routing, macros, power, levels, mutants, bench and gatesim
 pass, and four bars miss: hold by 0.7 ps at FF on read_valid[5], static

@@ -83,7 +83,7 @@ estimates.
 | scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 463e88f |
 | hand-off views with manifest | built | 40 files, checks pass, on the rebuilt top | `make handoff` | 463e88f |
 | top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
-| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 14 min 3 s | `.ci/run` | 0d2513b |
+| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 17 min 57 s | `.ci/run` | 928c23e |
 | `make signoff` from a clean clone | both levels, every own check | partition SIGNOFF PASS; stopped in the top's detailed route, 4 h 6 min in (top sign-off and own checks not run) | runs/clean_build.rst | 808d3be |
 
 ## What is closed and what is open

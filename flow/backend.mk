@@ -61,11 +61,11 @@ $(PARTITION_DIR)/smb_partition_%.lib: $(PARTITION_DIR)/6_final.odb $(call BACKEN
 # top, balanced to the partition's clock insertion from its routed database
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_scan.odb $(call BACKEND_SCRIPTS,top_cts.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) \
                       $(call stamped,$(FLOW_DIR)/top_clock.tcl) $(TOP_CONSTRAINTS) \
-                      $(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib
+                      $(call stamped,$(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib)
 	$(call run_stage,smb_top,4_cts,SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/top_cts.tcl)
 
 $(TOP_DIR)/4_1_balance.odb: $(TOP_DIR)/4_cts.odb $(call BACKEND_SCRIPTS,top_balance.tcl) $(call stamped,$(FLOW_DIR)/clock_tree.tcl) \
-                             $(call stamped,$(FLOW_DIR)/top_clock.tcl) $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/smb_partition_ss.lib
+                             $(call stamped,$(FLOW_DIR)/top_clock.tcl) $(TOP_CONSTRAINTS) $(call stamped,$(PARTITION_VIEWS)/smb_partition_ss.lib)
 	$(call run_stage,smb_top,4_1_balance,\
 	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/top_balance.tcl)
 
@@ -78,7 +78,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call BACKEND_SCRIPTS,route.tcl)
 	$(call run_stage,smb_top,5_2_route,MAX_ROUTING_LAYER=M7 $(ROUTE_RUN) $(FLOW_DIR)/route.tcl)
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(call BACKEND_SCRIPTS,eco.tcl) $(call stamped,$(FLOW_DIR)/extract.tcl) \
-                        $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib
+                        $(TOP_CONSTRAINTS) $(call stamped,$(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib)
 	$(call run_stage,smb_top,5_3_eco,\
 	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
 

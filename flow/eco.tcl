@@ -54,9 +54,7 @@ set before [timing_summary]
 
 # clock pins over the slew limit
 # Sign-off holds every register clock pin to 60 ps at the typical corner. The stage reports the pins over
-# it before and after the repair. Buffers added here on the slow leaves beside their far sinks moved those
-# sinks' arrival by up to 29 ps, and the hold cells and the reroute that followed quadrupled the router's
-# markers (runs/top_grid_eco.rst), so the leaves are left as the tree builder made them.
+# it before and after the repair.
 set clock_slew_limit 60.0
 proc typical_slew {pin} {
   sta::redirect_string_begin
@@ -78,6 +76,8 @@ proc slow_clock_pins {target} {
   return $slow
 }
 set slow_clock_before [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_limit] : {}}]
+set clock_slew_target 55.0
+set repeater_pins [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_target] : {}}]
 
 # what needs repair
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the partition's repair
@@ -99,7 +99,7 @@ set report [open $reports/eco.rpt w]
 puts $report "stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins"
 write_timing_table $report before $before
 
-if {!$setup_miss && !$hold_miss && !$electrical_miss} {
+if {!$setup_miss && !$hold_miss && !$electrical_miss && [llength $repeater_pins] == 0} {
   file copy -force $build/5_route.odb $build/5_3_eco.odb
   puts $report "\nnothing to repair: setup and slew met, hold at least $hold_margin ps at both corners"
   puts $report "5_3_eco.odb is a copy of 5_route.odb"
@@ -131,23 +131,6 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$top_layer 0.20
 global_route {*}$route_options -start_incremental
 
-# repair
-set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
-if {$electrical_miss} {
-  repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
-}
-# Removing a buffer merges two nets, and the incremental global route, which holds no route of the
-# routed layout, stops on the merged net (GRT-0703). The setup repair therefore keeps every buffer.
-if {$setup_miss} {
-  repair_timing -setup -skip_buffer_removal -max_utilization $max_utilization
-}
-if {$top eq "smb_top"} {
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-}
-if {$hold_miss} {
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-}
-
 # Edits made through odb bypass the repair's own bookkeeping of parasitics. A swapped master drops the
 # estimate of its nets, which then time as ideal wires, and the next repair stops on the edited nets
 # (EST-0104). The nets are therefore estimated on their own after each swap, and after the last edit
@@ -166,13 +149,80 @@ proc estimate_again {nets} {
   estimate_nets [lsort -unique $nets]
 }
 
+# repeaters on slow clock leaves
+# The slow pins are far sinks of leaves that run 70 to 150 um along the strip, where the wire's RC and not
+# the leaf buffer sets the slew. A repeater halfway between the leaf buffer and the far sinks halves the
+# wire that each stage drives, while the repeater's delay takes the place of the wire delay it removes.
+# Buffers beside the far sinks instead added their whole delay and moved arrival by up to 29 ps
+# (runs/top_grid_eco.rst). The repeaters work to 55 ps, since extraction of the rerouted leaves moves
+# their slew by a few picoseconds.
+set repeater_master BUFx4f_ASAP7_75t_L
+set repeater_radius [ord::microns_to_dbu 40]
+set repeater_nets {}
+set repeated {}
+foreach pin $repeater_pins {
+  set name [get_full_name $pin]
+  if {[dict exists $repeated $name]} continue
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [$load getAvgXY] found seed_x seed_y
+  set seed_distance [expr {abs($seed_x - $driver_x) + abs($seed_y - $driver_y)}]
+  # the far sinks near the slow one share its repeater
+  set group {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {abs($x - $seed_x) + abs($y - $seed_y) > $repeater_radius || $distance < 0.6 * $seed_distance} continue
+    set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend group [get_pins $load_name]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  foreach load_pin $group {
+    dict set repeated [get_full_name $load_pin] 1
+  }
+  set count [llength $group]
+  set x [expr {($driver_x + $sum_x / $count) / 2}]
+  set y [expr {($driver_y + $sum_y / $count) / 2}]
+  set index [llength $repeater_nets]
+  insert_buffer -buffer_cell $repeater_master -load_pins $group \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_repeater_$index -net_name clock_repeater_net_$index
+  set repeater_net [$block findNet clock_repeater_net_$index]
+  estimate_nets [list $net $repeater_net]
+  lappend repeater_nets $net $repeater_net
+  puts [format "clock repeater %d at %.1f %.1f um for %s" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+          [lmap load_pin $group {get_full_name $load_pin}]]
+}
+
+# repair
+set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
+if {$electrical_miss} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+}
+# Removing a buffer merges two nets, and the incremental global route, which holds no route of the
+# routed layout, stops on the merged net (GRT-0703). The setup repair therefore keeps every buffer.
+if {$setup_miss} {
+  repair_timing -setup -skip_buffer_removal -max_utilization $max_utilization
+}
+if {$top eq "smb_top"} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+if {$hold_miss} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
+
 # hold endpoints that the repair leaves
 # repair_timing -hold gives up (RSZ-0064) where its buffer at the driver would also delay a setup-critical
 # load of the same net, as on read_valid[5] into partition 5 of the rebuilt top. A delay cell in front of
 # the failing pin alone mends those: the smallest that lifts its hold to the margin and keeps setup met.
 set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set pin_delays {}
-set delay_nets {}
+set delay_nets $repeater_nets
 # the endpoints are read before any edit, which frees the path objects
 set left_pins {}
 if {$top eq "smb_top"} {
@@ -435,6 +485,7 @@ write_timing_table $report after $after
 puts $report ""
 puts $report "cells added       [llength $added]"
 puts $report "cells resized     [llength $resized]"
+puts $report "clock repeaters   [expr {[llength $repeater_nets] / 2}]"
 puts $report "clock pins over $clock_slew_limit ps at TT: [llength $slow_clock_before] before, [llength $slow_clock_after] after"
 foreach pin $slow_clock_after {
   puts $report [format "  %s %.1f ps" [get_full_name $pin] [typical_slew $pin]]

@@ -69,6 +69,13 @@ $(STAMP_DIR)/%.sha: FORCE
 
 FORCE:
 
+# The top reads the partition's views through stamps too, so a partition rebuilt to the same views leaves
+# the top's stages as they are
+PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/,smb_partition.lef smb_partition_ss.lib smb_partition_ff.lib)
+$(call stamped,$(PARTITION_VIEW_FILES)): $(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum $* | cut -c1-64); if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; fi
+
 .PHONY: FORCE partition-synth partition-floorplan partition-place partition-place-views partition-check \
         top-synth top-floorplan top-place top-check flow-place flow-check flow-clean
 
@@ -141,13 +148,13 @@ $(TOP_DIR)/1_synth.v: $(call stamped,$(COMMON_RTL)) $(call stamped,$(PARTITION_R
 	  LIB_COPY_DIR=$(TOP_DIR)/lib $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(call stamped,$(FLOW_DIR)/floorplan.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
-                            $(call stamped,$(FLOW_DIR)/smb_top.pins) $(PARTITION_VIEWS)/smb_partition.lef
+                            $(call stamped,$(FLOW_DIR)/smb_top.pins) $(call stamped,$(PARTITION_VIEWS)/smb_partition.lef)
 	$(call run_stage,smb_top,2_floorplan,\
 	  PIN_ORDER_FILE=$(FLOW_DIR)/smb_top.pins $(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(call stamped,$(FLOW_DIR)/place.tcl) $(call stamped,$(FLOW_DIR)/setup.tcl) \
-                        $(call stamped,$(TOP_SDC)) $(call stamped,$(TOP_SDC_FILES)) $(PARTITION_VIEWS)/smb_partition_ss.lib \
-                        $(PARTITION_VIEWS)/smb_partition_ff.lib
+                        $(call stamped,$(TOP_SDC)) $(call stamped,$(TOP_SDC_FILES)) \
+                        $(call stamped,$(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib)
 	$(call run_stage,smb_top,3_place,\
 	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
 

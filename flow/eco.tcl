@@ -151,24 +151,26 @@ proc estimate_again {nets} {
 
 # repeaters on slow clock leaves
 # The slow pins are far sinks of leaves that run 70 to 150 um along the strip, where the wire's RC and not
-# the leaf buffer sets the slew. A repeater halfway between the leaf buffer and the far sinks halves the
-# wire that each stage drives, while the repeater's delay takes the place of the wire delay it removes.
-# Buffers beside the far sinks instead added their whole delay and moved arrival by up to 29 ps
+# the leaf buffer sets the slew. Repeaters spaced evenly between the leaf buffer and the far sinks, at most
+# 60 um apart, shorten the wire that each stage drives, while their delay takes the place of the wire delay
+# they remove. Buffers beside the far sinks instead added their whole delay and moved arrival by up to 29 ps
 # (runs/top_grid_eco.rst). The repeaters work to 55 ps, since extraction of the rerouted leaves moves
 # their slew by a few picoseconds.
 set repeater_master BUFx4f_ASAP7_75t_L
 set repeater_radius [ord::microns_to_dbu 40]
+set repeater_span [ord::microns_to_dbu 60]
+set repeaters 0
 set repeater_nets {}
 set repeated {}
 foreach pin $repeater_pins {
-  set name [get_full_name $pin]
-  if {[dict exists $repeated $name]} continue
+  if {[dict exists $repeated [get_full_name $pin]]} continue
   set load [sta::sta_to_db_pin $pin]
   set net [$load getNet]
   lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   lassign [$load getAvgXY] found seed_x seed_y
   set seed_distance [expr {abs($seed_x - $driver_x) + abs($seed_y - $driver_y)}]
-  # the far sinks near the slow one share its repeater
+
+  # the far sinks near the slow one share its repeaters
   set group {}
   set sum_x 0
   set sum_y 0
@@ -177,26 +179,35 @@ foreach pin $repeater_pins {
     lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {abs($x - $seed_x) + abs($y - $seed_y) > $repeater_radius || $distance < 0.6 * $seed_distance} continue
-    set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    lappend group [get_pins $load_name]
+    set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend group $load_pin
+    dict set repeated [get_full_name $load_pin] 1
     incr sum_x $x
     incr sum_y $y
   }
-  foreach load_pin $group {
-    dict set repeated [get_full_name $load_pin] 1
+  set center_x [expr {$sum_x / [llength $group]}]
+  set center_y [expr {$sum_y / [llength $group]}]
+  set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+  set stages [expr {max(1, int(ceil(double($distance) / $repeater_span)) - 1)}]
+
+  # from the sinks back toward the leaf buffer
+  set loads $group
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set x [expr {$driver_x + ($center_x - $driver_x) * $stage / ($stages + 1)}]
+    set y [expr {$driver_y + ($center_y - $driver_y) * $stage / ($stages + 1)}]
+    insert_buffer -buffer_cell $repeater_master -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+    incr repeaters
+    set repeater_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set repeater [[$repeater_net getFirstOutput] getInst]
+    estimate_nets [list $net $repeater_net]
+    lappend repeater_nets $repeater_net
+    puts [format "clock repeater %s at %.1f %.1f um for %s" [$repeater getName] [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y] [lmap load_pin $loads {get_full_name $load_pin}]]
+    set loads [get_pins [$repeater getName]/A]
   }
-  set count [llength $group]
-  set x [expr {($driver_x + $sum_x / $count) / 2}]
-  set y [expr {($driver_y + $sum_y / $count) / 2}]
-  set index [llength $repeater_nets]
-  insert_buffer -buffer_cell $repeater_master -load_pins $group \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_repeater_$index -net_name clock_repeater_net_$index
-  set repeater_net [$block findNet clock_repeater_net_$index]
-  estimate_nets [list $net $repeater_net]
-  lappend repeater_nets $net $repeater_net
-  puts [format "clock repeater %d at %.1f %.1f um for %s" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-          [lmap load_pin $group {get_full_name $load_pin}]]
+  lappend repeater_nets $net
 }
 
 # repair
@@ -485,7 +496,7 @@ write_timing_table $report after $after
 puts $report ""
 puts $report "cells added       [llength $added]"
 puts $report "cells resized     [llength $resized]"
-puts $report "clock repeaters   [expr {[llength $repeater_nets] / 2}]"
+puts $report "clock repeaters   $repeaters"
 puts $report "clock pins over $clock_slew_limit ps at TT: [llength $slow_clock_before] before, [llength $slow_clock_after] after"
 foreach pin $slow_clock_after {
   puts $report [format "  %s %.1f ps" [get_full_name $pin] [typical_slew $pin]]

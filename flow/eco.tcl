@@ -6,7 +6,9 @@ read_timing_views $corners
 set_flow_rc
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+if {$top ne "smb_top"} {
+  read_sdc $::env(SDC_FILE)
+}
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -49,6 +51,14 @@ exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/5_route.spef
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks from the
+# timing at hand. Read before the extraction, the top's constraints picked a register 21 ps late at FF,
+# and the hold of scan_in[3] read +10.1 ps where sign-off, on the extracted layout, read -11.3 ps. The top
+# therefore reads them here. The partition's views and sign-off rest on the order above.
+if {$top eq "smb_top"} {
+  read_sdc $::env(SDC_FILE)
 }
 set before [timing_summary]
 

@@ -52,10 +52,11 @@ $(PARTITION_DIR)/6_final.png: $(PARTITION_DIR)/6_final.def $(call stamped,$(FLOW
 
 # hand-off views, one session a corner
 $(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib $(PARTITION_DIR)/smb_partition_ss_clock.rpt &: $(PARTITION_DIR)/6_final.odb \
-                                   $(call BACKEND_SCRIPTS,abstract.tcl) $(PARTITION_CONSTRAINTS)
+                                   $(call BACKEND_SCRIPTS,abstract.tcl) $(call stamped,$(FLOW_DIR)/timing_model.tcl) $(PARTITION_CONSTRAINTS)
 	$(call run_stage,smb_partition,7_abstract_ss,SDC_FILE=$(PARTITION_SDC) CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
 
-$(PARTITION_DIR)/smb_partition_%.lib: $(PARTITION_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl) $(PARTITION_CONSTRAINTS)
+$(PARTITION_DIR)/smb_partition_%.lib: $(PARTITION_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl) $(call stamped,$(FLOW_DIR)/timing_model.tcl) \
+                                     $(PARTITION_CONSTRAINTS)
 	$(call run_stage,smb_partition,7_abstract_$*,SDC_FILE=$(PARTITION_SDC) CORNER=$* $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
 
 # top, balanced to the partition's clock insertion from its routed database
@@ -93,9 +94,11 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def $(PARTITION_DIR)/6_final.def $(ca
 	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$< \
 	  -rd extra_lef=$(PARTITION_VIEWS)/smb_partition.lef -rd block_def=$(PARTITION_DIR)/6_final.def -rd png_file=$@)
 
-# the block's own hand-off views, one session a corner
-$(TOP_DIR)/smb_top.lef $(TOP_DIR)/smb_top_ss.lib &: $(TOP_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl) $(TOP_CONSTRAINTS)
-	$(call run_stage,smb_top,7_abstract_ss,SDC_FILE=$(TOP_SDC) CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
+# the block's own hand-off views
+$(TOP_DIR)/smb_top.lef: $(TOP_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl)
+	$(call run_stage,smb_top,7_abstract,CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
 
-$(TOP_DIR)/smb_top_%.lib: $(TOP_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl) $(TOP_CONSTRAINTS)
-	$(call run_stage,smb_top,7_abstract_$*,SDC_FILE=$(TOP_SDC) CORNER=$* $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
+# The top's timing model reads both levels' netlists and parasitics, one session a corner
+$(TOP_DIR)/smb_top_%.lib: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/6_final.spef \
+                          $(call stamped,$(FLOW_DIR)/top_model.tcl) $(call stamped,$(FLOW_DIR)/timing_model.tcl) $(TOP_CONSTRAINTS)
+	$(call run_stage,smb_top,7_model_$*,SDC_FILE=$(TOP_SDC) CORNER=$* $(STA) -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/top_model.tcl)

@@ -4,6 +4,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 OPENROAD ?= openroad
 YOSYS    ?= yosys
+STA      ?= sta
 
 PARTITION_DIR := build/smb_partition
 TOP_DIR       := build/smb_top

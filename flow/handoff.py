@@ -256,11 +256,13 @@ def main():
             handoff.add(build / f"6_final{suffix}", f"{level}/{level}{suffix}", level, view, "", final,
                         "flow/finish.tcl")
         handoff.add(build / f"{level}.lef", f"{level}/{level}.lef", level, "abstract", "", abstract, "flow/abstract.tcl")
+        model = "flow/abstract.tcl, flow/timing_model.tcl" if level == "smb_partition" else \
+            "flow/top_model.tcl, flow/timing_model.tcl"
         for corner in CORNERS:
             handoff.add(build / f"{level}_{corner}.lib", f"{level}/{level}_{corner}.lib", level, "timing model",
-                        corner, abstract, "flow/abstract.tcl")
+                        corner, abstract, model)
             handoff.add(build / f"{level}_{corner}_clock.rpt", f"{level}/{level}_{corner}_clock.rpt", level,
-                        "clock insertion", corner, abstract, "flow/abstract.tcl")
+                        "clock insertion", corner, abstract, model)
 
         modes = tomllib.loads(Path(f"signoff/{level}.toml").read_text()).get("mode", [])
         if not modes:

@@ -6,7 +6,8 @@ CHECKS_DIR   := build/signoff/checks
 PARTITION_FINAL := $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/6_final.spef \
                    $(PARTITION_DIR)/6_final.gds
 TOP_FINAL       := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
-HANDOFF         := partition-abstract top-abstract $(PARTITION_DIR)/6_final.png $(TOP_DIR)/6_final.png
+# the top's sign-off reads the partition's views, and its own views build beside it
+TOP_SIGNOFF_VIEWS := partition-abstract $(PARTITION_DIR)/6_final.png $(TOP_DIR)/6_final.png
 
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-netlist-bench check-flat-timing check-vt-share \
                   check-partition-floorplan check-ir-drop
@@ -24,7 +25,7 @@ signoff-all: signoff-partition signoff-top $(SIGNOFF_CHECKS) handoff
 signoff-partition: $(PARTITION_FINAL) partition-abstract
 	signoff run signoff/smb_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/smb_partition
 
-signoff-top: $(TOP_FINAL) $(HANDOFF) signoff-partition
+signoff-top: $(TOP_FINAL) $(TOP_SIGNOFF_VIEWS) signoff-partition
 	signoff run signoff/smb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/smb_top
 
 # own checks on the final layouts, each with its report in build/signoff/checks

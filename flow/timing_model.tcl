@@ -1,0 +1,221 @@
+# constraints without the port budgets
+# write_timing_model sets the port delays and loads aside for its own, and the arcs are timed again below from
+# zero input delays, which a delay with a reference pin would refuse. The driving cells stay, so that every arc
+# sees their slew, and their delay is taken out of the arcs below.
+foreach command {set_input_delay set_output_delay set_load} {
+  rename $command flow_$command
+  proc $command {args} {}
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach command {set_input_delay set_output_delay set_load} {
+  rename $command {}
+  rename flow_$command $command
+}
+set_propagated_clock [all_clocks]
+
+set model $build/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $model.nominal
+
+# arcs of the nominal model
+# The model writer sets the derate aside, so its setup and hold margins miss the block's OCV, which flat
+# timing and sign-off count. They are timed again here with the derate. Delay arcs stay nominal, because
+# the level above derates them as it does any cell's.
+set checks {}
+set clocked {}
+set outputs {}
+set channel [open $model.nominal]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {related_pin : "([^"]+)"} $line -> related]} continue
+  if {![regexp {timing_type : (\w+)} $line -> type]} continue
+  if {[regexp {^(setup|hold)_(rising|falling)$} $type]} {
+    dict set checks "$pin $related $type" {}
+    dict set clocked $related $pin 1
+  } elseif {$type in {rising_edge falling_edge}} {
+    dict set outputs $pin {}
+  }
+}
+close $channel
+
+# zero input delay on each input from every clock that checks it
+dict for {clock pins} $clocked {
+  set_input_delay 0 -clock $clock -add_delay [get_ports [dict keys $pins]]
+}
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
+# arrival at the nearest load of a port
+# The driving cell's delay lands on the port's wire. The level above adds its own driver at the pin.
+proc load_arrival {port rf side} {
+  set offset 0.0
+  if {![catch {sta::find_clock $port} clock] && $clock ne "NULL"} {
+    set offset [$clock time $rf]
+  }
+  set times {}
+  foreach pin [get_pins -of_objects [[[sta::find_pin $port] term] net]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf $side]
+    if {[catch {$path arrival} time]} continue
+    lappend times [expr {$time - $offset}]
+  }
+  if {[llength $times] == 0} {
+    error "no arrival at the loads of $port"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+# Each margin is counted as the model writer counts it, data arrival less clock latency plus the check, the
+# largest over the endpoints, but from the loads of both ports. The data arrival counts from its own launch
+# edge, since an input timed from two clocks can be launched by the other clock's edge.
+proc check_margin {port clock edge type rf} {
+  set side [expr {$type eq "setup" ? "max" : "min"}]
+  set other [expr {$type eq "setup" ? "min" : "max"}]
+  set data_start [load_arrival $port $rf $side]
+  set clock_start [load_arrival $clock $edge $other]
+  set worst ""
+  foreach end [find_timing_paths -${rf}_from [get_ports $port] -path_delay $side -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max 1e30] {
+    set target [$end target_clk]
+    if {$target eq "NULL" || [get_name $target] ne $clock} continue
+    if {[[$end target_clk_edge] transition] ne [expr {$edge eq "rise" ? "^" : "v"}]} continue
+    set launch [[[$end path] start_path] arrival]
+    set data [expr {[$end data_arrival_time] - $launch - $data_start}]
+    set latency [expr {[$end target_clk_delay] - $clock_start}]
+    set margin [expr {$type eq "setup" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+    if {$worst eq "" || $margin > $worst} {
+      set worst $margin
+    }
+  }
+  return $worst
+}
+
+dict for {key values} $checks {
+  lassign $key pin clock type
+  regexp {^(setup|hold)_(rising|falling)$} $type -> check edge
+  set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
+  foreach rf {rise fall} {
+    dict set checks $key $rf [check_margin $pin $clock $edge $check $rf]
+  }
+}
+
+# clock pins, from their loads, midway between early and late as the nominal arcs
+proc clock_drive {clock rf} {
+  return [expr {([load_arrival $clock $rf min] + [load_arrival $clock $rf max]) / 2}]
+}
+
+# clock insertion for the level above
+# The timing model folds the block's own tree into its arcs, so the level above reads the mean register
+# arrival behind each clock pin from this file to balance its registers against these, clk on the first line.
+# Each register counts midway between early and late, and the early and late means follow. The top is timed
+# with both levels' netlists, so its figures count the partitions' registers too.
+proc register_arrivals {clock} {
+  set drive [clock_drive $clock rise]
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match fakeram_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set sides {}
+    foreach side {min max} {
+      set times [dict values [dict filter [::clock_arrival::edges $vertex $edge $side] key "$clock *"]]
+      if {[llength $times] == 0} break
+      lappend sides [expr {[tcl::mathfunc::$side {*}$times] - $drive}]
+    }
+    if {[llength $sides] == 2} {
+      set mean [expr {([lindex $sides 0] + [lindex $sides 1]) / 2}]
+      lappend arrivals [list 1 {*}$sides $mean $mean $mean]
+    }
+  }
+  return $arrivals
+}
+
+set clocks [list clk {*}[lsort [lsearch -all -inline -not -exact [lmap clock [all_clocks] {get_name $clock}] clk]]]
+set insertion [open $build/${top}_${corner}_clock.rpt w]
+foreach clock $clocks {
+  set arrivals [register_arrivals $clock]
+  set registers 0
+  lassign {0.0 0.0 0.0} mean early late
+  set low 1.0
+  set high -1.0
+  foreach entry $arrivals {
+    lassign $entry count entry_early entry_late first last entry_mean
+    incr registers $count
+    set mean [expr {$mean + $count * $entry_mean}]
+    set early [expr {$early + $count * $entry_early}]
+    set late [expr {$late + $count * $entry_late}]
+    set low [expr {min($low, $first)}]
+    set high [expr {max($high, $last)}]
+  }
+  if {$registers == 0} {
+    error "$clock reaches no register"
+  }
+  puts $insertion [format "%s registers %d mean %.1f min %.1f max %.1f ps early %.1f late %.1f ps" $clock $registers \
+                     [expr {$mean / $registers * 1e12}] [expr {$low * 1e12}] [expr {$high * 1e12}] \
+                     [expr {$early / $registers * 1e12}] [expr {$late / $registers * 1e12}]]
+}
+close $insertion
+
+# clock-to-output arcs of the hold view
+# The model writer keeps the latest arrival of each output, which the level above would also take for the
+# early side of its hold check. The FF view serves hold, so its arcs move to the earliest arrival, both
+# timed without the derate.
+set drives {}
+foreach clock $clocks {
+  foreach rf {rise fall} {
+    dict set drives $clock $rf [clock_drive $clock $rf]
+  }
+}
+if {$corner eq "ff"} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  dict for {pin values} $outputs {
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    foreach rf {rise fall} {
+      set early [[sta::vertex_worst_arrival_path_rf $vertex $rf min] arrival]
+      set late [[sta::vertex_worst_arrival_path_rf $vertex $rf max] arrival]
+      dict set outputs $pin $rf [expr {$early - $late}]
+    }
+  }
+}
+
+# patched model
+set input [open $model.nominal]
+set output [open $model.new w]
+set table ""
+while {[gets $input line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+  } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table]} {
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+    set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+    if {[dict exists $checks "$pin $related $type"] && $table in {rise_constraint fall_constraint}} {
+      set value [dict get $checks "$pin $related $type" $rf]
+      if {$value eq ""} {
+        error "no endpoint for the $type arc of $pin at $related"
+      }
+      set numbers [format %.5f [expr {$value * 1e12}]]
+    } elseif {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
+      set shift [dict get $drives $related [expr {$type eq "rising_edge" ? "rise" : "fall"}]]
+      if {$corner eq "ff"} {
+        set shift [expr {$shift - [dict get $outputs $pin $rf]}]
+      }
+      set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value - $shift * 1e12}]}] ,]
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+      set numbers [format %.5f [expr {$numbers - [dict get $drives $pin $rf] * 1e12}]]
+    }
+    set line "$head$numbers$tail"
+  }
+  puts $output $line
+}
+close $input
+close $output
+
+file rename -force $model.new $model
+file delete $model.nominal

@@ -62,21 +62,13 @@ of the build in hand is the one in its LEF.
      - height (um)
      - source
    * - partition
-     - 219.456
-     - 86.72
-     - clean build of 2bd0aa1
-   * - top
-     - 254.016
-     - 693.76
-     - clean build of 2bd0aa1
-   * - partition
      - 216.0
      - 86.72
-     - closure pass (run record Closure pass)
+     - LEF of the clean build of 547abeb
    * - top
      - 250.56
      - 693.76
-     - closure pass, floorplan
+     - LEF of the clean build of 547abeb
 
 The views are for R0, with the north edge toward the block before it in the
 ring and the JTAG chain, since their inputs are on the north edge and their
@@ -94,7 +86,7 @@ are the delays outside the block from ``constraints/smb_top/ports.sdc``,
 counted from the mean clock arrival at the block's registers, which the
 chip's tree balances (Clocks). An input budget is the latest time after
 that edge at which the input may change, and an output budget the time left
-outside after the block's output. The positions are those of the 2bd0aa1
+outside after the block's output. The positions are those of the 547abeb
 build.
 
 .. list-table::
@@ -153,7 +145,8 @@ south in the order ``dense_valid[p]``, then ``dense_data[256p]`` to
 Partition 0 is the northernmost. The pins sit on free M6 tracks at 0.256 um
 to 1.216 um apart, the wider gaps at the supply straps. The
 hand-off's ``pins/east_lanes.tsv`` gives every pin's lane, bit and position,
-and the hand-off check fails if a pin leaves its row or its order.
+and the hand-off check fails if a pin leaves its row or its order. The
+centres below are those of the 547abeb build's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -209,22 +202,22 @@ Clocks
      - insertion FF (ps)
    * - ``clk``
      - 1.0 ns, 10 ns in scan shift
-     - 26,475, both levels
-     - 569.9
-     - 440.8
-     - 369.1
+     - 27,699, both levels
+     - 589.5
+     - 444.7
+     - 363.5
    * - ``ring_clk``
      - 5.0 ns, 10 ns in scan shift
-     - 783
-     - 574.1
-     - 452.3
-     - 384.2
+     - 779
+     - 591.2
+     - 451.7
+     - 373.5
    * - ``tck``
      - 20 ns
-     - 84
-     - 189.2
-     - 148.1
-     - 125.6
+     - 72
+     - 228.8
+     - 176.6
+     - 148.2
 
 The three clocks are asynchronous to each other, except in scan shift,
 where the tester drives ``clk`` and ``ring_clk`` from one source. The
@@ -234,12 +227,10 @@ the chip's driver. For ``clk`` it counts the registers of both levels.
 The chip's tree must deliver each clock to the block's pin that much ahead
 of the chip's own registers that exchange data with the block, because
 every port budget counts from that mean. The figures are those of the
-timing views written again from the 2bd0aa1 layout with the present
-abstract step (run record Hand-off views and timing model correlation). The
-views that the 2bd0aa1 build wrote itself counted the top's registers
-alone for ``clk`` (553.5, 415.7 and 338.2 ps), 19.9 ps short of flat timing
-at SS and 37.1 ps at FF. Each view's clock report also gives the earliest and
-latest register and the early and late means.
+timing views written from the 547abeb layout with flow/top_model.tcl (run
+record Hand-off views and timing model correlation, Top model timed from
+both netlists). Each view's clock report also gives the earliest and latest
+register and the early and late means.
 
 The budgets assume 30 ps of setup uncertainty and 8 ps of hold uncertainty
 on every clock, and a derate of 5% early and late on cells and wires. The
@@ -252,17 +243,20 @@ Timing model
 ------------
 
 The Liberty views give the block's timing at its pins at the SS, TT and FF
-corners of the kit, written from the final layout with the flow's
-constraints. Setup is timed at SS and hold at FF. The setup and hold arcs
-of the inputs carry the block's 5% derate. The clock-to-output arcs are
-nominal and take the chip's derate like any cell's. They give each output's
-latest arrival in the SS and TT views and its earliest in the FF view,
-which serves hold. Every arc counts from the pin without a driver, and the
-chip's timing adds its own driver into the pin capacitance.
+corners of the kit. The top's views are timed with the flow's constraints
+from the final netlists and parasitics of both levels, as flat timing times
+the block. Setup is timed at SS and hold at FF. The setup and hold arcs of
+the inputs carry the block's 5% derate. The clock-to-output arcs are nominal
+and take the chip's derate like any cell's. They give each output's latest
+arrival in the SS and TT views and its earliest in the FF view, which serves
+hold. Every arc is timed at the slew of the constraints' driving cell but
+counts from the pin without that cell's delay, and the chip's timing adds
+its own driver into the pin capacitance.
 
 The top's model was compared with flat timing of both netlists on the same
-layout, with the chip's registers at the published insertion (run record
-Hand-off views and timing model correlation):
+layout of the 547abeb build, with the chip's registers at the published
+insertion (run record Hand-off views and timing model correlation, Top
+model timed from both netlists):
 
 .. list-table::
    :header-rows: 1
@@ -274,51 +268,53 @@ Hand-off views and timing model correlation):
      - largest difference at one port (ps)
    * - ``load_*`` inputs
      - setup, SS
-     - -12.7
-     - -14.8
-     - 2.5
+     - 31.5
+     - 31.3
+     - 0.3
    * - ``read_*`` inputs
      - setup, SS
-     - 9.6
-     - -18.4
-     - 30.8
+     - 50.9
+     - 50.7
+     - 0.3
    * - ``load_ready``, ``load_pending``
      - setup, SS
-     - 63.4
-     - 64.1
-     - -0.6
+     - 66.7
+     - 65.8
+     - 1.0
    * - ``dense_*`` outputs
      - setup, SS
-     - 258.3
-     - 246.6
-     - 11.7
+     - 301.1
+     - 300.2
+     - 1.1
    * - ``load_*`` inputs
      - hold, FF
-     - 36.4
-     - 44.9
-     - -7.9
+     - 41.9
+     - 42.1
+     - -0.2
    * - ``read_*`` inputs
      - hold, FF
-     - 7.3
-     - 11.9
-     - -1.7
+     - 29.9
+     - 30.3
+     - -0.2
    * - ``load_ready``, ``load_pending``
      - hold, FF
-     - 43.7
-     - 34.8
-     - 8.9
+     - 61.9
+     - 61.3
+     - 0.6
    * - ``dense_*`` outputs
      - hold, FF
-     - 38.2
-     - 38.2
-     - 0.6
+     - 36.9
+     - 36.3
+     - 0.7
 
-A positive difference is a model more hopeful than flat timing. The read
-ports' setup inside the block is up to 30.8 ps shorter than the model
-shows, because the top drives the partitions' read pins through hold cells
-with a slew that the partitions' scalar arcs do not see. The chip must keep
-that much margin on ``read_valid`` and ``read_index`` until the top is
-rebuilt.
+A positive difference is a model more hopeful than flat timing. The top
+gates the partitions' read pins with a slow edge (125.6 ps of slew on
+``read_valid[3]``), and because the model is timed from both levels'
+netlists it sees that edge as flat timing does. No port differs from flat
+timing by more than 1.1 ps, and the model's ``clk`` insertion lies within
+0.5 ps of flat timing's at SS and FF, against the correlation's 5 ps
+tolerance. The comparison covered the functional mode, setup at SS and
+hold at FF, and did not include the ring and TAP ports.
 
 Resets
 ------
@@ -353,19 +349,19 @@ that run the full height of the block. The floorplan script places three
 2 um straps of each net in every 50 um on M8 and M9: the bumped one, VSS
 centred at 12.5 um and VDD at 37.5 um, and two without bumps, VDD at 2.5 and
 21.5 um and VSS at 27.5 and 46.5 um. On M9 the offsets count from the west
-edge, on M8 from the core's south edge, 0.27 um above the die's. The 2bd0aa1
-layout holds only the bumped straps, and the closure pass's top the bumped
-straps and those at 2.5 and 27.5 um. An earlier script also asked for a
-second bumped strap 3 um from the first, which pdngen never built. The final
-stage fills the gaps between these straps with 1.6 um straps of alternating
+edge, on M8 from the core's south edge, 0.27 um above the die's. The
+547abeb layout holds all three, 15 M9 straps of each net. The final stage
+fills the gaps between these straps with 1.6 um straps of alternating
 nets, so that each net has eight straps in every 50 um on both layers. They
 carry current between the bumped straps but are not supply pins themselves.
 
 Bumps must land on the bumped M9 straps at a 50 um pitch for each supply,
 VDD at (37.5 + 50 i, 37.5 + 50 j) um and VSS at (12.5 + 50 i, 12.5 + 50 j)
 um in block coordinates, so that the two supplies alternate as on a
-checkerboard. The 2bd0aa1 outline takes 5 columns and 14 rows of each, 70
-bumps a net, and the IR figures below assume them, each as a pad 16 um
+checkerboard. The outline of 250.56 um by 693.76 um takes 5 columns and 14
+rows of each, 70 bumps a net (VDD columns at 37.5 to 237.5 um and rows at
+37.5 to 687.5 um, VSS columns at 12.5 to 212.5 um and rows at 12.5 to
+662.5 um), and the IR figures below assume them, each as a pad 16 um
 across. The block is 693.76 um tall, which is no multiple of 50 um, so
 blocks abutted in a column would each meet the chip's bump grid at another
 offset. The chip must either step the blocks on a multiple of 50 um or run
@@ -378,26 +374,42 @@ the drop again at the chip's bump positions.
      - value
      - run
    * - power, MBIST on all 48 macros (the peak)
-     - 234.4 mW
-     - IR drop script on the final netlists, clean build of 2bd0aa1, TT
+     - 372.5 mW, 303.9 mW of it in the macros
+     - IR drop script on the final netlists, clean build of 547abeb, TT
    * - power, mixed workload
-     - 125.5 mW
-     - IR drop script on the final netlists, clean build of 2bd0aa1, TT
+     - 260.9 mW, 168.0 mW of it in the macros
+     - IR drop script on the final netlists, clean build of 547abeb, TT
+   * - power, MBIST
+     - 364.7 mW, 355.8 mW of it in the eight partitions
+     - top sign-off, clean build of 547abeb, TT
    * - power of one partition in MBIST
-     - 44 mW, 38.0 mW of it in the macros
-     - sign-off power check on the routed partition of 2bd0aa1
+     - 44.5 mW, 38.0 mW of it in the macros
+     - partition sign-off, clean build of 547abeb, TT
    * - static drop at the MBIST workload, top
-     - 2.54% VDD, 2.07% VSS against 2.0%
-     - top sign-off by hand, clean build of 2bd0aa1
+     - 0.72% VDD, 1.40% VSS against 2.0%
+     - top sign-off, clean build of 547abeb
    * - static drop at the MBIST workload, partition
-     - 0.298% against 0.4%
-     - partition sign-off, clean build of 2bd0aa1
+     - 0.22% VDD, 0.22% VSS against 0.4%
+     - partition sign-off, clean build of 547abeb
    * - static drop at 1.25 times the MBIST workload, top
-     - 3.25% VDD, 3.13% VSS against 2.5%
-     - IR drop script, clean build of 2bd0aa1
+     - 0.74% VDD, 1.56% VSS against 2.5%
+     - IR drop script on the final netlists, clean build of 547abeb
+   * - the same, partition
+     - 0.29% VDD, 0.29% VSS against 0.5%
+     - IR drop script on the final netlists, clean build of 547abeb
    * - the same, top and partition summed
-     - 3.59% VDD, 3.51% VSS against 3.0%
-     - IR drop script, clean build of 2bd0aa1
+     - 1.03% VDD, 1.85% VSS against 3.0%
+     - IR drop script on the final netlists, clean build of 547abeb
+   * - static drop at 1.25 times the mixed workload, top and partition summed
+     - 1.24% VDD, 1.49% VSS against 3.0%
+     - IR drop script on the final netlists, clean build of 547abeb
+
+Every power figure is the workload's own power. The drops of the IR drop
+script are taken at 1.25 times that power, and those of sign-off at the
+power itself. The IR drop script takes its activity from the netlist bench,
+bench cycles 2400 to 3400 for MBIST and 700 to 1060 for the mixed workload,
+while sign-off averages its own MBIST run and counts each partition at the
+power of the partition's own run.
 
 The block's budget is 3% of the supply on each rail at 1.25 times the peak
 power, 2.5% for the top and 0.5% for a partition, since the two drops add,
@@ -405,7 +417,7 @@ measured from the bumps (Sparse weight memory block, Budgets). The drop
 between the supply and the bumps, in the package and the chip's grid, is
 outside that budget and is the chip's to allocate. The macros count at the
 specification's 4 mW for each active 256x128 and 2.5 mW for each active
-256x64 at 1 GHz.
+256x64 at 1 GHz, on top of the clock pin energy of their Liberty views.
 
 Test
 ----
@@ -438,11 +450,13 @@ partition p's segment j to ``scan_out[4p+j]``.
    * - 0 to 9
      - 889
      - inverted
-     - scan stage report, closure pass
+     - scan stage report and scan shift simulation of the final netlists,
+       clean build of 547abeb
    * - 10 to 31
      - 888
      - true
-     - scan stage report, closure pass
+     - scan stage report and scan shift simulation of the final netlists,
+       clean build of 547abeb
 
 MBIST runs March C- on all 48 macros at once. It starts at the Update-DR of
 MBIST_CTRL (1000) with bit 0 set. MBIST_STATUS (1001) then reads done in
@@ -450,8 +464,8 @@ bit 0 and pass in bit 1, and the sticky fail bit of macro m of partition p
 in bit 2 + 6p + m, with m numbered as in the Interface manual, Macros and
 arbitration. The ring's STATUS register gives active, done and fail in bits
 25 to 27. A run takes at most 3,000 ``clk`` cycles from its synchronized
-start and took 2,648 on the final netlists (netlist bench, clean build of
-2bd0aa1). A run leaves every macro at zero, which loses the stored weights.
+start and took 2,628 on the final netlists (netlist bench, clean build of
+547abeb). A run leaves every macro at zero, which loses the stored weights.
 A start while the core is in reset is ignored.
 
 Estimates
@@ -472,63 +486,41 @@ Open items
 
 The block is not signed off (Dillenburg-SMB sparse weight memory block, What
 is closed and what is open). The items below stand against the clean build
-of 2bd0aa1, each with its figure in the sign-off pending list, unless marked
-as found for this hand-off.
+of 547abeb.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - top timing
-     - setup -59.4 ps at SS from a partition's ``load_ready`` into a load
-       bus clock gate, hold -6.9 ps at FF on ``read_index`` ports. The load
-       bus has since been changed so that no gate waits on a partition pin,
-       but that change is not yet built
-   * - slew
-     - 163 pins over 320 ps, nearly all scan enable pins of one load bus
-       pair
-   * - clock pin slew
-     - 165 ps at TT against 60 ps on the ring tree
-   * - IR drop
-     - 2.54% at the top against 2.0% at the MBIST workload, 3.59% summed
-       against 3% at 1.25 times the peak
+   * - top sign-off
+     - SIGNOFF FAIL with ``--record``. Hold misses by 10.6 to 12.8 ps in
+       every mode from ``scan_in[3]`` and ``scan_in[27]`` to their first
+       scan flops, and the clock pin slew below. Electrical passes every
+       check and is reported as failed only because sign-off still lists
+       it as pending
    * - flat timing
-     - skew 100.2 ps at FF against 100 ps, two macros' clock advance outside
-       the 50 to 95 ps window
-   * - RTL comparison
-     - the TAP's registers differ from the RTL in sign-off's comparison,
-       while equivalence with the synthesized netlist passes
-   * - sign-off record
-     - no top sign-off with ``--record`` has finished
-   * - ECO
-     - the flow has no ECO stage
-   * - outline
-     - the partition's width is being recomputed (214.3 um planned), so the
-       outline, pin positions and bump columns of the next build differ
-   * - supply straps
-     - found for this hand-off: the 2bd0aa1 layout holds one M8 and one M9
-       strap of each net every 50 um, not the pair that the script asks for
-   * - bump grid
-     - found for this hand-off: the IR figures assume bumps at the block's
-       own 50 um grid, which abutted blocks cannot all meet
-   * - SRAM layout
-     - found for this hand-off: the macros are empty cells in the GDS
-   * - port constraints
-     - found for this hand-off: the port budgets reach the mean arrival
-       through the sign-off tool's ``sdc.tcl``, which the SDC sources by an
-       absolute path outside the hand-off. The chip must express them from
-       its clock at the published insertion
-   * - read port setup
-     - found for this hand-off: flat timing has ``read_valid[0]`` at
-       -18.4 ps at SS, where the top's hold cells drive the partitions'
-       read pins with up to 124 ps of slew. The top's sign-off, which times
-       the partitions by their Liberty view, and the timing model are up to
-       30.8 ps more hopeful
+     - FAIL. Setup -1.4 ps at SS on 5 endpoints from ``pair_reset[0]``
+       through partition 7's ``rst_n`` input, and hold -14.2 ps at SS on
+       the same ``scan_in`` ports. Skew 87.2 ps at SS and 80.0 ps at FF
+       against 100 ps
+   * - clock pin slew
+     - 9 register clock pins over 60 ps at TT after the top's ECO stage
+       (114.8 ps worst), 8 in sign-off
    * - timing views
-     - found for this hand-off: the views that the 2bd0aa1 build wrote lack
-       the derate in their setup and hold arcs and count only the top's
-       registers in the insertion. The next build writes them with the
-       present abstract step
+     - the hand-off of the 547abeb build holds the views that the build
+       wrote from the partition's view. The views behind the figures in
+       Clocks and Timing model were written from the same layout with
+       flow/top_model.tcl, outside make
+   * - SRAM layout
+     - the macros are empty cells in the GDS
+   * - bump grid
+     - the IR figures assume bumps at the block's own 50 um grid, which
+       abutted blocks cannot all meet
+   * - port constraints
+     - the port budgets reach the mean arrival through the sign-off tool's
+       ``sdc.tcl``, which the SDC sources by an absolute path outside the
+       hand-off. The chip must express them from its clock at the published
+       insertion
    * - IDCODE
      - manufacturer identity 0x000 until the chip assigns one

@@ -36,10 +36,10 @@ route shared the machine for most of its run.
      - 7,847 s
    * - final, three timing views, picture
      - 374 s
-     - running when this was written
+     - 1,158 s, in the next session
    * - sign-off, ``--record``
      - SIGNOFF PASS
-     - not reached
+     - SIGNOFF FAIL, slack and clocks open
 
 The partition rebuilt to the same netlist as 7307bd7 and 808d3be (same
 SHA-256), its ECO stage added the same 6 hold cells (hold at FF +4.6 ps
@@ -77,12 +77,88 @@ The incremental route stopped once on a pin without an access point::
 
     [ERROR DRT-1231] Pin u_load_bus.gen_pair\[1\].skid_block\[101\]$_DFF_P_/D does not have access point
 
-and ran again with that net's wires destroyed. It ended at 67 markers,
-which were not classified. These figures use the flow's constraints, and
-the top's sign-off, which judges hold in every mode and the router's
-markers against the routing rules, had not run when this was written. The
-session ended in the top's final stage, so the hand-off views, the top's
-sign-off and the own checks of the final layouts did not run.
+and ran again with that net's wires destroyed. It ended at 67 markers, all
+Metal Spacing on M1 and M2 between clock nets and the supply rails, which
+thirty passes left unchanged. Sign-off's routing and DRC checks passed on
+the final layout.
+
+The session ended in the top's final stage. In the next session the same
+target was started again in the same clone and build folder; make took up
+every finished stage and ran the top's final stage again (212 s), its three
+timing views (272 to 372 s each), the own checks and both sign-offs. The
+partition's sign-off passed again. The top's::
+
+    FAIL  electrical   25 of 26 items passed
+            fail pending/*: nothing fails under the pending row smb_top:electrical: remove the row
+    OPEN  slack        48 of 60 items passed
+            fail hold/func/FF: -0.012762 ns (at least 0), scan_in[3] to u_mbist_sequencer.registered_fail[5]$_SDFF_PP0_/SI; 1 of 15343 endpoints miss
+            fail hold/func/SS: -0.010624 ns (at least 0), scan_in[27] to u_load_bus.gen_pair[2].head_block[46]$_DFFE_PP_/SI; 2 of 15343 endpoints miss
+    OPEN  clocks       40 of 44 items passed
+            fail slew/func/TT: 114.72 ps (at most 60), u_load_bus.gen_pair[2].skid_partition$_DFF_P_/CLK; 8 of 6422 pins over
+    SIGNOFF FAIL smb_top (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+(runs/clean_build/smb_top_signoff.txt). Electrical fails only because its
+pending row no longer applies: with the scan stage's port buffers every
+slew, capacitance and fanout item passes, so the row is removed. Setup is
+met in every mode (+7.5 ps), and DRC, LVS, routing, grid, power, ir,
+macros, rtl, levels, mutants, bench and gatesim pass. The two misses left:
+
+- Hold at two scan_in ports, in every mode and at each corner (-12.8 ps at
+  FF). The port budgets count from the register nearest the mean clock
+  arrival, which read_sdc picks from the timing at hand, and the ECO stage
+  read its constraints before the extraction. On the ECO's database, read
+  in that order, the reference register sat 21.4 ps later at FF and the hold
+  of ``scan_in[3]`` read +10.1 ps; with the extraction read first, -11.3 ps,
+  as in sign-off. The ECO stage now reads the top's constraints after the
+  extraction (3400656).
+- Clock pin slew at TT, the far sinks of runs/clock_layers.rst. The ECO
+  stage now places repeaters on their leaves (ddbcffa).
+
+The own checks on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - PASS, 32 chains of 888 to 889 flops, 1,089 shift cycles
+   * - four-state
+     - PASS, every control output known over 2,000 cycles
+   * - netlist bench
+     - PASS, MBIST 2,628 cycles, read latency 8, 32 bytes per cycle
+   * - SLVT share, floorplan
+     - PASS at both levels
+   * - IR at 1.25 times each workload
+     - PASS, MBIST 1.56% VSS at the top and 1.85% summed, mixed workload
+       1.20% and 1.49%
+   * - flat timing
+     - FAIL, setup -1.4 ps at SS on 5 endpoints, hold -14.2 ps at SS, skew
+       87.2 ps at SS and 80.0 ps at FF, SRAM advance 55.9 to 83.8 ps at SS
+   * - hand-off
+     - 40 files with their manifest, checks pass
+
+Flat timing's hold misses are the same two scan_in ports. Its setup miss
+runs from the top's ``pair_reset[0]`` into partition 7's ``rst_n`` input,
+where the partition's first cells see the slow edge that its scalar input
+arcs, and so the top's repairs and sign-off, do not (as on the read ports,
+runs/handoff.rst). The figures written to runs/signoff.csv for the top are
+this run's.
+
+Build of 1f3f11f from the routed top of 547abeb
+-----------------------------------------------
+
+The ECO stage's three changes (clock repeaters, constraints read after the
+extraction, and the top's model timed from both netlists) leave every stage
+before the ECO as it was. A clone was given a copy of this build's folder
+and ran ``make signoff`` at c72d56b, which stopped in the top's ECO stage on
+an error in the repeater step (the repeater's net looked up by a name that
+insert_buffer does not keep). It was moved to ddbcffa, stopped again to take
+the constraint order, and started once more at 1f3f11f. With the partition's
+views read through content stamps (c72d56b), make ran the partition's ECO
+stage again each time, to the same database byte for byte, wrote the same
+views, and left the top's stages up to the route in place. Its top ECO stage, final stage and
+sign-off were running when this was written.
 
 Clean build of 808d3be
 ----------------------

@@ -240,3 +240,133 @@ flat timing while the model and sign-off, which time the partition by its
 Liberty view, read it as met. The view script is unchanged; the fix at the
 cause is to stop repairing hold on these inputs at both levels (the input
 class of runs/hold_cells.rst).
+
+Top model timed from both netlists (clean build of 547abeb)
+-----------------------------------------------------------
+
+``make correlate-model``'s script ran on the final layouts of the clean
+build of 547abeb (runs/clean_build.rst), with the views that the build wrote
+(runs/clean_build/model_correlation_abstract.txt)::
+
+    read inputs    ss     setup      54.1     50.7     3.4     27.4  read_valid[3]
+    dense outputs  ss     setup     310.0    300.2     9.8      9.8  dense_valid[4]
+    load outputs   ff     hold       68.5     61.3     7.2      7.2  load_ready
+    insertion ff: model 357.7 ps, flat 363.1 ps, difference -5.4 ps
+    model correlation: FAIL (tolerance 5 ps)
+
+The read port's path, reported by both sessions at SS, shows the cause found
+before. The top gates ``read_valid[3]`` with an AND4x1 that drives the
+partition's pin with 125.6 ps of slew. The partition's view gives that pin a
+scalar setup arc of -63.5 ps, taken at a sharp edge, so the top's model
+(written from that view) reads 81.8 ps of slack, while flat timing, with the
+partition's own cells seeing the slow edge, reads 52.5 ps. The same scalar
+arcs sit behind the outputs' setup and the insertion, which the model took
+from the partition's clock report.
+
+The top's model is therefore no longer written from the partition's view.
+flow/top_model.tcl reads the final netlists of both levels with each
+partition copy's SPEF in OpenSTA, as flat timing does, and runs the model
+steps that the partition's abstract step also runs (now in
+flow/timing_model.tcl): the nominal model, every setup and hold arc timed
+again with the derate, the clock report over the registers of both levels,
+and the FF view's early output arcs. The partition's views written with the
+shared file were byte for byte those of the build. A top session took 32
+minutes for each corner, with two sessions side by side, against 8 minutes
+for the abstract step, most of it in the arcs timed again through the
+partitions. With the three views written this way from the same layout
+(runs/clean_build/model_correlation_flat_model.txt):
+
+.. list-table:: Model against flat timing, clean build of 547abeb (ps)
+   :header-rows: 1
+
+   * - port group
+     - check
+     - flat
+     - model from the partition's view
+     - model from both netlists
+     - largest difference at one port, before
+     - largest difference at one port, after
+   * - load inputs (271)
+     - setup, SS
+     - 31.3
+     - 29.8
+     - 31.5
+     - -1.4
+     - 0.3
+   * - read inputs (80)
+     - setup, SS
+     - 50.7
+     - 54.1
+     - 50.9
+     - 27.4
+     - 0.3
+   * - load outputs (9)
+     - setup, SS
+     - 65.8
+     - 68.3
+     - 66.7
+     - 2.7
+     - 1.0
+   * - dense outputs (2,056)
+     - setup, SS
+     - 300.2
+     - 310.0
+     - 301.1
+     - 9.8
+     - 1.1
+   * - load inputs
+     - hold, FF
+     - 42.1
+     - 35.3
+     - 41.9
+     - -6.8
+     - -0.2
+   * - read inputs
+     - hold, FF
+     - 30.3
+     - 26.8
+     - 29.9
+     - -1.6
+     - -0.2
+   * - load outputs
+     - hold, FF
+     - 61.3
+     - 68.5
+     - 61.9
+     - 7.2
+     - 0.6
+   * - dense outputs
+     - hold, FF
+     - 36.3
+     - 36.7
+     - 36.9
+     - 0.8
+     - 0.7
+   * - ``clk`` insertion, SS
+     - mean
+     - 589.0
+     - 588.2
+     - 589.5
+     - -0.8
+     - 0.5
+   * - ``clk`` insertion, FF
+     - mean
+     - 363.1
+     - 357.7
+     - 363.5
+     - -5.4
+     - 0.4
+
+The correlation passes at its 5 ps tolerance, the largest difference at
+one port being 1.1 ps (``dense_data[496]``). The differences left come from
+the wrapper's clock, which the correlation builds from the model's clock
+report. The views were written by hand from the build's final layout with
+the committed scripts, one session a corner, and not by make; the next
+``make signoff`` writes them through the changed rules. The correlation
+covered the functional mode, setup at SS and hold at FF, as before.
+
+The slow edge at the partition's read pins stays in the design. The top's
+sign-off times the partitions by their views, which still hold scalar arcs,
+so it reads these paths 27 ps more hopefully than flat timing does, and
+scripts/flat_timing.py remains the check of them.
+

@@ -462,14 +462,14 @@ view and are estimates.
      - 2,819
    * - clean build of 547abeb, top (clean_build.rst)
      - top
-     - ECO stage, 67 router markers
-     - +6.1 at global route
+     - sign-off, SIGNOFF FAIL (slack and clocks open)
+     - +7.5
      - 0
-     - +15.0 at global route
+     - -12.8 (scan_in[3])
      - 0
-     - 0 router violations
+     - 67 router markers, sign-off DRC and routing pass
      - n/a
-     - n/a
+     - 5,173
    * - trial, core leaves split at 90 um and lockup stages beside the latches (clock_layers.rst)
      - top
      - global route (detailed route stopped in its third pass)

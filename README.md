@@ -15,36 +15,34 @@ The block is **not signed off**. The partition is: `make signoff` from
 clean clones of 808d3be and of 547abeb rebuilt it to the same netlist as
 the signed-off build of 7307bd7 and gave SIGNOFF PASS in `signoff run
 --record` (28 checks; setup +37.9 ps, hold +9.8 ps, static drop 0.222%;
-runs/clean_build.rst). The top's last sign-off is the rebuilt top's
-(runs/top_rebuild.rst, 463e88f): setup met in every mode, DRC, LVS,
-routing, macros, power, levels, mutants, bench and gatesim pass, and four
-bars miss: hold by 0.7 ps at FF on read_valid[5], static drop on VSS
-(2.26% against 2.0%), clock pin slew at TT (164.4 ps on 68 pins against
-60 ps), and 32 scan_out ports without a port buffer. The flow now carries
-a fix for three of them and a partial one for the fourth, none yet through
-a whole top sign-off: the scan stage
-buffers all 64 scan ports, the ECO stage puts a delay cell in front of
-each hold endpoint that repair_timing leaves, the final stage fills the
-gaps between the M8 and M9 straps (with which sign-off's grid, power, ir
-and drc checks pass on the rebuilt top's layout, VSS 1.40% and VDD 0.78%;
-runs/top_grid_eco.rst), and every global route of the top uses
-resistance-aware layer assignment. The last moved the strip's clock leaves
-from M3 to M7: on the clean build of 547abeb, routed to 0 violations and
-extracted, 9 clock pins read over 60 ps at TT (114.9 ps worst) and the
-skew over both levels is 84.5 ps at SS and 84.6 ps at FF
-(runs/clock_layers.rst). Its ECO stage ended at setup +7.5 ps at SS and
-hold +3.3 ps at FF on the flow's constraints with 67 router markers; the
-build was in the top's final stage when this was written, so the top's
-sign-off and the own checks of its final layouts have not run. Each miss stands in signoff/pending with its figure.
+runs/clean_build.rst). The clean build of 547abeb also took the top through
+its ECO stage and sign-off (resumed once at a session boundary): SIGNOFF
+FAIL with 26 checks passed, DRC, LVS, routing, grid, power, ir, macros,
+rtl, levels and mutants among them, setup met in every mode (+7.5 ps), and
+two misses open. Hold misses by 12.8 ps at FF on two scan_in ports, because
+the ECO stage read its constraints before the extraction, so its port
+budgets referred to a register 21 ps late. Clock pin slew at TT reaches
+114.7 ps on 8 of 6,422 pins (limit 60 ps), on single far sinks of long
+leaves. The electrical check failed only on its pending row, which no
+longer applied and is removed. Every own check of that build passed except
+flat timing (setup -1.4 ps and hold -14.2 ps at SS; skew 87.2 ps at SS and
+80.0 ps at FF), and the own IR check passes at 1.25 times both workloads
+(1.85% summed at MBIST). The ECO stage now reads the top's constraints after
+the extraction (3400656) and places repeaters on the slow clock leaves
+(ddbcffa), and the top's timing model is timed from both levels' netlists
+(1f3f11f), which brings it within 1.1 ps of flat timing at every port
+(runs/handoff.rst). A build of 1f3f11f from the routed top of 547abeb was in
+its top ECO stage when this was written. Each miss stands in
+signoff/pending with its figure.
 
-![routed top with the partitions' cells](runs/top_rebuild/smb_top_final.png)
+![routed top with the partitions' cells, clean build of 547abeb](runs/clean_build/smb_top_final.png)
 
 ## Targets and results
 
 Figures come from the run and commit that each row names: the partition's
-from runs/partition_grid.rst, the top's from the rebuilt top and its
-sign-off (runs/top_rebuild.rst), older ones from the closure pass
-(runs/closure.rst, runs/top_signoff.rst). Figures that
+from runs/partition_grid.rst, the top's from the clean build of 547abeb and
+its sign-off (runs/clean_build.rst), older ones from the rebuilt top
+(runs/top_rebuild.rst) and the closure pass (runs/closure.rst). Figures that
 involve the SRAM macros rest on their typical-only timing view and are
 estimates.
 
@@ -70,25 +68,25 @@ estimates.
 | top die area | at most 175,000 um2 | 173,829 um2 (250.56 x 693.76 um) | top floorplan | 4c5abc4 |
 | scan chains | 32, at most 1,200, within 5% | 888 to 889 (0.11%), 53 lockup latches at the top | top scan stage report | 4c5abc4 |
 | top setup and hold at global route, flow constraints | 0 | +6.1 ps at SS, +15.0 ps at FF, no overflow | top global route, clean build | 547abeb |
-| top slew at global route | 320 ps | 3 pins, worst 335.0 ps (ring_clk balance buffers) | top global route (rebuilt top) | b18317a |
+| top slew at global route | 320 ps | no pin over | top global route, clean build | 547abeb |
 | core skew over both levels | 100 ps | 77.7 ps at SS, 57.9 ps at FF on the global route estimate; 84.5 ps and 84.6 ps routed and extracted (runs/clock_layers.rst) | top global route and routed database, clean build | 547abeb |
 | top routing | clean | 0 router violations, 8,357 s with 8 threads on a shared machine | top detailed route, clean build | 547abeb |
-| top setup and hold, routed and extracted, flow constraints | 0 | -36.0 ps at SS (load_pending[7]); hold -16.2 ps at SS, -7.7 ps at FF, before the ECO | top ECO stage | 10d6a46 (layout of b18317a) |
-| top ECO | no misses left | setup +5.3 ps, hold -3.5 ps at FF (read_valid[5]) with 15 hold cells and 1 resize; router stopped at 111 markers (non-default rule spacing, which sign-off's routing check does not apply) | top ECO stage | 10d6a46 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed; open ir, slack, clocks, electrical (all in signoff/pending) | top sign-off, `--record` | 463e88f (layout of b18317a, ECO of 10d6a46) |
-| top setup and hold, every mode | 0 | setup met; hold -0.7 ps at FF on read_valid[5] into partition 5 | top sign-off | 463e88f |
-| top static IR drop, MBIST workload | 2.0% | 2.26% VSS (VDD passes), 366.5 mW; with the final stage's straps between, 1.40% VSS and 0.78% VDD, DRC still passing | top sign-off; `--only grid,power,ir` and `--only drc` on the same layout with the final stage of 94a6df2 | 463e88f; 94a6df2 |
-| top clock pin slew at TT | 60 ps | 164.4 ps on 68 of 6,421 pins (sign-off); 114.9 ps on 9 pins with resistance-aware global routes, extracted before the ECO (runs/clock_layers.rst) | top sign-off; routed database of the clean build | 463e88f; 547abeb |
-| top electrical | clean | 32 scan_out ports without a port buffer; no slew, capacitance or fanout miss. All 64 scan ports buffered in the clean build's tree database | top sign-off; runs/clean_build.rst | 463e88f; 808d3be |
-| top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | 0 (3 of 3 items), pass, pass, pass, pass, 30 of 30 and 19 of 20 | top sign-off | 463e88f |
-| flat timing over both levels | 0, skew 100 ps | FAIL, could not be judged on the rebuilt top (32 scan_in input buffers without load, fixed in f5b3616); closure top: setup -13.2 ps, hold -5.7 ps, skew 132.7 ps SS and 108.5 ps FF (6724617) | scripts/flat_timing.py | 463e88f |
-| SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py | 6724617 |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | FAIL on the rebuilt top since the bump model follows the bump map: 2.89% and 3.19% (MBIST, VSS); 1.56% and 1.85% with the final stage's straps between | scripts/ir_drop.py on the rebuilt top, and with the final stage of 94a6df2 | 59a0b1e, 94a6df2 |
-| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), 0.11% | own checks on the rebuilt top | 463e88f |
-| hand-off views with manifest | built | 40 files, checks pass, on the rebuilt top | `make handoff` | 463e88f |
-| top timing model against flat timing | within a few ps | 35.9 ps on read_index setup at SS (FAIL, tolerance 5 ps) | `make correlate-model` | 6724617 |
+| top setup and hold, routed and extracted, flow constraints | 0 | -2.1 ps at SS, hold +3.2 ps at FF before the ECO; +7.5 ps and +3.3 ps after (the ECO stage read its constraints before the extraction, see top sign-off) | top ECO stage, clean build | 547abeb |
+| top ECO | no misses left | 1 resize, no hold cell, one DRT-1231 restart; 67 router markers (Metal Spacing of clock nets against the rails on M1 and M2), sign-off routing and DRC pass; 9 clock pins over 60 ps left | top ECO stage, clean build | 547abeb |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; open slack and clocks; electrical failed only on its stale pending row (removed) | top sign-off, `--record`, clean build | 547abeb |
+| top setup and hold, every mode | 0 | setup +7.5 ps; hold -12.8 ps at FF (-10.6 ps at SS) on scan_in[3] and scan_in[27] into their first scan flops | top sign-off, clean build | 547abeb |
+| top static IR drop, MBIST workload | 2.0% | 1.40% VSS, 0.72% VDD, 364.7 mW | top sign-off, clean build | 547abeb |
+| top clock pin slew at TT | 60 ps | 114.7 ps on 8 of 6,422 pins (164.4 ps on 68 pins on the rebuilt top of 463e88f) | top sign-off, clean build | 547abeb |
+| top electrical | clean | every slew, capacitance and fanout item passes; all 64 scan ports buffered | top sign-off, clean build | 547abeb |
+| top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | pass (3 of 3 items), pass, pass, pass, pass, pass | top sign-off, clean build | 547abeb |
+| flat timing over both levels | 0, skew 100 ps | FAIL: setup -1.4 ps at SS (5 endpoints, pair_reset[0] into partition 7's rst_n), hold -14.2 ps at SS (the two scan_in ports); skew 87.2 ps at SS and 80.0 ps at FF | scripts/flat_timing.py, clean build | 547abeb |
+| SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py, clean build | 547abeb |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | pass: MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20% and 1.49% | scripts/ir_drop.py, clean build | 547abeb |
+| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), pass | own checks, clean build | 547abeb |
+| hand-off views with manifest | built | 40 files, checks pass | `make handoff` in `make signoff`, clean build | 547abeb |
+| top timing model against flat timing | within a few ps | 1.1 ps largest at any port, insertion within 0.5 ps, with the model timed from both netlists (27.4 ps on read_valid[3] with the build's own views) | correlation script on views written by flow/top_model.tcl from the final layout of the clean build | 1f3f11f (layout of 547abeb) |
 | CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 18 min 22 s | `.ci/run` | b92a75a |
-| `make signoff` from a clean clone | both levels, every own check | partition SIGNOFF PASS; the top routed to 0 violations, its ECO stage ended at setup +7.5 ps SS, hold +3.3 ps FF (flow constraints) and 67 router markers; in the final stage when this was written (top sign-off and own checks not run) | runs/clean_build.rst | 547abeb |
+| `make signoff` from a clean clone | both levels, every own check | partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary | runs/clean_build.rst | 547abeb |
 
 ## What is closed and what is open
 
@@ -99,50 +97,41 @@ the self-checking testbench with its eleven runs, coverage and both mutant
 draws answered, constraints for the four modes at both levels, scan
 stitching, the partition from synthesis through an ECO stage to its GDS,
 hand-off views and SIGNOFF PASS, the ECO stage itself at both levels, `make handoff` with its
-manifest and checks, and the integration notes (doc/integration.rst).
+manifest and checks, the top's timing model (within 1.1 ps of flat timing),
+the top's electrical, grid, power and ir checks and the own IR check at
+1.25 times both workloads, and the integration notes (doc/integration.rst).
 
 Open, each with its row in signoff/pending:
 
-- The top's four sign-off misses of the rebuilt top (runs/top_rebuild.rst).
-  Three have fixes in the flow that no top sign-off has run on yet: the
-  scan port buffers (f5b3616, 10d6a46), the ECO stage's delay cell in front
-  of each hold endpoint that repair_timing leaves (620c30c), and the M8 and
-  M9 straps between the floorplan's (94a6df2), with which sign-off's ir
-  check passes on the rebuilt top. The fourth, clock pin slew at TT, fell
-  from 68 pins (164.4 ps) to 9 (114.9 ps) with resistance-aware global
-  routes (547abeb, runs/clock_layers.rst). The nine are single far sinks on
-  leaves of 103 to 167 um. Splitting the core leaves over 90 um left one
-  pin at global route but added 15.6 ps of skew over both levels, and was
-  not kept.
-- The own IR check fails on the rebuilt top (2.89% on VSS at 1.25 times
-  MBIST) since its bumps follow the bump map; the final stage's straps
-  bring it to 1.56% on the same layout.
-- The ECO stage's incremental route on the top stops short of zero
-  markers (111 of the clock tree's non-default rule spacing on the rebuilt
-  top, 246 and 988 on the closure pass), although sign-off's routing check
-  passes on the result, and it can stop on a pin without access point
-  (DRT-1231) and start again.
-- Core skew over both levels: 84.5 ps at SS and 84.6 ps at FF on the
-  clean build's routed top (limit 100 ps, aim 85 ps), with the partition
-  clk pins within 18.1 ps of each other at SS. The clock distribution
-  redesign of the plan (balance cells that track across corners, spread
-  balance buffers) is not done, and flat timing has not judged a final
-  layout of the current flow.
-- Flat timing on the rebuilt top could not be judged (scan_in input
-  buffers without load, fixed in the scan stage); the closure top read
-  setup -13.2 ps on read_index, hold -5.7 ps, skew 132.7 ps at SS.
-- The top's clock stages keep the kit's wire RC: with the fitted values the
-  tree balance on global route parasitics diverged (runs/rc_correlation.rst).
+- The top's sign-off: hold at two scan_in ports (-12.8 ps at FF) and clock
+  pin slew at TT (114.7 ps on 8 pins) on the clean build of 547abeb
+  (runs/clean_build.rst). The ECO stage now reads the top's constraints
+  after the extraction, which reproduces sign-off's port hold, and places
+  repeaters between the leaf buffer and far sinks over 55 ps (15 repeaters
+  for 13 pins on that build's routed top, all under 55 ps on the stage's
+  estimate). No sign-off of a layout with either has finished.
+- Flat timing (FAIL on 547abeb): besides the same port hold, setup -1.4 ps
+  at SS from `pair_reset[0]` into partition 7's `rst_n`, where the
+  partition's scalar input arcs miss the slow edge at its pin, so the top's
+  repairs and sign-off read the path as met. The same cause made the read
+  ports 27 ps more hopeful in the top's sign-off than in flat timing. Skew
+  over both levels is 87.2 ps at SS and 80.0 ps at FF (limit 100 ps, aim
+  85 ps at both).
+- The ECO stage's incremental route on the top stops short of zero markers
+  (67 Metal Spacing markers of clock nets against the rails on the clean
+  build of 547abeb, which sign-off's routing and DRC checks pass), and it
+  can stop on a pin without access point (DRT-1231) and start again, which
+  made the stage take 7,847 s.
+- The clock distribution redesign of the plan (balance cells that track
+  across corners, spread balance buffers) is not done. The top's clock
+  stages keep the kit's wire RC: with the fitted values the tree balance on
+  global route parasitics diverged (runs/rc_correlation.rst).
 - Hold cells: the table of runs/hold_cells.rst places 34% of the top's hold
   cells on paths that met hold without them. Its fixes (scan chains ordered
   by clock leaf, partition input hold margins) are not in the flow.
-- A whole `make signoff` from a clean checkout: the run of 547abeb signed
-  off the partition again and routed the top and ran its ECO stage (67
-  router markers left), whose final stage, sign-off and own checks had not
-  ended when this was written
-  (runs/clean_build.rst). With a top route of 8,357 s the whole run takes
-  longer than the 5.5 hours assumed before. The release run (`make signoff
-  RELEASE=1`) is the same length.
+- A whole `make signoff` inside one session: the clean build of 547abeb
+  took longer than a session (top route 8,357 s, ECO 7,847 s) and was
+  resumed once. The release run (`make signoff RELEASE=1`) has not run.
 
 ## Building and testing
 
@@ -163,7 +152,8 @@ placed partition and on the top's synthesized netlist.
 `make signoff` rebuilds both levels from the RTL to GDS, writes the hand-off
 views, runs `signoff run --record` on the partition and then on the top, and
 runs the project's own checks of the final layouts (flow/signoff.mk), two
-jobs at a time. It takes about 5.5 hours and runs outside CI. `make signoff
+jobs at a time. It took longer than one 8-hour session on the clean build of
+547abeb and runs outside CI. `make signoff
 RELEASE=1` adds the release bars to both sign-off runs. Every check runs
 even when an earlier one fails, and the target fails when any of them does.
 
@@ -178,8 +168,8 @@ Flow stages, one script each in flow/, with databases in build/:
 The top's global route target first runs `flow/top_balance.tcl`
 (build/smb_top/4_1_balance.odb), which balances the tree again on global
 route parasitics. The ECO stage (`flow/eco.tcl`, 5_3_eco.odb) times the
-extracted routed layout at both corners, repairs what misses and reroutes
-only the changed nets; with nothing to repair it copies the routed database.
+extracted routed layout at both corners, places repeaters on the top's slow
+clock leaves, repairs what misses and reroutes only the changed nets; with nothing to repair it copies the routed database.
 The final stage (`flow/finish.tcl`) places the fillers, fills the gaps
 between the top's M8 and M9 straps, and writes the GDS, netlist and SPEF.
 
@@ -187,8 +177,11 @@ between the top's M8 and M9 straps, and writes the GDS, netlist and SPEF.
 build/handoff with a manifest (MANIFEST.tsv): both levels' GDS (the top's
 with the partitions' layout), LEF, Liberty at SS, TT and FF with each
 corner's clock insertion report, final netlists, SPEF, DEF, the SDC of each
-mode, the pin orders and the east lane order. `make correlate-model` compares
-the top's timing model with flat timing of the final layout. `make formal`
+mode, the pin orders and the east lane order. The top's Liberty views are
+timed in OpenSTA from both levels' final netlists and parasitics
+(flow/top_model.tcl), one session a corner, and its LEF and the partition's
+views come from flow/abstract.tcl. `make correlate-model` compares the top's
+timing model with flat timing of the final layout. `make formal`
 runs the SBY proofs of tests/formal.
 
 ## Repository

@@ -100,5 +100,6 @@ $(TOP_DIR)/smb_top.lef: $(TOP_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.t
 
 # The top's timing model reads both levels' netlists and parasitics, one session a corner
 $(TOP_DIR)/smb_top_%.lib: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/6_final.spef \
-                          $(call stamped,$(FLOW_DIR)/top_model.tcl) $(call stamped,$(FLOW_DIR)/timing_model.tcl) $(TOP_CONSTRAINTS)
+                          $(call stamped,$(FLOW_DIR)/top_model.tcl) $(call stamped,$(FLOW_DIR)/timing_model.tcl) \
+                          $(call stamped,$(FLOW_DIR)/cell_views.tcl) $(TOP_CONSTRAINTS)
 	$(call run_stage,smb_top,7_model_$*,SDC_FILE=$(TOP_SDC) CORNER=$* $(STA) -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/top_model.tcl)

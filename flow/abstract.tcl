@@ -6,7 +6,7 @@ if {$corner eq "ss"} {
 }
 
 # The top's timing model is written by flow/top_model.tcl from the netlists and parasitics of both levels,
-# since the partition's view holds scalar setup and hold arcs that miss the slew the top delivers to its pins
+# because the scalar setup and hold arcs of the partition's view miss the slew the top delivers to its pins.
 if {$top eq "smb_top"} {
   exit
 }

@@ -94,11 +94,11 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def $(PARTITION_DIR)/6_final.def $(ca
 	  klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$< \
 	  -rd extra_lef=$(PARTITION_VIEWS)/smb_partition.lef -rd block_def=$(PARTITION_DIR)/6_final.def -rd png_file=$@)
 
-# the block's own hand-off views
+# top hand-off views
 $(TOP_DIR)/smb_top.lef: $(TOP_DIR)/6_final.odb $(call BACKEND_SCRIPTS,abstract.tcl)
 	$(call run_stage,smb_top,7_abstract,CORNER=ss $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
 
-# The top's timing model reads both levels' netlists and parasitics, one session a corner
+# timing model from the netlists and parasitics of both levels, one session a corner
 $(TOP_DIR)/smb_top_%.lib: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/6_final.spef \
                           $(call stamped,$(FLOW_DIR)/top_model.tcl) $(call stamped,$(FLOW_DIR)/timing_model.tcl) \
                           $(call stamped,$(FLOW_DIR)/cell_views.tcl) $(TOP_CONSTRAINTS)

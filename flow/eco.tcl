@@ -53,10 +53,10 @@ foreach corner $corners {
   read_spef -corner $corner $build/5_route.spef
 }
 
-# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks from the
-# timing at hand. Read before the extraction, the top's constraints picked a register 21 ps late at FF,
-# and the hold of scan_in[3] read +10.1 ps where sign-off, on the extracted layout, read -11.3 ps. The top
-# therefore reads them here. The partition's views and sign-off rest on the order above.
+# The top reads its constraints after the extraction, because the port budgets count from the register
+# nearest the mean clock arrival, which read_sdc picks from the timing at hand. Read before the extraction,
+# the reference sat 21 ps late at FF and the hold of scan_in[3] read +10.1 ps where sign-off read -11.3 ps.
+# The partition keeps the earlier read, on which its views and sign-off rest.
 if {$top eq "smb_top"} {
   read_sdc $::env(SDC_FILE)
 }
@@ -161,11 +161,11 @@ proc estimate_again {nets} {
 
 # repeaters on slow clock leaves
 # The slow pins are far sinks of leaves that run 70 to 150 um along the strip, where the wire's RC and not
-# the leaf buffer sets the slew. Repeaters spaced evenly between the leaf buffer and the far sinks, at most
-# 60 um apart, shorten the wire that each stage drives, while their delay takes the place of the wire delay
-# they remove. Buffers beside the far sinks instead added their whole delay and moved arrival by up to 29 ps
-# (runs/top_grid_eco.rst). The repeaters work to 55 ps, since extraction of the rerouted leaves moves
-# their slew by a few picoseconds.
+# the leaf buffer sets the slew. Repeaters are spaced evenly from the leaf buffer to the far sinks, at most
+# 60 um apart, to shorten the wire each stage drives while their delay replaces the wire delay removed.
+# Buffers beside the far sinks added their whole delay and moved arrival by up to 29 ps
+# (runs/top_grid_eco.rst). The target is 55 ps because extraction of the rerouted leaves moves their slew
+# by a few picoseconds.
 set repeater_master BUFx4f_ASAP7_75t_L
 set repeater_radius [ord::microns_to_dbu 40]
 set repeater_span [ord::microns_to_dbu 60]

@@ -70,8 +70,8 @@ $(STAMP_DIR)/%.sha: FORCE
 
 FORCE:
 
-# The top reads the partition's views through stamps too, so a partition rebuilt to the same views leaves
-# the top's stages as they are
+# The top reads the partition's views through stamps as well, to avoid rerunning its stages when the
+# partition is rebuilt to the same views.
 PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/,smb_partition.lef smb_partition_ss.lib smb_partition_ff.lib)
 $(call stamped,$(PARTITION_VIEW_FILES)): $(STAMP_DIR)/%.sha: % FORCE
 	@mkdir -p $(dir $@)

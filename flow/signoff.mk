@@ -6,7 +6,7 @@ CHECKS_DIR   := build/signoff/checks
 PARTITION_FINAL := $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/6_final.spef \
                    $(PARTITION_DIR)/6_final.gds
 TOP_FINAL       := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
-# the top's sign-off reads the partition's views, and its own views build beside it
+# the top's sign-off waits for the partition's views, not for its own, which build alongside
 TOP_SIGNOFF_VIEWS := partition-abstract $(PARTITION_DIR)/6_final.png $(TOP_DIR)/6_final.png
 
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-netlist-bench check-flat-timing check-vt-share \

@@ -1,7 +1,7 @@
 # constraints without the port budgets
-# write_timing_model sets the port delays and loads aside for its own, and the arcs are timed again below from
-# zero input delays, which a delay with a reference pin would refuse. The driving cells stay, so that every arc
-# sees their slew, and their delay is taken out of the arcs below.
+# Port delays and loads are skipped because write_timing_model puts its own in their place, and the arcs are
+# timed again below from zero input delays, which a delay with a reference pin would refuse. The driving cells
+# are kept so that every arc sees their slew, and their delay is taken out of the arcs below.
 foreach command {set_input_delay set_output_delay set_load} {
   rename $command flow_$command
   proc $command {args} {}
@@ -18,9 +18,9 @@ set model $build/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $model.nominal
 
 # arcs of the nominal model
-# The model writer sets the derate aside, so its setup and hold margins miss the block's OCV, which flat
-# timing and sign-off count. They are timed again here with the derate. Delay arcs stay nominal, because
-# the level above derates them as it does any cell's.
+# Setup and hold margins are timed again with the derate, because the model writer ignores it and so misses
+# the block's OCV, which flat timing and sign-off count. Delay arcs stay nominal because the level above
+# derates them as it does any cell.
 set checks {}
 set clocked {}
 set outputs {}
@@ -46,7 +46,8 @@ sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
 # arrival at the nearest load of a port
-# The driving cell's delay lands on the port's wire. The level above adds its own driver at the pin.
+# Arrival is taken at the loads because the driving cell's delay lands on the port's wire, and the level
+# above adds its own driver at the pin.
 proc load_arrival {port rf side} {
   set offset 0.0
   if {![catch {sta::find_clock $port} clock] && $clock ne "NULL"} {
@@ -65,9 +66,9 @@ proc load_arrival {port rf side} {
   return [tcl::mathfunc::min {*}$times]
 }
 
-# Each margin is counted as the model writer counts it, data arrival less clock latency plus the check, the
-# largest over the endpoints, but from the loads of both ports. The data arrival counts from its own launch
-# edge, since an input timed from two clocks can be launched by the other clock's edge.
+# Each margin is data arrival less clock latency plus the check, the largest over the endpoints, as the
+# model writer counts it, but is counted from the loads of both ports. Data arrival counts from its own
+# launch edge because an input timed from two clocks can be launched by the other clock's edge.
 proc check_margin {port clock edge type rf} {
   set side [expr {$type eq "setup" ? "max" : "min"}]
   set other [expr {$type eq "setup" ? "min" : "max"}]
@@ -99,16 +100,16 @@ dict for {key values} $checks {
   }
 }
 
-# clock pins, from their loads, midway between early and late as the nominal arcs
+# clock pin drive at the loads, midway between early and late like the nominal arcs
 proc clock_drive {clock rf} {
   return [expr {([load_arrival $clock $rf min] + [load_arrival $clock $rf max]) / 2}]
 }
 
 # clock insertion for the level above
-# The timing model folds the block's own tree into its arcs, so the level above reads the mean register
-# arrival behind each clock pin from this file to balance its registers against these, clk on the first line.
-# Each register counts midway between early and late, and the early and late means follow. The top is timed
-# with both levels' netlists, so its figures count the partitions' registers too.
+# The model folds the block's tree into its arcs, so the level above balances its registers against the
+# mean register arrival behind each clock pin, which is written to the clock report with clk on the first
+# line. Each register counts midway between early and late, and the early and late means follow. The top's
+# figures include the partitions' registers because it is timed with the netlists of both levels.
 proc register_arrivals {clock} {
   set drive [clock_drive $clock rise]
   set arrivals {}
@@ -158,9 +159,9 @@ foreach clock $clocks {
 close $insertion
 
 # clock-to-output arcs of the hold view
-# The model writer keeps the latest arrival of each output, which the level above would also take for the
-# early side of its hold check. The FF view serves hold, so its arcs move to the earliest arrival, both
-# timed without the derate.
+# The FF view serves hold, and its arcs are moved to the earliest arrival of each output, with both
+# arrivals timed without the derate. The model writer keeps the latest, which the level above would
+# otherwise take for the early side of its hold check.
 set drives {}
 foreach clock $clocks {
   foreach rf {rise fall} {

@@ -23,7 +23,7 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(PARTITION_DIR)/6_final.spef
 }
 
-# the macros' typical-only views, derated as in the partition's own constraints
+# typical-only macro views, derated as in the partition's constraints
 set fakeram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $fakeram_cells
 set_timing_derate -late -cell_delay 1.10 $fakeram_cells

@@ -4,11 +4,11 @@ Clean builds
 Clean build of 547abeb
 ----------------------
 
-``make signoff`` ran in a fresh clone of 547abeb with an empty build folder
-(a link to a new folder under /var/cache), two jobs at a time as the target
-now runs them. Beside it ran global route and route trials of
-runs/clock_layers.rst with 4 and 6 threads, so that the top's detailed
-route shared the machine for most of its run.
+``make signoff`` was run in a fresh clone of 547abeb with an empty build
+folder (a link to a new folder under /var/cache), two jobs at a time as the
+target now runs them. The global route and route trials of
+runs/clock_layers.rst ran beside it with 4 and 6 threads, and the top's
+detailed route shared the machine for most of its run.
 
 .. list-table::
    :header-rows: 1
@@ -41,24 +41,24 @@ route shared the machine for most of its run.
      - SIGNOFF PASS
      - SIGNOFF FAIL, slack and clocks open
 
-The partition rebuilt to the same netlist as 7307bd7 and 808d3be (same
-SHA-256), its ECO stage added the same 6 hold cells (hold at FF +4.6 ps
-before, +9.8 ps after) and routed them to 0 violations, and sign-off
-passed with ``--record``::
+The partition was rebuilt to the same netlist as 7307bd7 and 808d3be (same
+SHA-256). Its ECO stage added the same 6 hold cells, which raised hold at FF
+from +4.6 ps to +9.8 ps, and routed them to 0 violations. Sign-off passed
+with ``--record``::
 
     SIGNOFF PASS smb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: ... die_area_um2=18732 ... power_mw=44.473 period_ns=1 setup_slack_ns=0.03788 hold_slack_ns=0.009765 ...
 
 The figures written to runs/signoff.csv are those already committed.
 
-The top's synthesized netlist is that of 463e88f's sign-off (same SHA-256),
-and with resistance-aware global routes its tree balanced to a skew over
-both levels of 86.2 ps at SS and 65.7 ps at FF, and 77.7 ps and 57.9 ps
-after global route, where setup read +6.1 ps at SS and hold +15.0 ps at FF
-with no overflow. The detailed route ended at 0 violations. Extracted, before
-the ECO's repairs, 9 register clock pins read over 60 ps at TT (114.9 ps
-worst) and the skew over both levels is 84.5 ps at SS and 84.6 ps at FF
-(runs/clock_layers.rst).
+The top's synthesized netlist is the one signed off at 463e88f (same
+SHA-256). With resistance-aware global routes, its clock tree was balanced
+to a skew over both levels of 86.2 ps at SS and 65.7 ps at FF. After global
+route the skew was 77.7 ps and 57.9 ps, and setup read +6.1 ps at SS and
+hold +15.0 ps at FF with no overflow. The detailed route ended at 0
+violations. On the extracted layout before the ECO's repairs, 9 register
+clock pins were over 60 ps at TT (114.9 ps worst), and the skew over both
+levels was 84.5 ps at SS and 84.6 ps at FF (runs/clock_layers.rst).
 
 The top's ECO stage (reports/eco.rpt) found one setup miss at SS and
 resized one cell. Hold at FF stayed above zero, so no hold cell was
@@ -77,16 +77,16 @@ The incremental route stopped once on a pin without an access point::
 
     [ERROR DRT-1231] Pin u_load_bus.gen_pair\[1\].skid_block\[101\]$_DFF_P_/D does not have access point
 
-and ran again with that net's wires destroyed. It ended at 67 markers, all
-Metal Spacing on M1 and M2 between clock nets and the supply rails, which
-thirty passes left unchanged. Sign-off's routing and DRC checks passed on
-the final layout.
+The stage destroyed that net's wires and ran the route again. It ended at
+67 markers, all Metal Spacing on M1 and M2 between clock nets and the
+supply rails, which thirty passes left unchanged. The routing and DRC
+checks of sign-off passed on the final layout.
 
-The session ended in the top's final stage. In the next session the same
-target was started again in the same clone and build folder; make took up
+The session ended during the top's final stage. In the next session the
+same target was started again in the same clone and build folder. Make kept
 every finished stage and ran the top's final stage again (212 s), its three
 timing views (272 to 372 s each), the own checks and both sign-offs. The
-partition's sign-off passed again. The top's::
+partition's sign-off passed again, and the top's gave::
 
     FAIL  electrical   25 of 26 items passed
             fail pending/*: nothing fails under the pending row smb_top:electrical: remove the row
@@ -97,24 +97,25 @@ partition's sign-off passed again. The top's::
             fail slew/func/TT: 114.72 ps (at most 60), u_load_bus.gen_pair[2].skid_partition$_DFF_P_/CLK; 8 of 6422 pins over
     SIGNOFF FAIL smb_top (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
-(runs/clean_build/smb_top_signoff.txt). Electrical fails only because its
-pending row no longer applies: with the scan stage's port buffers every
-slew, capacitance and fanout item passes, so the row is removed. Setup is
-met in every mode (+7.5 ps), and DRC, LVS, routing, grid, power, ir,
-macros, rtl, levels, mutants, bench and gatesim pass. The two misses left:
+The full report is runs/clean_build/smb_top_signoff.txt. Electrical fails
+only because its pending row no longer applies. With the scan stage's port
+buffers every slew, capacitance and fanout item passes, so the row is
+removed. Setup is met in every mode (+7.5 ps), and DRC, LVS, routing, grid,
+power, ir, macros, rtl, levels, mutants, bench and gatesim pass. Two misses
+are left:
 
 - Hold at two scan_in ports, in every mode and at each corner (-12.8 ps at
   FF). The port budgets count from the register nearest the mean clock
   arrival, which read_sdc picks from the timing at hand, and the ECO stage
-  read its constraints before the extraction. On the ECO's database, read
-  in that order, the reference register sat 21.4 ps later at FF and the hold
-  of ``scan_in[3]`` read +10.1 ps; with the extraction read first, -11.3 ps,
-  as in sign-off. The ECO stage now reads the top's constraints after the
-  extraction (3400656).
-- Clock pin slew at TT, the far sinks of runs/clock_layers.rst. The ECO
+  read its constraints before the extraction. Read in that order on the
+  ECO's database, the reference register sat 21.4 ps later at FF and the
+  hold of ``scan_in[3]`` read +10.1 ps. With the extraction read first it
+  read -11.3 ps, as in sign-off. The ECO stage now reads the top's
+  constraints after the extraction (3400656).
+- Clock pin slew at TT on the far sinks of runs/clock_layers.rst. The ECO
   stage now places repeaters on their leaves (ddbcffa).
 
-The own checks on the final layouts:
+The own checks gave these results on the final layouts:
 
 .. list-table::
    :header-rows: 1
@@ -138,27 +139,28 @@ The own checks on the final layouts:
    * - hand-off
      - 40 files with their manifest, checks pass
 
-Flat timing's hold misses are the same two scan_in ports. Its setup miss
-runs from the top's ``pair_reset[0]`` into partition 7's ``rst_n`` input,
-where the partition's first cells see the slow edge that its scalar input
-arcs, and so the top's repairs and sign-off, do not (as on the read ports,
-runs/handoff.rst). The figures written to runs/signoff.csv for the top are
-this run's.
+The hold misses of flat timing are at the same two scan_in ports. Its setup
+miss runs from the top's ``pair_reset[0]`` into the ``rst_n`` input of
+partition 7. There the partition's first cells see a slow edge that its
+scalar input arcs do not see, and so neither do the top's repairs and
+sign-off, as on the read ports in runs/handoff.rst. The figures written to
+runs/signoff.csv for the top are those of this run.
 
 Build of 1f3f11f from the routed top of 547abeb
 -----------------------------------------------
 
-The ECO stage's three changes (clock repeaters, constraints read after the
-extraction, and the top's model timed from both netlists) leave every stage
-before the ECO as it was. A clone was given a copy of this build's folder
-and ran ``make signoff`` at c72d56b, which stopped in the top's ECO stage on
-an error in the repeater step (the repeater's net looked up by a name that
-insert_buffer does not keep). It was moved to ddbcffa, stopped again to take
-the constraint order, and started once more at 1f3f11f. With the partition's
-views read through content stamps (c72d56b), make ran the partition's ECO
-stage again each time, to the same database byte for byte, wrote the same
-views, and left the top's stages up to the route in place. Its top ECO stage, final stage and
-sign-off were running when this was written.
+The three changes (clock repeaters, constraints read after the extraction,
+and the top's model timed from both netlists) leave every stage before the
+ECO stage as it was. ``make signoff`` was run at c72d56b in a clone holding
+a copy of this build's folder. It stopped in the top's ECO stage on an
+error in the repeater step, which looked up the repeater's net by a name
+that insert_buffer does not keep. The clone was moved to ddbcffa, stopped
+again to take the constraint order, and started once more at 1f3f11f. Make
+ran the partition's ECO stage again each time, to the same database byte
+for byte, and wrote the same views. Because the top reads those views
+through content stamps (c72d56b), its stages up to the route were left in
+place. The top's ECO stage, final stage and sign-off were still running
+when this was written.
 
 Clean build of 808d3be
 ----------------------

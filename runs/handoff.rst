@@ -244,9 +244,9 @@ class of runs/hold_cells.rst).
 Top model timed from both netlists (clean build of 547abeb)
 -----------------------------------------------------------
 
-``make correlate-model``'s script ran on the final layouts of the clean
-build of 547abeb (runs/clean_build.rst), with the views that the build wrote
-(runs/clean_build/model_correlation_abstract.txt)::
+The script of ``make correlate-model`` was run on the final layouts of the
+clean build of 547abeb (runs/clean_build.rst) with the views written by
+that build (runs/clean_build/model_correlation_abstract.txt)::
 
     read inputs    ss     setup      54.1     50.7     3.4     27.4  read_valid[3]
     dense outputs  ss     setup     310.0    300.2     9.8      9.8  dense_valid[4]
@@ -254,27 +254,32 @@ build of 547abeb (runs/clean_build.rst), with the views that the build wrote
     insertion ff: model 357.7 ps, flat 363.1 ps, difference -5.4 ps
     model correlation: FAIL (tolerance 5 ps)
 
-The read port's path, reported by both sessions at SS, shows the cause found
-before. The top gates ``read_valid[3]`` with an AND4x1 that drives the
+The path of the read port, reported by both sessions at SS, shows the cause
+found before. The top gates ``read_valid[3]`` with an AND4x1 that drives the
 partition's pin with 125.6 ps of slew. The partition's view gives that pin a
-scalar setup arc of -63.5 ps, taken at a sharp edge, so the top's model
-(written from that view) reads 81.8 ps of slack, while flat timing, with the
-partition's own cells seeing the slow edge, reads 52.5 ps. The same scalar
-arcs sit behind the outputs' setup and the insertion, which the model took
-from the partition's clock report.
+scalar setup arc of -63.5 ps, taken at a sharp edge. The top's model,
+written from that view, therefore reads 81.8 ps of slack, while flat timing
+reads 52.5 ps because the partition's cells see the slow edge. The setup of the
+outputs rests on the same scalar arcs, and so does the insertion, which the
+model took from the partition's clock report.
 
 The top's model is therefore no longer written from the partition's view.
-flow/top_model.tcl reads the final netlists of both levels with each
-partition copy's SPEF in OpenSTA, as flat timing does, and runs the model
-steps that the partition's abstract step also runs (now in
-flow/timing_model.tcl): the nominal model, every setup and hold arc timed
-again with the derate, the clock report over the registers of both levels,
-and the FF view's early output arcs. The partition's views written with the
-shared file were byte for byte those of the build. A top session took 32
-minutes for each corner, with two sessions side by side, against 8 minutes
-for the abstract step, most of it in the arcs timed again through the
-partitions. With the three views written this way from the same layout
-(runs/clean_build/model_correlation_flat_model.txt):
+flow/top_model.tcl reads the final netlists of both levels into OpenSTA with
+the SPEF of each partition instance, as flat timing does. It then runs the
+model steps that the partition's abstract step also runs, which are now in
+flow/timing_model.tcl:
+
+- the nominal model
+- every setup and hold arc timed again with the derate
+- the clock report over the registers of both levels
+- the early output arcs of the FF view
+
+The partition's views written with the shared file were identical byte for
+byte to those of the build. A top session took 32 minutes for each corner,
+with two sessions side by side, against 8 minutes for the abstract step.
+Most of that time is spent in the arcs timed again through the partitions.
+The table compares the three views, written this way from the same layout,
+with flat timing (runs/clean_build/model_correlation_flat_model.txt).
 
 .. list-table:: Model against flat timing, clean build of 547abeb (ps)
    :header-rows: 1
@@ -357,16 +362,17 @@ partitions. With the three views written this way from the same layout
      - -5.4
      - 0.4
 
-The correlation passes at its 5 ps tolerance, the largest difference at
-one port being 1.1 ps (``dense_data[496]``). The differences left come from
-the wrapper's clock, which the correlation builds from the model's clock
-report. The views were written by hand from the build's final layout with
-the committed scripts, one session a corner, and not by make; the next
-``make signoff`` writes them through the changed rules. The correlation
-covered the functional mode, setup at SS and hold at FF, as before.
+The correlation passes its 5 ps tolerance, with a largest difference of
+1.1 ps at one port (``dense_data[496]``). The remaining differences come
+from the wrapper's clock, which the correlation builds from the model's
+clock report. The views were written from the build's final layout by
+running the committed scripts by hand, one session a corner, and not
+through make. The next ``make signoff`` will write them through the changed
+rules. As before, the correlation covered the functional mode with setup at
+SS and hold at FF.
 
-The slow edge at the partition's read pins stays in the design. The top's
+The slow edge at the partition's read pins remains in the design. The top's
 sign-off times the partitions by their views, which still hold scalar arcs,
-so it reads these paths 27 ps more hopefully than flat timing does, and
-scripts/flat_timing.py remains the check of them.
+and reads these paths 27 ps more optimistically than flat timing.
+scripts/flat_timing.py therefore remains the check of these paths.
 

@@ -159,8 +159,66 @@ again to take the constraint order, and started once more at 1f3f11f. Make
 ran the partition's ECO stage again each time, to the same database byte
 for byte, and wrote the same views. Because the top reads those views
 through content stamps (c72d56b), its stages up to the route were left in
-place. The top's ECO stage, final stage and sign-off were still running
-when this was written.
+place.
+
+The top's ECO stage took 7,933 s, with one DRT-1231 restart on the same pin
+as before. With the constraints read after the extraction it found hold at
+-11.4 ps and added 48 hold cells, one setup buffer and 15 clock repeaters
+(runs/clock_layers.rst)::
+
+    stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins
+    before  ss          -2.1       -2.1     -11.4      -22.3          0         0
+    before  ff         244.2        0.0     -11.1      -11.1          0         0
+    after   ss          24.4        0.0       3.8        0.0          0         0
+    after   ff         242.6        0.0      -5.3       -5.3          0         0
+    cells added       64
+    clock repeaters   15
+    clock pins over 60.0 ps at TT: 9 before, 0 after
+    nets rerouted     126
+    router violations 81
+
+The top's sign-off on this layout was started by hand beside make's own
+checks, with its own output folder and without ``--record`` (make had
+scheduled its own checks first, and its own run had not started when this
+was written). Its results, on the committed pending rows of 1f3f11f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 547abeb
+     - 1f3f11f
+   * - slack
+     - OPEN, hold -12.8 ps at FF on scan_in[3] and scan_in[27]
+     - OPEN, hold -4.9 ps at FF on one endpoint, clear_started[2] into the
+       SI pin of u_status_snapshot.holding[405]
+   * - clocks
+     - OPEN, 8 pins over 60 ps at TT, 114.7 ps worst
+     - FAIL only on its pending row, which no longer applies: every clock
+       pin within 60 ps
+   * - electrical
+     - FAIL only on its pending row
+     - FAIL only on its pending row (removed in b8e8635)
+   * - routing, LVS, ir, grid, power, macros, bench, gatesim
+     - PASS
+     - PASS
+
+The hold miss left is the one that the ECO stage's report already shows at
+FF after the reroute. Its repair worked on the placement estimate of the
+nets it changed and left the endpoint at +3.3 ps, and the extraction after
+the reroute reads -5.3 ps.
+
+make's own checks on the final layouts: scan shift, four-state and the
+netlist bench pass (MBIST 2,628 cycles). Flat timing fails, on a skew of
+131.2 ps at SS against 100 ps (89.4 ps at FF). The latest register is
+``u_status_snapshot.holding[672]`` at 702.6 ps, behind one of the new
+repeaters, where the latest on the layout of 547abeb was 658.5 ps. The
+repeaters were chosen by slew at TT alone. The likely cause is that a
+BUFx4f stage costs more at SS, against the wire delay it removes, than at
+TT, but the arrival of each repeated sink at SS was not measured. Flat setup
+is met (+2.5 ps; why the pair_reset path of 547abeb now meets it was not
+traced), hold at SS reads +2.9 ps and at FF -4.9 ps on the sign-off endpoint
+above.
 
 Clean build of 808d3be
 ----------------------

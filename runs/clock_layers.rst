@@ -235,3 +235,61 @@ The splits widen the spread of the top's registers at SS after balancing
 skew over both levels is 15.6 ps larger. The trial's detailed route was stopped in its third pass to
 leave the memory to the clean build's ECO stage, so there is no extracted
 figure for it, and the change is not in the flow.
+
+Repeaters on the slow leaves
+----------------------------
+
+The slow pins left after the resistance-aware routes are single far sinks,
+68 to 140 um from their leaf buffer, on leaves already routed on M7 (the
+leaf of ``u_load_bus.gen_pair[2].skid_partition`` carries 149 of its 170 um
+on M7). The leaf buffer's own slew is 8 ps, so the wire sets the sink's
+slew. The ECO stage (ddbcffa) now takes every register clock pin over 55 ps
+at TT, groups it with the leaf's other sinks within 40 um, and inserts
+BUFx4f repeaters evenly between the leaf buffer and the group's centre, one
+for each 60 um of distance beyond the first. A repeater replaces the wire
+delay it cuts, where a buffer beside the sinks (runs/top_grid_eco.rst) adds
+its whole delay. The repeaters go in before the hold repair, which sees
+them on the placement estimate of the changed nets.
+
+On the routed top of 547abeb, the stage placed 15 repeaters for 13 pins
+(two chains of two, for sinks 128 and 140 um away), and on the estimate
+every repeated sink read under 55 ps. The build of 1f3f11f ran the stage on
+that routed top (runs/clean_build.rst). Extracted after its reroute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (extracted, TT)
+     - ECO of 547abeb
+     - ECO of 1f3f11f
+   * - clock pins over 60 ps before the stage
+     - 9 (114.8 ps worst)
+     - 9 (114.8 ps worst)
+   * - clock pins over 60 ps after the stage
+     - 9
+     - 0
+   * - cells added (repeaters, setup, hold)
+     - 0
+     - 64 (15, 1, 48)
+   * - nets rerouted
+     - 7
+     - 126
+   * - router markers left
+     - 67
+     - 81
+
+The 48 hold cells come from the other change of that build, the
+constraints read after the extraction. The router's markers grew by 14,
+among them 5 shorts in the strip between x = 18.7 and 22.5 um, four of
+them on clock nets (two on the net of one repeater, ``clock_repeater_7``).
+
+Sign-off's clock check passes on that layout: every register clock pin is
+within 60 ps at TT. Flat timing of its final layouts, however, reads a skew
+over both levels of 131.2 ps at SS (limit 100 ps), against 87.2 ps on
+547abeb, because ``u_status_snapshot.holding[672]``, which had 60.4 ps of
+slew and one repeater, now arrives at 702.6 ps against the 658.5 ps of the
+latest register before. The stage chooses repeaters by slew at TT only, so
+it must also bound each repeated sink's arrival at SS by the latest register
+arrival of the tree, and the repeater's cell and position by that bound.
+That is not done, and the figure stands in signoff/pending.
+

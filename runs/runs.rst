@@ -470,6 +470,16 @@ view and are estimates.
      - 67 router markers, sign-off DRC and routing pass
      - n/a
      - 5,173
+   * - build of 1f3f11f from the routed top of 547abeb, top (clean_build.rst)
+     - top
+     - ECO stage to sign-off (by hand), slack open on one endpoint
+     - +24.4
+     - 0
+     - -4.9
+     - n/a
+     - 81 router markers (5 shorts), sign-off routing and LVS pass
+     - n/a
+     - n/a
    * - trial, core leaves split at 90 um and lockup stages beside the latches (clock_layers.rst)
      - top
      - global route (detailed route stopped in its third pass)

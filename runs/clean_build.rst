@@ -179,7 +179,7 @@ as before. With the constraints read after the extraction it found hold at
 
 The top's sign-off on this layout was started by hand beside make's own
 checks, with its own output folder and without ``--record`` (make had
-scheduled its own checks first, and its own run had not started when this
+scheduled its own checks first, and its own run had not finished when this
 was written). Its results, on the committed pending rows of 1f3f11f:
 
 .. list-table::
@@ -199,11 +199,23 @@ was written). Its results, on the committed pending rows of 1f3f11f:
    * - electrical
      - FAIL only on its pending row
      - FAIL only on its pending row (removed in b8e8635)
-   * - routing, LVS, ir, grid, power, macros, bench, gatesim
+   * - record
+     - not compared (``--record``)
+     - FAIL against the runs/signoff.csv of 1f3f11f, which still held the
+       rebuilt top's figures (cell area 5,365 against 5,180.2 um2, excepted
+       endpoints 4,714 against 4,726); against the figures of 547abeb now in
+       runs/signoff.csv both lie within their bounds
+   * - DRC, routing, LVS, ir, grid, power, macros, mutants, bench, gatesim
      - PASS
      - PASS
 
-The hold miss left is the one that the ECO stage's report already shows at
+The run ended in::
+
+    SIGNOFF FAIL smb_top (not signed off): 26 passed; failed: clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+(runs/clean_build/smb_top_signoff_1f3f11f.txt). The own IR check passed
+again on this layout (1.85% summed at 1.25 times MBIST). The hold miss left
+is the one that the ECO stage's report already shows at
 FF after the reroute. Its repair worked on the placement estimate of the
 nets it changed and left the endpoint at +3.3 ps, and the extraction after
 the reroute reads -5.3 ps.

@@ -33,7 +33,7 @@ the extraction (3400656) and places repeaters on the slow clock leaves
 (1f3f11f), which brings it within 1.1 ps of flat timing at every port
 (runs/handoff.rst). A build of 1f3f11f from the routed top of 547abeb
 (runs/clean_build.rst) cleared both misses in a sign-off run by hand: every
-clock pin within 60 ps at TT, the scan_in ports met, routing and LVS
+clock pin within 60 ps at TT, the scan_in ports met, DRC, routing and LVS
 passing, and one hold miss left, 4.9 ps at FF on one scan path that the
 ECO's hold repair left on its estimate. Its repeaters cost skew, though:
 flat timing reads 131.2 ps over both levels at SS against 100 ps, one

@@ -13,14 +13,14 @@ ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 partition-cts:          $(PARTITION_DIR)/4_cts.odb
 partition-global-route: $(PARTITION_DIR)/5_1_grt.odb
 partition-route:        $(PARTITION_DIR)/5_route.odb
-partition-eco:          $(PARTITION_DIR)/5_3_eco.odb
+partition-eco:          $(PARTITION_DIR)/5_4_eco.odb
 partition-final:        $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.png
 partition-abstract:     $(PARTITION_DIR)/smb_partition.lef $(PARTITION_DIR)/smb_partition_ss.lib \
                         $(PARTITION_DIR)/smb_partition_tt.lib $(PARTITION_DIR)/smb_partition_ff.lib
 top-cts:                $(TOP_DIR)/4_cts.odb
 top-global-route:       $(TOP_DIR)/5_1_grt.odb
 top-route:              $(TOP_DIR)/5_route.odb
-top-eco:                $(TOP_DIR)/5_3_eco.odb
+top-eco:                $(TOP_DIR)/5_4_eco.odb
 top-final:              $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
 top-abstract:           $(TOP_DIR)/smb_top.lef $(TOP_DIR)/smb_top_ss.lib $(TOP_DIR)/smb_top_tt.lib $(TOP_DIR)/smb_top_ff.lib
 
@@ -39,10 +39,15 @@ $(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/5_1_grt.odb $(call BACKEND_SCRIPT
 $(PARTITION_DIR)/5_3_eco.odb: $(PARTITION_DIR)/5_route.odb $(call BACKEND_SCRIPTS,eco.tcl) $(call stamped,$(FLOW_DIR)/extract.tcl) \
                               $(PARTITION_CONSTRAINTS)
 	$(call run_stage,smb_partition,5_3_eco,\
-	  SDC_FILE=$(PARTITION_SDC) MAX_ROUTING_LAYER=M6 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
+	  SDC_FILE=$(PARTITION_SDC) MAX_ROUTING_LAYER=M6 ECO_PASS=1 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
+
+$(PARTITION_DIR)/5_4_eco.odb: $(PARTITION_DIR)/5_3_eco.odb $(call BACKEND_SCRIPTS,eco.tcl) $(call stamped,$(FLOW_DIR)/extract.tcl) \
+                              $(PARTITION_CONSTRAINTS)
+	$(call run_stage,smb_partition,5_4_eco,\
+	  SDC_FILE=$(PARTITION_SDC) MAX_ROUTING_LAYER=M6 ECO_PASS=2 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
 
 $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.gds $(PARTITION_DIR)/6_final.def $(PARTITION_DIR)/6_final.v \
-$(PARTITION_DIR)/6_final.spef &: $(PARTITION_DIR)/5_3_eco.odb $(call BACKEND_SCRIPTS,finish.tcl) \
+$(PARTITION_DIR)/6_final.spef &: $(PARTITION_DIR)/5_4_eco.odb $(call BACKEND_SCRIPTS,finish.tcl) \
                                  $(call stamped,$(FLOW_DIR)/stream_gds.py) $(PARTITION_CONSTRAINTS)
 	$(call run_stage,smb_partition,6_final,SDC_FILE=$(PARTITION_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
 
@@ -81,10 +86,15 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(call BACKEND_SCRIPTS,route.tcl)
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(call BACKEND_SCRIPTS,eco.tcl) $(call stamped,$(FLOW_DIR)/extract.tcl) \
                         $(TOP_CONSTRAINTS) $(call stamped,$(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib)
 	$(call run_stage,smb_top,5_3_eco,\
-	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
+	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 ECO_PASS=1 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb $(call BACKEND_SCRIPTS,eco.tcl) $(call stamped,$(FLOW_DIR)/extract.tcl) \
+                        $(TOP_CONSTRAINTS) $(call stamped,$(PARTITION_VIEWS)/smb_partition_ss.lib $(PARTITION_VIEWS)/smb_partition_ff.lib)
+	$(call run_stage,smb_top,5_4_eco,\
+	  SDC_FILE=$(TOP_SDC) MAX_ROUTING_LAYER=M7 ECO_PASS=2 $(ROUTE_RUN) $(FLOW_DIR)/eco.tcl)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
-$(TOP_DIR)/6_final.spef &: $(TOP_DIR)/5_3_eco.odb $(call BACKEND_SCRIPTS,finish.tcl) \
+$(TOP_DIR)/6_final.spef &: $(TOP_DIR)/5_4_eco.odb $(call BACKEND_SCRIPTS,finish.tcl) \
                            $(call stamped,$(FLOW_DIR)/stream_gds.py) $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/6_final.gds
 	$(call run_stage,smb_top,6_final,SDC_FILE=$(TOP_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
 

@@ -1,5 +1,11 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/5_route.odb
+
+# The second pass repairs what the extraction of the first pass's routing still shows.
+set pass $::env(ECO_PASS)
+set input [expr {$pass == 1 ? "5_route" : "5_3_eco"}]
+set output [expr {$pass == 1 ? "5_3_eco" : "5_4_eco"}]
+set suffix [expr {$pass == 1 ? "" : "_$pass"}]
+read_db $build/$input.odb
 # the typical corner serves the clock pin slew of the top, the one level that misses it
 set corners [expr {$top eq "smb_top" ? {ss ff tt} : {ss ff}}]
 read_timing_views $corners
@@ -42,15 +48,15 @@ proc write_timing_table {channel label summary} {
 # Extraction orders every wire again in place and drops the router's patches, after which the detailed
 # router reports broken connectivity on nets it never touched. The routed database is therefore extracted
 # in a session of its own, and this session keeps the router's wires.
-set ::env(DATABASE) $build/5_route.odb
-set ::env(SPEF) $build/5_route.spef
+set ::env(DATABASE) $build/$input.odb
+set ::env(SPEF) $build/$input.spef
 exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
 
 # Nets that the repairs add or change have no extracted parasitics, so placement estimates stand in for
 # them. The estimate runs first and the SPEF then replaces it on every routed net.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/$input.spef
 }
 
 # The top reads its constraints after the extraction, because the port budgets count from the register
@@ -86,7 +92,9 @@ proc slow_clock_pins {target} {
   return $slow
 }
 set slow_clock_before [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_limit] : {}}]
-set clock_slew_target 55.0
+# The first pass aims below the limit, because extraction of the rerouted leaves moves their slew by a few
+# picoseconds. The second pass mends only pins over the limit.
+set clock_slew_target [expr {$pass == 1 ? 55.0 : $clock_slew_limit}]
 set repeater_pins [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_target] : {}}]
 
 # what needs repair
@@ -95,24 +103,25 @@ set repeater_pins [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_target
 # the closure pass a 10 ps margin asked for 128 hold cells at 130 endpoints, whose incremental route
 # stopped at 988 markers after 30 passes, so the top keeps 3 ps.
 set hold_margin [expr {$top eq "smb_top" ? 3 : 10}]
+set hold_floor [expr {$pass == 1 ? $hold_margin : 0}]
 set setup_miss 0
 set hold_miss 0
 set electrical_miss 0
 dict for {corner figures} $before {
   lassign $figures setup_wns setup_tns hold_wns hold_tns slew capacitance
   if {$setup_wns < 0} { set setup_miss 1 }
-  if {$hold_wns < $hold_margin} { set hold_miss 1 }
+  if {$hold_wns < $hold_floor} { set hold_miss 1 }
   if {$slew + $capacitance > 0} { set electrical_miss 1 }
 }
 
-set report [open $reports/eco.rpt w]
+set report [open $reports/eco$suffix.rpt w]
 puts $report "stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins"
 write_timing_table $report before $before
 
 if {!$setup_miss && !$hold_miss && !$electrical_miss && [llength $repeater_pins] == 0} {
-  file copy -force $build/5_route.odb $build/5_3_eco.odb
-  puts $report "\nnothing to repair: setup and slew met, hold at least $hold_margin ps at both corners"
-  puts $report "5_3_eco.odb is a copy of 5_route.odb"
+  file copy -force $build/$input.odb $build/$output.odb
+  puts $report "\nnothing to repair: setup and slew met, hold at least $hold_floor ps at both corners"
+  puts $report "$output.odb is a copy of $input.odb"
   close $report
   exit
 }
@@ -154,70 +163,256 @@ proc estimate_again {nets} {
   global build corners
   estimate_parasitics -placement
   foreach corner $corners {
-    read_spef -corner $corner $build/5_route.spef
+    read_spef -corner $corner $build/$input.spef
   }
   estimate_nets [lsort -unique $nets]
 }
 
 # repeaters on slow clock leaves
 # The slow pins are far sinks of leaves that run 70 to 150 um along the strip, where the wire's RC and not
-# the leaf buffer sets the slew. Repeaters are spaced evenly from the leaf buffer to the far sinks, at most
-# 60 um apart, to shorten the wire each stage drives while their delay replaces the wire delay removed.
-# Buffers beside the far sinks added their whole delay and moved arrival by up to 29 ps
-# (runs/top_grid_eco.rst). The target is 55 ps because extraction of the rerouted leaves moves their slew
-# by a few picoseconds.
+# the leaf buffer sets the slew. A repeater in series with the leaf adds its delay to the far sinks, and in
+# front of a clock gate to the gate's whole tree. On the build of 1f3f11f one such repeater made every status
+# snapshot register 25 ps later and left a hold miss of 4.9 ps. Each far group therefore gets whichever
+# arrangement meets the slew target with the least change of clock arrival at the slow corner: a copy of the
+# leaf buffer on the leaf's own input net, at the group or halfway to it, or repeaters in series at most
+# 60 um apart. The arrivals are read on the placement estimate of the nets that the arrangement changes.
 set repeater_master BUFx4f_ASAP7_75t_L
 set repeater_radius [ord::microns_to_dbu 40]
 set repeater_span [ord::microns_to_dbu 60]
 set repeaters 0
+set repeater_names 0
 set repeater_nets {}
+set repeater_choices {}
 set repeated {}
+
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set latest 0.0
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {[dict exists $corners ss]} {
+      set latest [expr {max($latest, [dict get $corners ss] * 1e12)}]
+    }
+  }
+  return $latest
+}
+# The flat skew is the spread of all register arrivals, so a shift matters where it takes registers past
+# the window of the top's register arrivals before repair, and it is measured at the registers that each
+# watched pin clocks.
+set register_arrivals {}
+if {[llength $repeater_pins] > 0} {
+  lassign [::clock_arrival::measure clk] clock_name register_pins register_means
+  dict for {register corners} $register_pins {
+    if {![dict exists $corners ss]} continue
+    set iterm [sta::sta_to_db_pin $register]
+    dict set register_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {[dict get $corners ss] * 1e12}]
+  }
+  set window_low [tcl::mathfunc::min {*}[dict values $register_arrivals]]
+  set window_high [tcl::mathfunc::max {*}[dict values $register_arrivals]]
+  puts [format "top register arrivals at SS before repair: %.1f to %.1f ps" $window_low $window_high]
+}
+proc register_range {iterm} {
+  global register_arrivals
+  set low ""
+  set high ""
+  set queue [list $iterm]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue term]
+    set inst [$term getInst]
+    set name [$inst getName]/[[$term getMTerm] getName]
+    if {[dict exists $register_arrivals $name]} {
+      set arrival [dict get $register_arrivals $name]
+      set low [expr {$low eq "" ? $arrival : min($low, $arrival)}]
+      set high [expr {$high eq "" ? $arrival : max($high, $arrival)}]
+      continue
+    }
+    if {[dict exists $seen [$inst getName]] || ![regexp {^(BUF|ICG|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    dict set seen [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend queue $load
+        }
+      }
+    }
+  }
+  return [list $low $high]
+}
+proc arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    dict set found [get_full_name $pin] [slow_arrival $pin]
+  }
+  return $found
+}
+proc build_stages {source_net loads master points} {
+  global block repeater_names
+  set net $source_net
+  set stages {}
+  foreach point $points {
+    lassign $point x y
+    set name clock_repeater_$repeater_names
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block clock_repeater_net_$repeater_names]
+    incr repeater_names
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend stages $inst
+    set net $output
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $stages
+}
+proc remove_stages {stages loads net} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  foreach inst [lreverse $stages] {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+proc stage_nets {stages} {
+  return [lmap inst $stages {[$inst findITerm Y] getNet}]
+}
+
 foreach pin $repeater_pins {
   if {[dict exists $repeated [get_full_name $pin]]} continue
   set load [sta::sta_to_db_pin $pin]
   set net [$load getNet]
+  set driver [[$net getFirstOutput] getInst]
   lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   lassign [$load getAvgXY] found seed_x seed_y
   set seed_distance [expr {abs($seed_x - $driver_x) + abs($seed_y - $driver_y)}]
 
   # the far sinks near the slow one share its repeaters
   set group {}
+  set others {}
   set sum_x 0
   set sum_y 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {abs($x - $seed_x) + abs($y - $seed_y) > $repeater_radius || $distance < 0.6 * $seed_distance} continue
     set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {abs($x - $seed_x) + abs($y - $seed_y) > $repeater_radius || $distance < 0.6 * $seed_distance} {
+      lappend others $load_pin
+      continue
+    }
     lappend group $load_pin
     dict set repeated [get_full_name $load_pin] 1
     incr sum_x $x
     incr sum_y $y
   }
+  set group_iterms [lmap load_pin $group {sta::sta_to_db_pin $load_pin}]
   set center_x [expr {$sum_x / [llength $group]}]
   set center_y [expr {$sum_y / [llength $group]}]
   set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
   set stages [expr {max(1, int(ceil(double($distance) / $repeater_span)) - 1)}]
 
-  # from the sinks back toward the leaf buffer
-  set loads $group
-  for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set x [expr {$driver_x + ($center_x - $driver_x) * $stage / ($stages + 1)}]
-    set y [expr {$driver_y + ($center_y - $driver_y) * $stage / ($stages + 1)}]
-    insert_buffer -buffer_cell $repeater_master -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
-    incr repeaters
-    set repeater_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-    set repeater [[$repeater_net getFirstOutput] getInst]
-    estimate_nets [list $net $repeater_net]
-    lappend repeater_nets $repeater_net
-    puts [format "clock repeater %s at %.1f %.1f um for %s" [$repeater getName] [ord::dbu_to_microns $x] \
-            [ord::dbu_to_microns $y] [lmap load_pin $loads {get_full_name $load_pin}]]
-    set loads [get_pins [$repeater getName]/A]
+  # arrangements
+  set series {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lappend series [list [expr {$driver_x + ($center_x - $driver_x) * $stage / ($stages + 1)}] \
+                      [expr {$driver_y + ($center_y - $driver_y) * $stage / ($stages + 1)}]]
   }
-  lappend repeater_nets $net
+  set options [list [list series $net $repeater_master $series]]
+  set driver_input [$driver findITerm A]
+  set watched [concat $group $others]
+  set touched [list $net]
+  if {[string match BUF* [[$driver getMaster] getName]] && $driver_input ne "NULL"} {
+    set parent [$driver_input getNet]
+    set halfway [list [expr {($driver_x + $center_x) / 2}] [expr {($driver_y + $center_y) / 2}]]
+    set leaf_master [[$driver getMaster] getName]
+    lappend options [list copy $parent $leaf_master [list [list $center_x $center_y]]]
+    lappend options [list copy $parent $leaf_master [list $halfway]]
+    lappend options [list copy $parent $repeater_master [list [list $center_x $center_y]]]
+    lappend touched $parent
+    foreach iterm [$parent getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend watched [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  estimate_nets $touched
+  set before [arrivals $watched]
+  set ranges {}
+  foreach watched_pin $watched {
+    dict set ranges [get_full_name $watched_pin] [register_range [sta::sta_to_db_pin $watched_pin]]
+  }
+  set other_slews {}
+  foreach load_pin $others {
+    dict set other_slews [get_full_name $load_pin] [typical_slew $load_pin]
+  }
+
+  # each arrangement on trial
+  set results {}
+  foreach option $options {
+    lassign $option kind source master points
+    set built [build_stages $source $group_iterms $master $points]
+    estimate_nets [concat $touched [stage_nets $built]]
+    set slew 0.0
+    foreach load_pin $group {
+      set slew [expr {max($slew, [typical_slew $load_pin])}]
+    }
+    # the leaf's other sinks must not get slower than they were or than the target
+    set others_met 1
+    dict for {name other_slew} $other_slews {
+      if {[typical_slew [get_pins $name]] > max($clock_slew_target, $other_slew + 1.0)} {
+        set others_met 0
+      }
+    }
+    set shift 0.0
+    set excursion 0.0
+    dict for {name arrival} [arrivals $watched] {
+      set change [expr {$arrival - [dict get $before $name]}]
+      set shift [expr {max($shift, abs($change))}]
+      lassign [dict get $ranges $name] low high
+      if {$low ne ""} {
+        set excursion [expr {max($excursion, $high + $change - $window_high, $window_low - $low - $change)}]
+      }
+    }
+    lappend results [list $slew $shift $others_met $excursion]
+    puts [format "  trial %s %s x%d: slew %.1f ps, arrival shift %.1f ps, %.1f ps past the window, other sinks met %d" \
+            $kind $master [llength $points] $slew $shift $excursion $others_met]
+    remove_stages $built $group_iterms $net
+    estimate_nets $touched
+  }
+
+  # the least shift among those that meet the target, else the lowest slew
+  set best ""
+  foreach option $options result $results {
+    lassign $result slew shift others_met excursion
+    if {$slew <= $clock_slew_target && $others_met} {
+      set score [list 0 $excursion $shift]
+    } else {
+      set score [list 1 $slew $shift]
+    }
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1]) ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] == [lindex $best 1] && [lindex $score 2] < [lindex $best 2])} {
+      set best [list {*}$score $option $result]
+    }
+  }
+  lassign $best rank figure tie option result
+  lassign $option kind source master points
+  set built [build_stages $source $group_iterms $master $points]
+  estimate_nets [concat $touched [stage_nets $built]]
+  incr repeaters [llength $built]
+  lappend repeater_nets {*}$touched {*}[stage_nets $built]
+  lappend repeater_choices [list [get_full_name $pin] [llength $group] $kind $master [llength $points] \
+                              {*}[lrange $result 0 1] [lindex $result 3]]
+  puts [format "clock repeaters for %s (%d sinks): %s %s x%d, slew %.1f ps, arrival shift %.1f ps, %.1f ps past the window" \
+          {*}[lindex $repeater_choices end]]
 }
 
 # repair
@@ -426,7 +621,7 @@ foreach net $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route {*}$route_options -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route {*}$route_options -end_incremental -congestion_report_file $reports/eco_congestion$suffix.rpt
 
 # nets whose pins lose access
 # A new cell can take the last access point of a neighbour's pin. The router then stops on that pin
@@ -456,7 +651,7 @@ foreach net [$block getNets] {
 # net's wires are destroyed and the route runs again, which helps only while such a net is left.
 while 1 {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/5_3_eco_maze.log \
+  set failed [catch {detailed_route -output_drc $reports/eco_drc$suffix.rpt -output_maze $build/logs/${output}_maze.log \
                        -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
@@ -476,7 +671,7 @@ while 1 {
 }
 
 set violations 0
-set drc_report [open $reports/eco_drc.rpt]
+set drc_report [open $reports/eco_drc$suffix.rpt]
 foreach line [split [read $drc_report] "\n"] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr violations
@@ -485,21 +680,21 @@ foreach line [split [read $drc_report] "\n"] {
 close $drc_report
 
 # database before extraction, which drops the router's patches
-write_db $build/5_3_eco.odb
+write_db $build/$output.odb
 
 # timing of the repaired layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
+write_spef $build/$output.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/5_3_eco.spef
+  read_spef -corner $corner $build/$output.spef
 }
 set after [timing_summary]
 set slow_clock_after [expr {$top eq "smb_top" ? [slow_clock_pins $clock_slew_limit] : {}}]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew} \
-  -format full_clock_expanded > $reports/eco_setup_ss.rpt
-report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/eco_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+  -format full_clock_expanded > $reports/eco_setup_ss$suffix.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/eco_hold_ff$suffix.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical$suffix.rpt
 report_design_area
 
 write_timing_table $report after $after
@@ -507,6 +702,9 @@ puts $report ""
 puts $report "cells added       [llength $added]"
 puts $report "cells resized     [llength $resized]"
 puts $report "clock repeaters   $repeaters"
+foreach choice $repeater_choices {
+  puts $report [format "  %s, %d sinks: %s %s x%d, slew %.1f ps, arrival shift %.1f ps, %.1f ps past the window at SS on the estimate" {*}$choice]
+}
 puts $report "clock pins over $clock_slew_limit ps at TT: [llength $slow_clock_before] before, [llength $slow_clock_after] after"
 foreach pin $slow_clock_after {
   puts $report [format "  %s %.1f ps" [get_full_name $pin] [typical_slew $pin]]

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_eco.odb
 read_timing_views {ss ff}
 set_flow_rc
 set ::clock_tree_built 1

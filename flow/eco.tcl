@@ -415,6 +415,12 @@ foreach pin $repeater_pins {
           {*}[lindex $repeater_choices end]]
 }
 
+# The trials create and destroy nets through odb, after which the repairs stop on the estimator's state
+# (EST-0104), so every net is estimated again and the extraction read again.
+if {[llength $repeater_choices] > 0} {
+  estimate_again $repeater_nets
+}
+
 # repair
 set max_utilization [expr {$top eq "smb_top" ? 97 : 72}]
 if {$electrical_miss} {

@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-working concrete cases through it. Each finding below has its failing case,
-the fix now in the specification and the test or run that covers it. The
-second table holds the cases of a later review of the plan. Test names are
-the testbench runs (``+test=NAME``).
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it. Each finding below has its
+failing case, the fix now in the specification and the test or run that
+covers it. The second table holds the cases of a later review of the
+architecture. Test names are the testbench runs (``+test=NAME``).
 
 First review
 ------------

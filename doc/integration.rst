@@ -52,7 +52,7 @@ flop and the six macros, over 53% utilization less the 0.5% tap share. The
 derivation and its present figures are in the specification (Sparse weight
 memory block, Sizes). The width stops at the last placement step under the
 specification's 18,750 um2, so the partition is 216.0 um wide. The outline
-of the build in hand is the one in its LEF.
+of the current build is the one in its LEF.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +307,10 @@ model timed from both netlists):
      - 36.3
      - 0.7
 
-A positive difference is a model more hopeful than flat timing. The top
-gates the partitions' read pins with a slow edge (125.6 ps of slew on
-``read_valid[3]``), and because the model is timed from both levels'
-netlists it sees that edge as flat timing does. No port differs from flat
+A positive difference means that the model is more optimistic than flat
+timing. The top gates the partitions' read pins with a slow edge (125.6 ps
+of slew on ``read_valid[3]``), and because the model is timed from both
+levels' netlists it sees that edge as flat timing does. No port differs from flat
 timing by more than 1.1 ps, and the model's ``clk`` insertion lies within
 0.5 ps of flat timing's at SS and FF, against the correlation's 5 ps
 tolerance. The comparison covered the functional mode, setup at SS and
@@ -474,8 +474,8 @@ Estimates
 The fakeram macros have a typical-only timing view, which serves every
 corner with a 10% derate. Every slack on a path through a macro, and so
 the partition's internal setup and hold slack, rests on it and is an
-estimate. The timing model's port arcs do
-not pass through a macro, since every port is registered. The macro power
+estimate. The timing model's port arcs do not pass through a macro, since
+every port is registered. The macro power
 in every power and IR figure is the specification's figure, not a measured
 one. The kit has no layout for the fakeram macros, so both GDS files carry
 them as empty cells of their LEF names, and the chip's SRAM layout must

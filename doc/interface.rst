@@ -4,9 +4,8 @@ Interface
 The sparse weight memory block (``smb_top``) and its hardened partition
 (``smb_partition``) are specified here as they are seen at their ports and
 registers. A testbench and a reference model can be written from this manual
-alone. Figures assume
-``NUM_PARTITIONS`` = 8, written N below. Partition p is the p-th instance from
-the north.
+alone. Figures assume ``NUM_PARTITIONS`` = 8, written N below. Partition p is
+the p-th instance from the north.
 
 Clocks and timing conventions
 -----------------------------
@@ -323,8 +322,7 @@ partition before use, and outputs leave from registers.
 The load and MBIST command inputs arrive from registers in the top's west
 strip. The load inputs leave the head register of the two-entry stage
 beside each pair of partitions. The status outputs are sampled by the top. Two
-more outputs serve
-the top's MBIST sequencer:
+more outputs serve the top's MBIST sequencer:
 
 .. list-table::
    :header-rows: 1

@@ -253,7 +253,7 @@ Clock trees
 -----------
 
 Each partition builds a ``clk`` tree of BUFx12 buffers. The tree builder
-leaves the leaves near the trunk early, and each early leaf buffer gets one
+leaves the leaf buffers near the trunk early, and each early leaf buffer gets one
 or two BUFx12 stages ahead of it until all leaves lie within a few
 picoseconds of the latest one. The branch buffers above the leaves are kept
 3 um apart along the rails, because two of them on one rail segment gave a
@@ -267,10 +267,10 @@ the mean. The mean register arrival of the routed partition at each corner
 is written beside its timing views.
 
 The top's tree serves only the top's registers and lockup latches. The
-partitions' ``clk`` pins hang on a separate spine in the west strip: buffers
-at the midpoint of the column, of each half and of each pair of partitions,
-with repeaters every 60 um, so that every partition pin sees the same wire
-and the same number of stages. The top's tree is then delayed by BUFx4f
+partitions' ``clk`` pins hang on a separate spine in the west strip, with
+buffers at the midpoint of the column, of each half and of each pair of
+partitions and repeaters every 60 um, so that every partition pin sees the
+same wire and the same number of stages. The top's tree is then delayed by BUFx4f
 stages between the ``clk`` port and its root until its mean register
 arrival equals the partitions' pin arrival plus their mean insertion
 delay. Skew across both levels is the spread of the top's registers and of

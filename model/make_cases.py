@@ -24,7 +24,7 @@ def random_lanes(rng, count, fp8):
 
 
 def load_stream():
-    """Blocks for one partition: zero rules, every byte count, straddling rows and flushes."""
+    """Blocks for one partition."""
     rng = random.Random(20260)
     stream = []
 

@@ -6,8 +6,8 @@ Clean build of 547abeb
 
 ``make signoff`` was run in a fresh clone of 547abeb with an empty build
 folder (a link to a new folder under /var/cache), two jobs at a time as the
-target now runs them. The global route and route trials of
-runs/clock_layers.rst ran beside it with 4 and 6 threads, and the top's
+target now runs them. The global route and route trials of the run record
+Clock layers on the top ran beside it with 4 and 6 threads, and the top's
 detailed route shared the machine for most of its run.
 
 .. list-table::
@@ -58,7 +58,8 @@ route the skew was 77.7 ps and 57.9 ps, and setup read +6.1 ps at SS and
 hold +15.0 ps at FF with no overflow. The detailed route ended at 0
 violations. On the extracted layout before the ECO's repairs, 9 register
 clock pins were over 60 ps at TT (114.9 ps worst), and the skew over both
-levels was 84.5 ps at SS and 84.6 ps at FF (runs/clock_layers.rst).
+levels was 84.5 ps at SS and 84.6 ps at FF (run record Clock layers on the
+top).
 
 The top's ECO stage (reports/eco.rpt) found one setup miss at SS and
 resized one cell. Hold at FF stayed above zero, so no hold cell was
@@ -82,10 +83,11 @@ The stage destroyed that net's wires and ran the route again. It ended at
 supply rails, which thirty passes left unchanged. The routing and DRC
 checks of sign-off passed on the final layout.
 
-The session ended during the top's final stage. In the next session the
-same target was started again in the same clone and build folder. Make kept
+The build stopped during the top's final stage, when its session ended. In
+the next session the same target was started again in the same clone and
+build folder. Make kept
 every finished stage and ran the top's final stage again (212 s), its three
-timing views (272 to 372 s each), the own checks and both sign-offs. The
+timing views (272 to 372 s each), the project's own checks and both sign-offs. The
 partition's sign-off passed again, and the top's gave::
 
     FAIL  electrical   25 of 26 items passed
@@ -112,10 +114,11 @@ are left:
   hold of ``scan_in[3]`` read +10.1 ps. With the extraction read first it
   read -11.3 ps, as in sign-off. The ECO stage now reads the top's
   constraints after the extraction (3400656).
-- Clock pin slew at TT on the far sinks of runs/clock_layers.rst. The ECO
-  stage now places repeaters on their leaves (ddbcffa).
+- Clock pin slew at TT on the far sinks described in the run record Clock
+  layers on the top. The ECO stage now places repeaters on their leaves
+  (ddbcffa).
 
-The own checks gave these results on the final layouts:
+The project's own checks gave these results on the final layouts:
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +146,9 @@ The hold misses of flat timing are at the same two scan_in ports. Its setup
 miss runs from the top's ``pair_reset[0]`` into the ``rst_n`` input of
 partition 7. There the partition's first cells see a slow edge that its
 scalar input arcs do not see, and so neither do the top's repairs and
-sign-off, as on the read ports in runs/handoff.rst. The figures written to
-runs/signoff.csv for the top are those of this run.
+sign-off, as on the read ports in the run record Hand-off views and timing
+model correlation. The figures written to runs/signoff.csv for the top are
+those of this run.
 
 Build of 1f3f11f from the routed top of 547abeb
 -----------------------------------------------
@@ -164,7 +168,7 @@ place.
 The top's ECO stage took 7,933 s, with one DRT-1231 restart on the same pin
 as before. With the constraints read after the extraction it found hold at
 -11.4 ps and added 48 hold cells, one setup buffer and 15 clock repeaters
-(runs/clock_layers.rst)::
+(run record Clock layers on the top)::
 
     stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins
     before  ss          -2.1       -2.1     -11.4      -22.3          0         0
@@ -177,10 +181,11 @@ as before. With the constraints read after the extraction it found hold at
     nets rerouted     126
     router violations 81
 
-The top's sign-off on this layout was started by hand beside make's own
-checks, with its own output folder and without ``--record`` (make had
-scheduled its own checks first, and its own run had not finished when this
-was written). Its results, on the committed pending rows of 1f3f11f:
+The top's sign-off on this layout was run outside make, beside make's own
+checks, with a separate output folder and without ``--record``. Make had
+scheduled its own checks first, and its sign-off had not finished when this
+record was written. The results, on the committed pending rows of 1f3f11f,
+were as follows:
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +208,8 @@ was written). Its results, on the committed pending rows of 1f3f11f:
      - not compared (``--record``)
      - FAIL against the runs/signoff.csv of 1f3f11f, which still held the
        rebuilt top's figures (cell area 5,365 against 5,180.2 um2, excepted
-       endpoints 4,714 against 4,726); against the figures of 547abeb now in
-       runs/signoff.csv both lie within their bounds
+       endpoints 4,714 against 4,726). Against the figures of 547abeb now
+       in runs/signoff.csv both lie within their bounds
    * - DRC, routing, LVS, ir, grid, power, macros, mutants, bench, gatesim
      - PASS
      - PASS
@@ -213,14 +218,14 @@ The run ended in::
 
     SIGNOFF FAIL smb_top (not signed off): 26 passed; failed: clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
-(runs/clean_build/smb_top_signoff_1f3f11f.txt). The own IR check passed
-again on this layout (1.85% summed at 1.25 times MBIST). The hold miss left
-is the one that the ECO stage's report already shows at
-FF after the reroute. Its repair worked on the placement estimate of the
+(runs/clean_build/smb_top_signoff_1f3f11f.txt). The project's IR check
+passed again on this layout (1.85% summed at 1.25 times MBIST). The hold
+miss left is the one that the ECO stage's report already shows at FF after
+the reroute. Its repair worked on the placement estimate of the
 nets it changed and left the endpoint at +3.3 ps, and the extraction after
 the reroute reads -5.3 ps.
 
-make's own checks on the final layouts: scan shift, four-state and the
+Of make's own checks on the final layouts, scan shift, four-state and the
 netlist bench pass (MBIST 2,628 cycles). Flat timing fails, on a skew of
 131.2 ps at SS against 100 ps (89.4 ps at FF). The latest register is
 ``u_status_snapshot.holding[672]`` at 702.6 ps, behind one of the new
@@ -228,9 +233,9 @@ repeaters, where the latest on the layout of 547abeb was 658.5 ps. The
 repeaters were chosen by slew at TT alone. The likely cause is that a
 BUFx4f stage costs more at SS, against the wire delay it removes, than at
 TT, but the arrival of each repeated sink at SS was not measured. Flat setup
-is met (+2.5 ps; why the pair_reset path of 547abeb now meets it was not
-traced), hold at SS reads +2.9 ps and at FF -4.9 ps on the sign-off endpoint
-above.
+is met (+2.5 ps), and hold reads +2.9 ps at SS and -4.9 ps at FF on the
+sign-off endpoint above. Why the pair_reset path of 547abeb now meets setup
+was not traced.
 
 Clean build of 808d3be
 ----------------------
@@ -284,19 +289,20 @@ FF and core skew over both levels of 152.4 ps at SS and 116.3 ps at FF on
 its estimate.
 
 In the database after the tree's balance on global route parasitics
-(4_1_balance.odb), every one of the 64 scan ports has a single buffer beside
-it: 39 of the scan stage's (input buffers of scan_in, the BUFx2 of each
-scan_out) and 25 hold cells (HB4xp67) that the tree stage's hold repair put
-between a scan_in port and its input buffer. The rebuilt top of
-runs/top_rebuild.rst had none (0 of 64), which sign-off's electrical check
-failed.
+(4_1_balance.odb), each of the 64 scan ports has a single buffer beside it.
+39 of them belong to the scan stage (input buffers of scan_in, the BUFx2 of
+each scan_out), and 25 are hold cells (HB4xp67) that the tree stage's hold
+repair put between a scan_in port and its input buffer. The rebuilt top of
+the run record Top rebuilt on the signed-off partition had none (0 of 64),
+which sign-off's electrical check failed.
 
 The build was stopped in the top's detailed route (fourth pass, 1,395
-markers after the third; started 01:28, stopped 03:18), to give its cores to
-the ECO trial of runs/top_grid_eco.rst, since the rest (route, ECO stage,
-final stage, sign-off and the own checks, about three more hours) could not
-end in the time that was left. Not run therefore: the top's route, ECO, final
-stage, hand-off views, the top's sign-off, and the own checks of the final
-layouts (scan shift, four-state, netlist bench, flat timing, threshold
-share, IR drop). A whole ``make signoff`` takes about 5.5 hours with two
+markers after the third, started 01:28 and stopped 03:18), to give its cores
+to the ECO trial of the run record Top grid between the straps, clock leaf
+buffers and single-pin hold cells. The rest (route, ECO stage, final stage,
+sign-off and the project's own checks, about three more hours) could not
+end in the time that was left. The top's route, ECO, final stage, hand-off
+views and sign-off were therefore not run, nor were the project's own checks
+of the final layouts (scan shift, four-state, netlist bench, flat timing,
+threshold share, IR drop). A whole ``make signoff`` takes about 5.5 hours with two
 jobs, and the next clean run needs that much machine time in one piece.

@@ -3,8 +3,9 @@ Clock layers on the top
 
 Sign-off holds every register clock pin of the top to 60 ps of slew at TT,
 and the rebuilt top's final layout left 68 pins over (164.4 ps worst). Six
-earlier attempts changed the tree's clustering and leaf buffers
-(runs/top_rebuild.rst, runs/top_grid_eco.rst). This record follows the
+earlier attempts changed the tree's clustering and leaf buffers (run records
+Top rebuilt on the signed-off partition and Top grid between the straps,
+clock leaf buffers and single-pin hold cells). This record follows the
 slow pins into the routed wires and finds the cause in the global router's
 layer assignment.
 
@@ -111,7 +112,7 @@ flags at 91.7 and 73.5 ps).
 Routed and extracted
 --------------------
 
-The clean build of 547abeb (runs/clean_build.rst) routed the top with this
+The clean build of 547abeb (run record Clean builds) routed the top with this
 change to 0 violations. On its routed database, extracted as the ECO stage
 extracts it, before the ECO's repairs:
 
@@ -152,9 +153,9 @@ The ECO stage's detailed route has stopped six times on DRT-1231 in the
 runs of the last builds, each time on a scan flop's pin of a net that kept
 its wires, and each stop restarts the route's first pass (10 to 30
 minutes). The stops were read against the router's source
-(``FlexDRWorker::initNet_term_helper`` in the public OpenROAD source; the
-installed build was not read): a worker stops when a pin of a net in its
-box has none of its access points inside the box. Every one of the six pins
+(``FlexDRWorker::initNet_term_helper`` in the public OpenROAD source, not
+that of the installed build). A worker stops when a pin of a net in its box
+has none of its access points inside the box. Every one of the six pins
 crosses a worker boundary of the pass in which the route stopped, the
 boundaries lying every 7 global route cells (3.99 um) from the die origin,
 shifted by 2 and 5 cells in the second and third passes:
@@ -232,9 +233,9 @@ placed the lockup branch stages at the latches' mean position:
 
 The splits widen the spread of the top's registers at SS after balancing
 (527.8 to 621.1 ps against 565.5 to 651.7 ps), and after global route the
-skew over both levels is 15.6 ps larger. The trial's detailed route was stopped in its third pass to
-leave the memory to the clean build's ECO stage, so there is no extracted
-figure for it, and the change is not in the flow.
+skew over both levels is 15.6 ps larger. The trial's detailed route was
+stopped in its third pass to leave the memory to the clean build's ECO stage,
+so there is no extracted figure for it, and the change is not in the flow.
 
 Repeaters on the slow leaves
 ----------------------------
@@ -247,14 +248,14 @@ slew. The ECO stage (ddbcffa) now takes every register clock pin over 55 ps
 at TT, groups it with the leaf's other sinks within 40 um, and inserts
 BUFx4f repeaters evenly between the leaf buffer and the group's centre, one
 for each 60 um of distance beyond the first. A repeater replaces the wire
-delay it cuts, where a buffer beside the sinks (runs/top_grid_eco.rst) adds
+delay it cuts, where a buffer beside the sinks (run record Top grid between the straps, clock leaf buffers and single-pin hold cells) adds
 its whole delay. The repeaters go in before the hold repair, which sees
 them on the placement estimate of the changed nets.
 
 On the routed top of 547abeb, the stage placed 15 repeaters for 13 pins
 (two chains of two, for sinks 128 and 140 um away), and on the estimate
 every repeated sink read under 55 ps. The build of 1f3f11f ran the stage on
-that routed top (runs/clean_build.rst). Extracted after its reroute:
+that routed top (run record Clean builds). Extracted after its reroute:
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +284,8 @@ constraints read after the extraction. The router's markers grew by 14,
 among them 5 shorts in the strip between x = 18.7 and 22.5 um, four of
 them on clock nets (two on the net of one repeater, ``clock_repeater_7``).
 
-Sign-off's clock check passes on that layout: every register clock pin is
-within 60 ps at TT. Flat timing of its final layouts, however, reads a skew
+Sign-off's clock check passes on that layout, and every register clock pin
+is within 60 ps at TT. Flat timing of its final layouts, however, reads a skew
 over both levels of 131.2 ps at SS (limit 100 ps), against 87.2 ps on
 547abeb, because ``u_status_snapshot.holding[672]``, which had 60.4 ps of
 slew and one repeater, now arrives at 702.6 ps against the 658.5 ps of the

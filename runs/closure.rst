@@ -3,11 +3,12 @@ Closure pass
 
 This pass rebuilt both levels with the fixes of the closure work: the
 outline re-derived for the specification's die area, the load bus pair stage
-with a registered ready (runs/load_bus.rst), the TAP state encoding
-(runs/tap_rtl_check.rst), the corrected wire RC (runs/rc_correlation.rst),
-the top's scan enable tree, split ring leaves, spread delay stages and
-denser M8 and M9 grid, and the ECO stage after routing at both levels
-(runs/eco_stage.rst). It was run stage by stage with make in the working
+with a registered ready (run record Load bus pair stage), the TAP state
+encoding (run record TAP comparison with the RTL), the corrected wire RC
+(run record Wire RC of the global route estimate), the top's scan enable
+tree, split ring leaves, spread delay stages and denser M8 and M9 grid, and
+the ECO stage after routing at both levels (run record ECO stage on the
+routed layout). It was run stage by stage with make in the working
 checkout, not as one ``make signoff`` from a clean checkout, and the commits
 below name what each stage ran. Figures on paths through the SRAM macros
 rest on their typical-only view and are estimates.
@@ -19,8 +20,7 @@ The partition was built with ``make partition-abstract partition-final
 ROUTE_THREADS=8`` (84 minutes on a loaded machine) from the flow of 40c799e,
 with the ECO stage and the view script as later committed in b6bfbd8 and
 24bf0a4, which stood in the working tree then. It used the fitted RC at every
-stage. A first
-build at 214.3 um wide (from a clock and hold allowance of 0.156 um2 a flop,
+stage. A first build at 214.3 um wide (from a clock and hold allowance of 0.156 um2 a flop,
 taken from the 2bd0aa1 partition) read 53.78% in the floorplan check, over
 the 53.5% bound::
 
@@ -113,7 +113,8 @@ load bus pair stage with a head register and skid entry (dc5bd9d) and the TAP
 fix (6a15e6c). The die is 250.56 by 693.76 um (173,829 um2).
 
 The first clock tree run used the fitted RC for the clock too, and its
-balance on global route parasitics diverged (runs/rc_correlation.rst). The
+balance on global route parasitics diverged (run record Wire RC of the
+global route estimate). The
 clock stages were run again from the scan stage's database with the kit's
 clock RC (commit 307b365's flow), which the figures below come from.
 
@@ -136,17 +137,17 @@ clock RC (commit 307b365's flow), which the figures below come from.
    * - clock tree
      - +4.3
      - +14.8
-     - 25 ring_clk leaves split, 399 hold cells; skew over both levels on
+     - 25 ring_clk leaves split, 399 hold cells. Skew over both levels on
        the placement estimate 102.2 ps at SS, 87.2 ps at FF
    * - balance on global route parasitics
      - n/a
      - n/a
      - skew over both levels 131.7 to 123.7 ps at SS and 94.4 to 99.9 ps
-       at FF; the top's registers spread from 631.4 to 740.2 ps at SS
+       at FF. The top's registers spread from 631.4 to 740.2 ps at SS
    * - global route
      - +2.2
      - +11.8
-     - no overflow; 3 pins over the slew limit, worst 323.9 ps, on ring_clk
+     - no overflow. 3 pins over the slew limit, worst 323.9 ps, on ring_clk
        balance buffers
 
 The top's own registers lie 109 ps apart at SS on the global route
@@ -183,11 +184,11 @@ One pin was over the slew limit (327.96 ps against 320 ps). The routed top of
 2bd0aa1 read -59.4 ps of setup at SS on the load bus path that the pair
 stage's registered ready removes, and 163 pins over the slew limit behind one
 scan enable buffer. These figures come from scripts/routed_timing.tcl, run
-by hand on 5_route.odb, and not from sign-off, which times four modes with
+separately on 5_route.odb, and not from sign-off, which times four modes with
 its own extraction.
 
 The ECO stage then found 130 hold endpoints and 20 slew nets on the
-extracted routed top and inserted 128 hold cells and 5 buffers; no setup
+extracted routed top and inserted 128 hold cells and 5 buffers. No setup
 repair ran. Its detailed route of the changed nets stopped twice on pins
 without an access point, both scan enable pins of flip-flops next to new
 hold cells, which the stage's own check before the route had not flagged::
@@ -197,23 +198,24 @@ hold cells, which the stage's own check before the route had not flagged::
     [ERROR DRT-1231] Pin u_packer.spare_bytes\[179\]$_DFF_P_/SE does not have access point
 
 Each retry repeats the pin access of the whole top (about ten minutes), and
-the stage was still in its third route when this record was written. So
-the top's final layout, its sign-off and the own checks on final layouts did
-not run in this pass. Destroying the wires of every net with a pin on a cell
+the stage was still in its third route when this record was written. The
+top's final layout, its sign-off and the project's own checks on final
+layouts therefore did not run in this pass. Destroying the wires of every net with a pin on a cell
 that abuts a new cell, before the first route, is the next step for the
 stage.
 
 What was not run
 ----------------
 
-A later run finished this top without its ECO and signed it off with
-the signed-off partition (runs/top_signoff.rst), and ran the own checks on
-those layouts; the paragraph below describes this pass as it ended.
+A later run finished this top without its ECO, signed it off with the
+signed-off partition and ran the project's own checks on those layouts (run
+record Sign-off of the closure pass's top). The paragraph below describes
+this pass as it ended.
 
-Each level's sign-off ran by hand, not through ``make signoff``, and no
+Each level's sign-off was run directly, not through ``make signoff``, and no
 clean checkout was built. The top has no routed layout from this pass, so
 its sign-off, flat timing, the IR check at 1.25 times each workload, scan
 shift, four-state and netlist bench runs on final netlists, the SLVT share
-and the timing model correlation did not run on it. The partition's own
-checks other than the floorplan check need the top's final netlist and did
-not run either.
+and the timing model correlation did not run on it. The project's own
+checks of the partition, other than the floorplan check, need the top's final
+netlist and did not run either.

@@ -26,7 +26,7 @@ Cause of the earlier failure
 
 The earlier attempt extracted the routed partition in the session that
 later ran the detailed router. Extraction rewrites every net's wire in the
-database: it orders the shapes again into long paths and drops the router's
+database. It reorders the shapes into long paths and drops the router's
 patches. Written out as DEF, the routed partition holds 32,011 patch
 rectangles and 201,748 vias before extraction, and 0 patches and the same
 vias after it. The detailed router reads these reordered paths into
@@ -59,8 +59,8 @@ The earlier attempt's other failure (RSZ-0074 after a new global route of
 the routed layout) was not reproduced, since the stage never routes the
 layout globally from scratch.
 
-Traps met on the way
---------------------
+Other failures and workarounds
+------------------------------
 
 Buffer removal. On the top, the setup repair stopped at its first move::
 
@@ -93,8 +93,8 @@ frozen copy of the final script.
 Runs
 ----
 
-The stage ran in the closure pass on the partition at 216.0 um
-(runs/closure.rst), from its routed and extracted layout, with 8 threads:
+The stage ran in the closure pass on the partition at 216.0 um (run record
+Closure pass), from its routed and extracted layout, with 8 threads:
 
 .. code-block:: text
 
@@ -300,14 +300,14 @@ On the closure pass's top
 -------------------------
 
 Three runs of the stage on the closure pass's routed top are recorded in
-runs/top_signoff.rst. The detailed router stopped on DRT-1231 at the same
-pins (two scan enable pins and one scan input, none on a changed net) in
-every run, whether the repair inserted 128 cells or 22, so the stops are not
-caused by the new cells' neighbours: rerouting the 399 signal nets of the
-cells that abut new cells left the stops as they were, tripled the markers
-of the first pass, and ended at 988 markers that the router left unchanged
-for 27 passes. The stage now keeps a 3 ps hold margin at the top (c63fa09)
-and reroutes only the changed nets and those of pins that stop the router;
-with it the repair asked for 22 hold cells, and the route still ended at 246
-markers after 30 passes, most on the new nets and against the supply
-straps. The incremental route has not converged on a top.
+the run record Sign-off of the closure pass's top. The detailed router
+stopped on DRT-1231 at the same pins (two scan enable pins and one scan
+input, none on a changed net) in every run, whether the repair inserted 128
+cells or 22, so the stops are not caused by the new cells' neighbours.
+Rerouting the 399 signal nets of the cells that abut new cells left the
+stops as they were, tripled the markers of the first pass, and ended at 988
+markers that the router left unchanged for 27 passes. The stage now keeps a
+3 ps hold margin at the top (c63fa09) and reroutes only the changed nets and
+those of pins that stop the router. With that margin the repair inserted 22
+hold cells, and the route still ended at 246 markers after 30 passes, most
+on the new nets and against the supply straps. The incremental route has not converged on a top.

@@ -200,7 +200,7 @@ the data macros at x = 47.952, 76.464, 104.976 and 133.488 um, and the check
 measured 11.792 um channels on that database. The change needs the partition
 flow to be run again from the floorplan, and has not been made.
 
-The top has no plain channel: its partitions abut, and its west and east
+The top has no plain channel. Its partitions abut, and its west and east
 strips (29.376 and 5.184 um) face its pins.
 
 Results
@@ -318,9 +318,9 @@ Both are proposed as exclusions for signoff/smb_top.toml::
     text = ["dropped && dropped_count"]
     reason = "with NUM_PARTITIONS = 8 every value of the 3-bit load_partition is in range, so dropped never rises. The counter serves builds of 6 or 7 partitions"
 
-A copy of the configuration with these entries, in a scratch folder, gave 100% of
-lines (800 of 800) and branches (321 of 321), each exclusion matching its
-points (1 and 2), in 86 s.
+A copy of the configuration with these entries, in a scratch folder, gave
+100% of lines (800 of 800) and branches (321 of 321), each exclusion
+matching its points (1 and 2), in 86 s.
 
 Not checked
 -----------

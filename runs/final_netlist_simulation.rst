@@ -114,8 +114,9 @@ unannotated (TT libraries, no parasitics, clocks only).
 Runs
 ----
 
-The top had no routed database during this work, so the scripts were run on
-snapshots of the databases that existed, copied to build/netlist_sim/inputs.
+The top had no routed database at the time of these runs, so the scripts were
+run on snapshots of the databases that existed, copied to
+build/netlist_sim/inputs.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +210,8 @@ snapshots of the databases that existed, copied to build/netlist_sim/inputs.
      - cycles 700 to 2,600 and 2,300 to 4,800
      - build 857 s, runs 12 s and 15 s
 
-The figures equal those of the RTL (2,648, 8 and 32.00 in the README).
+The figures equal those of the RTL (2,648, 8 and 32.00 in Dillenburg-SMB
+sparse weight memory block, Targets and results).
 
 Failing inputs
 --------------
@@ -269,8 +271,8 @@ build/netlist_sim/bad.
 Open items
 ----------
 
-The routed top (build/smb_top/6_final.v) did not exist during this work, so
-none of the three scripts has run on the final pair. Pair C is the nearest:
+The routed top (build/smb_top/6_final.v) did not exist at the time of these
+runs, so none of the three scripts has run on the final pair. Pair C is the nearest:
 its partition is routed, but its top has no clock tree, hold buffers or
 renamed nets.
 
@@ -292,7 +294,7 @@ Final partition netlist
 -----------------------
 
 The three scripts and the threshold-flavour count also ran on the routed
-partition of the run of record (signoff_first_pass.rst) under the top's
+partition of the run of record (run record Sign-off, first pass) under the top's
 stitched placement (3_scan.v, before its clock tree), with build/partial as
 the output folder:
 

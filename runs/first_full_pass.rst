@@ -5,7 +5,7 @@ Both levels were taken from the scan-stitched placement through the clock
 tree, global and detailed routing, fill, extraction and GDS with the stage
 scripts in flow/ and the rules in flow/backend.mk. This record gives the
 runs that changed the flow on the way, and the fixes that followed. The run
-of record, from a clean checkout, is in signoff_first_pass.rst.
+of record, from a clean checkout, is in the run record Sign-off, first pass.
 
 Partition supply drop at the clock branch buffers
 -------------------------------------------------
@@ -45,8 +45,8 @@ buffers moved apart by a pass that did not converge, the partition (old
 
 The remaining hot spot is again a stacked pair next to a macro edge, where
 the spacing pass pushed one buffer into the macro and the legalizer put it
-back. The pass now searches each crowded branch buffer a free spot along
-its row, away from the macros, and holds it there as FIRM. On the same
+back. The pass now finds each crowded branch buffer a free spot along its
+row, away from the macros, and holds it there as FIRM. On the same
 placement this left 20 close pairs of 123 branch buffers, against 38 moved
 in every round before.
 
@@ -104,8 +104,8 @@ Top clock tree
 --------------
 
 The top's tree serves its own registers and lockup latches, and a spine
-of BUFx12f buffers serves the eight partition clock pins (doc/spec.rst,
-Clock trees). On the first try the spine had one buffer on each level, and
+of BUFx12f buffers serves the eight partition clock pins (Sparse weight
+memory block, Clock trees). On the first try the spine had one buffer on each level, and
 a 173 um segment took 80 ps, so repeaters now split every segment at 60 um.
 The register tree is then delayed by BUFx4f stages until its mean arrival
 meets the partition pins' arrival plus the partition's own insertion, and
@@ -135,16 +135,18 @@ mask crossing after 160 hold buffers.
      - 76.0 ps (55.4 ps at FF)
 
 These skew figures add the partition's own spread, from its clock report,
-to its pin arrival. The flat timing script (flat_timing.rst) read the same
+to its pin arrival. The flat timing script (run record Flat timing across
+the hierarchy) read the same
 database at 127.0 ps of skew at SS, with the partitions' registers 48 ps
 earlier than this estimate and 4 ps later at FF. The partition's mean
 insertion from its own session, which the top balances against, is thus
-about 40 ps larger than the flat figure. The cause is not found yet.
+about 40 ps larger than the flat figure. The cause has not been found.
 
 Top supply grid
 ---------------
 
-The IR script (ir_drop.rst) read 3.2% (VDD) and 3.6% (VSS) on the top at
+The IR script (run record Static IR drop at 1.25 times peak power) read 3.2%
+(VDD) and 3.6% (VSS) on the top at
 1.25 times the MBIST power, on the placed top with 1.6 um M8 and M9 straps
 and M7 every 10.8 um, against the top's 2.5%. The worst points lay in the
 west strip, which has only a VSS strap of M9 above it. The straps are now

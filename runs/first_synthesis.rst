@@ -13,7 +13,7 @@ commit a7e4124 for the partition and 90a734e for the top.
      - flip-flops
      - largest group
    * - partition
-     - 31,744 (flow), 23,456 (RTL author's script)
+     - 31,744 (flow), 23,456 (stand-alone RTL synthesis script)
      - 6,499
      - load FIFO, 8 entries of 304 bits: 2,432
    * - top

@@ -42,4 +42,4 @@ On stitched netlists ``scan_out`` stayed unknown, because each partition's
 chain ends on a skid-buffer flip-flop without reset. ``scan_out`` is test
 data in functional mode, as ``dense_data`` is while ``dense_valid`` is low,
 so the bench no longer samples it. The runs on stitched and final netlists
-are in final_netlist_simulation.rst.
+are in the run record Final netlist simulation.

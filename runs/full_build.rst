@@ -6,13 +6,14 @@ with an empty build folder. It rebuilt both levels from the RTL to GDS, wrote
 the hand-off views, ran ``signoff run --record`` on the partition and then on
 the top, and ran the project's checks of the final layouts
 (flow/signoff.mk). It is the first run in which the top is routed clean and
-taken through sign-off as a whole. Figures on paths through the SRAM macros rest on their
-typical-only view and are estimates.
+taken through sign-off as a whole. Figures on paths through the SRAM macros
+rest on their typical-only view and are estimates.
 
 Fixes that went into it
 -----------------------
 
-Three findings of the second pass (top_back_end.rst) were fixed first.
+Three findings of the second pass (run record Top back end, second pass)
+were fixed first.
 
 Pins beside supply straps. The detailed route of the second pass stalled at
 50 spacing markers, 40 of them where the top's wires reached partition pins
@@ -39,7 +40,8 @@ ring_clk enters its partition through a lockup latch on the ring tree
 
 MBIST fail flags. Flat timing put the OR of the 48 fail flags into
 ``mbist_pass`` 98.3 ps short. The sequencer now registers the flags before
-the compare (verification.rst lists the change after the freeze).
+the compare (the run record Verification lists the change after the
+freeze).
 
 Partition
 ---------
@@ -89,17 +91,17 @@ Stage figures of the top (flow constraints, SS setup and FF hold):
    * - global route
      - -34.6 ps
      - -7.8 ps
-     - 90 scan enable pins up to 119 ps over the 320 ps slew limit;
-       skew over both levels 83.8 ps SS, 84.6 ps FF
+     - 90 scan enable pins up to 119 ps over the 320 ps slew limit.
+       Skew over both levels 83.8 ps SS, 84.6 ps FF
    * - final, extracted
      - -59.4 ps
      - -6.4 ps
-     - 163 pins over the slew limit; 0 router violations
+     - 163 pins over the slew limit, 0 router violations
 
-``signoff run`` on the top's final layout, started by hand on the same
-build while make ran the netlist checks, ended in SIGNOFF FAIL after 3 hours
-(its DRC, over 364 windows, ended 118 minutes after the run began). Size, structure, design,
-bench, coverage, mutants, placement, grid, power, parasitics, corners,
+``signoff run`` on the top's final layout, run separately on the same build
+while make ran the netlist checks, ended in SIGNOFF FAIL after 3 hours (its
+DRC, over 364 windows, ended 118 minutes after the run began). Size,
+structure, design, bench, coverage, mutants, placement, grid, power, parasitics, corners,
 macros, LVS, DRC, routing, exceptions, constraints, SDC, levels and goals
 passed. It failed on these checks, and on ``record``, since it ran without
 ``--record``. Its check lines, without notes and without the repeats of each
@@ -114,7 +116,7 @@ runs/full_build/smb_top_signoff.txt:
    * - slack
      - setup -59.4 ps in func, capture and mbist at SS (a partition's
        ``load_ready`` into a load bus pair's clock gate enable, 4
-       endpoints); hold -6.9 ps at FF (``read_index`` ports into the
+       endpoints). Hold -6.9 ps at FF (``read_index`` ports into the
        partitions, 12 endpoints) and -4.5 ps in shift mode at SS
    * - electrical
      - 163 pins over the 320 ps slew limit at SS, worst 519.5 ps at the
@@ -138,7 +140,7 @@ runs/full_build/smb_top_signoff.txt:
        clock pins of the ring tree
 
 The crossing entry and the equivalence setting were added after the run
-(signoff/smb_top.toml): the latches' path reaches only SI pins, so the
+(signoff/smb_top.toml). The latches' path reaches only SI pins, so the
 crossing is listed as a scan path, and equivalence holds the partitions'
 scan inputs at 0 with ``scan_enable``. Both checks pass alone on this run's
 netlists with them (``--only equiv``, ``--only crossings``). The gatesim
@@ -163,7 +165,7 @@ the port's wire and the gate took 185 ps of the strip's 100 ps::
     1   22.16  177.75  105.63 1136.97 ^ read_valid[0] (in)
     1    1.25   26.10   49.74 1186.70 ^ _16150_/Y (AND5x2_ASAP7_75t_SL)
 
-Own checks on the final layouts:
+The project's own checks on the final layouts gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +184,7 @@ Own checks on the final layouts:
    * - IR drop at 1.25 times each workload (scripts/ir_drop.py)
      - fail: MBIST, the peak at 234.4 mW, gives 0.35% and 0.38% in a
        partition (pass), 3.25% on VDD and 3.13% on VSS at the top against
-       2.5%, 3.59% and 3.51% summed against 3.0%; the mixed workload gives
+       2.5%, 3.59% and 3.51% summed against 3.0%. The mixed workload gives
        4.96% on VDD at the top, worst at a clock balance buffer at the west
        die edge (1.6, 356.9 um), 12.5 um from the first M8 and M9 straps
    * - flat timing (scripts/flat_timing.py), every mode
@@ -210,13 +212,12 @@ in the clean build. Its skew estimate over both levels at global route was
 missed setup by 58.8 ps at SS, now from partition 5's ``load_ready`` into
 the packer's spare-entry clock gate, and hold by 10.7 ps at FF on the
 ``read_valid[5]`` path, probably shortened by the gate now beside its pin
-(not traced), with
-79 pins over the slew limit (worst 396.5 ps) against 163 in the clean
-build. The global route estimate was 60 ps too hopeful on setup and 19 ps
-on hold, so the repairs there did not reach these paths. Its sign-off was
+(not traced), with 79 pins over the slew limit (worst 396.5 ps) against 163
+in the clean build. The global route estimate was 60 ps too optimistic on
+setup and 19 ps on hold, so the repairs there did not reach these paths. Its sign-off was
 not run.
 
-An ECO stage was tried on the clean build's routed partition: it timed the
+An ECO stage was tried on the clean build's routed partition. It timed the
 extracted layout, repaired hold with a 10 ps margin (6 hold buffers),
 removed the wires of the 15 changed nets and ran the detailed router
 again. With a new global route of the routed layout the resizer stopped
@@ -230,12 +231,12 @@ What did not finish or was disturbed
 ------------------------------------
 
 Make ran its checks two at a time (``-j2``). Its own top sign-off (with
-``--record``) lost its bench check: a command that stopped a scratch build
+``--record``) lost its bench check. A command that stopped a scratch build
 of the bench also stopped that check's compile (``make exited with -15``),
-so the check reads ERROR, while the run started by hand on the same layout
-passed the bench. Its mutants passed (the top's draw, with the known
-survivor in the descriptor write buffer). It was stopped 4 hours 29 minutes
-after the make began, in DRC at window 63 of 364, so that the run started
-by hand could finish its own DRC in time for this record. ``make signoff`` has
-therefore no exit status for this build, and its partition sign-off and
-every own check ran to the end.
+so the check reads ERROR, while the separate run on the same layout passed
+the bench. Its mutants passed (the top's draw, with the known survivor in
+the descriptor write buffer). It was stopped 4 hours 29 minutes after the
+make began, in DRC at window 63 of 364, so that the separate run could
+finish its DRC in time for this record. ``make signoff`` therefore has no
+exit status for this build, while its partition sign-off and every one of
+the project's own checks ran to the end.

@@ -56,11 +56,11 @@ delays count from the model's ``clk`` pin plus the published insertion,
 late for ``-max`` and early for ``-min``, as flat timing counts them from a
 register near the mean arrival. Flat timing read both netlists with each
 partition copy's SPEF, as scripts/flat_timing.tcl does. Each port was
-compared at SS for setup and at FF for hold. A positive difference is a
-model more hopeful than flat timing. A flat session took 230 s at each
+compared at SS for setup and at FF for hold. A positive difference means
+that the model is more optimistic than flat timing. A flat session took 230 s at each
 corner with 4 threads, a model session under 20 s.
 
-The views that the 2bd0aa1 build wrote were hopeful by up to 104 ps on the
+The views that the 2bd0aa1 build wrote were optimistic by up to 104 ps on the
 setup of the read ports and up to 42 ps on the hold of the outputs, and
 their ``clk`` insertion was 20 to 37 ps short. Four causes were found:
 
@@ -209,7 +209,7 @@ What was not run
 ----------------
 
 ``make signoff`` was not run, so ``handoff`` as part of ``signoff-all`` ran
-only alone. The views of the new abstract step were written by hand, one
+only alone. The views of the new abstract step were written directly, one
 session a corner, and not through make, because the changed script would
 rebuild the top from its floorplan on (its floorplan reads the partition's
 LEF). The top was not built again on the new partition views, whose setup
@@ -220,8 +220,9 @@ ring and TAP ports were not compared.
 On the closure top with the signed-off partition
 ------------------------------------------------
 
-``make handoff`` and ``make correlate-model`` ran on the layouts of
-runs/top_signoff.rst (top routed in the closure pass, partition of 7307bd7),
+``make handoff`` and ``make correlate-model`` ran on the layouts of the run
+record Sign-off of the closure pass's top (top routed in the closure pass,
+partition of 7307bd7),
 with the top's views written by ``make top-abstract``, one session a corner
 (14 minutes). The hand-off wrote 40 files with its manifest and its checks
 passed. The correlation (runs/top_signoff/model_correlation.txt) still
@@ -233,19 +234,19 @@ fails::
     insertion ff: model 397.3 ps, flat 403.0 ps, difference -5.7 ps
     largest port difference 35.9 ps (read inputs setup at ss, read_index[44])
 
-The read ports keep the cause found above: flat timing has the top's
-HB4xp67 hold cell hand the partition a slow edge that the partition's
-scalar setup arcs do not see, and here the path misses setup by 13.2 ps in
-flat timing while the model and sign-off, which time the partition by its
-Liberty view, read it as met. The view script is unchanged; the fix at the
-cause is to stop repairing hold on these inputs at both levels (the input
-class of runs/hold_cells.rst).
+The read ports keep the cause found above. In flat timing the top's HB4xp67
+hold cell hands the partition a slow edge that the partition's scalar setup
+arcs do not see. Here the path misses setup by 13.2 ps in flat timing, while
+the model and sign-off, which time the partition by its Liberty view, read
+it as met. The view script is unchanged. The fix at the cause is to stop
+repairing hold on these inputs at both levels (the input class of the run
+record Hold cells of the clean build).
 
 Top model timed from both netlists (clean build of 547abeb)
 -----------------------------------------------------------
 
 The script of ``make correlate-model`` was run on the final layouts of the
-clean build of 547abeb (runs/clean_build.rst) with the views written by
+clean build of 547abeb (run record Clean builds) with the views written by
 that build (runs/clean_build/model_correlation_abstract.txt)::
 
     read inputs    ss     setup      54.1     50.7     3.4     27.4  read_valid[3]
@@ -274,8 +275,8 @@ flow/timing_model.tcl:
 - the clock report over the registers of both levels
 - the early output arcs of the FF view
 
-The partition's views written with the shared file were identical byte for
-byte to those of the build. A top session took 32 minutes for each corner,
+The partition's views written with the common model steps were identical
+byte for byte to those of the build. A top session took 32 minutes for each corner,
 with two sessions side by side, against 8 minutes for the abstract step.
 Most of that time is spent in the arcs timed again through the partitions.
 The table compares the three views, written this way from the same layout,
@@ -366,7 +367,7 @@ The correlation passes its 5 ps tolerance, with a largest difference of
 1.1 ps at one port (``dense_data[496]``). The remaining differences come
 from the wrapper's clock, which the correlation builds from the model's
 clock report. The views were written from the build's final layout by
-running the committed scripts by hand, one session a corner, and not
+running the committed scripts directly, one session a corner, and not
 through make. The next ``make signoff`` will write them through the changed
 rules. As before, the correlation covered the functional mode with setup at
 SS and hold at FF.

@@ -48,7 +48,7 @@ The script's powers are in its metrics and in the table.
 
 The windows were read from a trace of the RTL bench (reads and loads from
 cycle 665 to 1065, ``load_ready`` low for MBIST from 2250 to 4851). The
-script fails if a dump does not show its workload: in ``mbist`` every
+script fails if a dump does not show its workload. In ``mbist`` every
 partition must use its macros in at least 98% of the cycles, and in
 ``workload`` the reading and loading partitions must show macro activity.
 It also fails when fewer than 90% of the pins of a level take their

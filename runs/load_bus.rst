@@ -1,8 +1,8 @@
 Load bus pair stage
 ===================
 
-Sign-off of the routed top of the clean build of 2bd0aa1 (runs/full_build.rst)
-missed setup by 59.4 ps at SS in func, capture and mbist on four endpoints:
+Sign-off of the routed top of the clean build of 2bd0aa1 (run record Build
+from a clean checkout to sign-off) missed setup by 59.4 ps at SS in func, capture and mbist on four endpoints:
 
 .. code-block:: text
 
@@ -27,8 +27,8 @@ pins. The head is clocked through a gate enabled by a push or a valid skid
 entry, the skid entry through a gate enabled by a push, and a partition's
 ``load_ready`` selects only the head's hold multiplexer and the valid bits.
 The ready returned to the packer is the skid entry's registered valid bit.
-The ports of the top and of the partition keep their behaviour
-(doc/interface.rst, "Load flow control"). The change adds about 1,224
+The ports of the top and of the partition keep their behaviour (Interface,
+Load flow control). The change adds about 1,224
 flip-flops to the top.
 
 A first version (acb4530) was a two-entry queue whose bus data passed a
@@ -49,11 +49,11 @@ boundary, as in the original stage, and moves the fan-out to the
 budget.
 
 Both versions were reviewed against the interface before they were written
-(doc/design_review.rst, section "Load bus pair stage"). R3-1 is the longer
-scan chains, which the chain report of the rebuilt scan stage restates. R3-2
-(the ``load_pending`` reset) was a gap in the proposal's text, and the RTL
-keeps the all-ones reset. R3-3 asked for the interface and specification
-texts, which follow the change.
+(Design review, Load bus pair stage). R3-1 concerns the longer scan chains,
+which the chain report of the rebuilt scan stage restates. R3-2 (the
+``load_pending`` reset) was a gap in the proposal's text, and the RTL keeps
+the all-ones reset. R3-3 required the interface and specification texts to
+be restated, and they now follow the change.
 
 Runs
 ----
@@ -66,8 +66,8 @@ Runs
    * - ``verilator --lint-only -Wall`` on the module, both versions
      - clean
    * - ``signoff run signoff/smb_top.toml --only bench``, first version
-     - pass, 16 of 16 items, 83 s; read latency 8, 32 bytes per cycle per
+     - pass, 16 of 16 items, 83 s. Read latency 8, 32 bytes per cycle per
        partition, MBIST 2,648 cycles
    * - the same, head and skid version
-     - pass, 16 of 16 items, 113 s; read latency 8, 32 bytes per cycle per
+     - pass, 16 of 16 items, 113 s. Read latency 8, 32 bytes per cycle per
        partition, MBIST 2,648 cycles

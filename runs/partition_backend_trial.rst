@@ -22,7 +22,7 @@ the configuration that points at that folder.
    * - clock tree
      - +4.3 ps
      - +10.0 ps
-     - insertion at SS 318 to 363 ps (mean 344), 45 ps spread; macro clock
+     - insertion at SS 318 to 363 ps (mean 344), 45 ps spread. Macro clock
        pins 67 to 73 ps early at SS, 45 to 50 ps at FF
      - 140 s
    * - global route
@@ -53,8 +53,8 @@ It failed two checks:
   clock buffers near the middle of the die, fed over the 48 M6 pin shapes of
   each net. The partition grid needs denser straps, which has not been done.
 
-In the second run the power and IR checks could not run: the ``workload``
-bench run failed on the final netlist. Three of the six SRAM clock taps had
+In the second run the power and IR checks could not run, because the
+``workload`` bench run failed on the final netlist. Three of the six SRAM clock taps had
 landed on clock-gated branches of the tree, so those macros stopped whenever
 a gate was off and the reads returned all-zero blocks. The tap is now only
 placed on buffers that lead straight back to the ``clk`` port.
@@ -74,13 +74,13 @@ with the final scripts (the picture above):
      - +8.1 ps
      - +10.1 ps
      - insertion at SS 338 to 373 ps (mean 351), 34.6 ps spread over 2,766
-       flip-flops; SRAM clocks 48.6 to 75.9 ps early at SS; 1,448 hold
+       flip-flops. SRAM clocks 48.6 to 75.9 ps early at SS, 1,448 hold
        buffers
      - 143 s
    * - global route
      - +14.2 ps
      - +10.0 ps
-     - no overflow; M6 over the macro band 23 to 45% of tracks
+     - no overflow, M6 over the macro band 23 to 45% of tracks
      - 123 s
    * - detailed route (8 threads)
      -
@@ -101,5 +101,6 @@ clustered branch buffers of the clock tree) and max slew on 4 pins (worst
 for flat timing, and one SRAM clock ended 1.4 ps outside its 50 to 95 ps
 window.
 
-Not done in this trial: the stitched scan database as the clock tree's
-input, the top's back end, flat timing, and IR at 1.25 times peak power.
+This trial did not take the stitched scan database as the clock tree's
+input, and the top's back end, flat timing and IR at 1.25 times peak power
+were not run.

@@ -1,8 +1,8 @@
 Partition grid
 ==============
 
-The partition of the closure pass (runs/closure.rst) failed sign-off on its
-static drop alone::
+The partition of the closure pass (run record Closure pass) failed sign-off
+on its static drop alone::
 
     fail drop/VSS: 0.47386 % (at most 0.4), 3.32 mV at clkbuf_3_1_0_clk_regs (77.706, 60.75)
 
@@ -16,8 +16,8 @@ data channel 0: the clock buffer clkbuf_3_1_0_clk_regs (BUFx12f, 77.22 to
 78.19 um), a neighbour and the row's end cap at 78.25 um. The next worst,
 clk_balance_127 and clk_balance_128 (2.73 mV), stand at the west end of the
 same channel's rows. A read of the final database (VSS shapes between x =
-68 and 82 um) showed why: the channel's rows run from 70.58 to 78.30 um,
-the M5 straps repeated every 2.7 um, and two of the five VSS straps over the
+68 and 82 um) showed the cause. The channel's rows run from 70.58 to
+78.30 um, the M5 straps repeated every 2.7 um, and two of the five VSS straps over the
 channel (70.5 and 78.6 um) fell in the macro halos beyond the row ends,
 where no M2 rail meets them. They had no via down to the rails::
 
@@ -39,7 +39,7 @@ ninth to a twelfth of it and every offset on a 2 nm step it takes the one
 whose farthest row end (channel edges, zone edges, die edges) lies nearest
 to a strap pair that the row meets. For the 28.512 um macro pitch that is
 2.851 um at an offset of 0.582 um, with every row end within 1.59 um of a
-pair (``reports/floorplan.rpt``); the worst pitch of the four tried left
+pair (``reports/floorplan.rpt``). The worst pitch of the four tried left
 2.47 um. The pitch is larger than the 2.7 um before, so M5 keeps slightly
 more of its tracks for signals.
 
@@ -128,8 +128,8 @@ With the row removed, the second run (``-j 6``, 21 minutes) gave
      - 29 of 30, control 20 of 20
 
 The abstract of this partition differs from the closure pass's only in its
-obstructions, whose south edge moved from y = 0.053 to 0.047 um: a wire of
-the pin at x = 2.3 um on M5 now reaches 6 nm lower. Its pins are unchanged,
+obstructions, whose south edge moved from y = 0.053 to 0.047 um, because a
+wire of the pin at x = 2.3 um on M5 now reaches 6 nm lower. Its pins are unchanged,
 so the closure pass's routed top is finished with this partition without a
 new route, and the top's sign-off judges the merged layout.
 

@@ -3,12 +3,12 @@ Wire RC of the global route estimate
 
 Both levels repair setup, hold and slew at global route on
 ``estimate_parasitics -global_routing``, with the wire RC that
-``set_flow_rc`` sets: the kit's correlation values (``setRC.tcl``) and the
-clock wire of M5. On the routed top of 7f8cfaa that estimate was 60 ps too
-hopeful on setup and 19 ps on hold (Build from a clean checkout to sign-off,
-Later fixes). Here the
-estimate is compared with the extracted layout of the clean build of 2bd0aa1
-at both levels, and ``set_flow_rc`` is corrected from the comparison.
+``set_flow_rc`` sets, which are the kit's correlation values (``setRC.tcl``)
+and the clock wire of M5. On the routed top of 7f8cfaa that estimate was
+60 ps too optimistic on setup and 19 ps on hold (run record Build from a
+clean checkout to sign-off, Later fixes). Here the estimate is compared with
+the extracted layout of the clean build of 2bd0aa1 at both levels, and
+``set_flow_rc`` is corrected from the comparison.
 
 Method
 ------
@@ -40,9 +40,8 @@ endpoint the slack, the data path delay, the wire delay (driver pin to load
 pin) and the launch and capture clock latency are compared. For a path from
 an input port the launch figure is the port's arrival, which carries the
 clock latency of the register that ``at_mean_arrival`` takes as reference
-pin. Net
-R is the sum of the net's resistors and net C its total capacitance,
-coupling included, both read from the two SPEF files.
+pin. Net R is the sum of the net's resistors and net C its total
+capacitance, coupling included, both read from the two SPEF files.
 
 The commands were:
 
@@ -166,8 +165,9 @@ the nets that have 80% of their global route on that layer.
 The routed signal wire is 0.87 (partition) and 0.92 (top) of the global
 route's length, so on most layers the estimate carries more C and R than
 extraction. The top's M5 and M7 nets read 13% and 42% more C than the
-estimate, although their routed length is within 3% of the global route. The clock nets are overestimated most (partition C 0.75,
-routed length 0.76 of the global route).
+estimate, although their routed length is within 3% of the global route.
+The clock nets are overestimated most (partition C 0.75, routed length 0.76
+of the global route).
 
 The placement estimate, which ``set_wire_rc`` sets, gives the clock wire RC
 only to the tree's trunk nets, because OpenROAD treats a net that reaches a
@@ -209,7 +209,7 @@ Correction
 The C and R of each layer were fitted by least squares over the signal nets,
 the extracted value of a net being the sum of its estimated share on each
 layer times that layer's factor. Fitted that way alone (the ratio fit
-below), the partition's estimate lost wire delay on its critical paths: the
+below), the partition's estimate lost wire delay on its critical paths. The
 extracted wire delay on the 300 worst setup paths rose from 1.16 to 1.31
 times the estimate, because the net's summed R hides the long branch to a
 far sink. The R of every layer was therefore raised by that ratio, 1.31 on
@@ -274,7 +274,8 @@ sets these values for the level it runs on.
 Slack error
 -----------
 
-Estimate minus extracted, in ps, so a positive figure is a hopeful estimate.
+Estimate minus extracted, in ps, so a positive figure is an optimistic
+estimate.
 The WNS rows compare each run's own worst endpoint, the other rows the 300
 worst endpoints of the extracted layout.
 
@@ -338,8 +339,8 @@ worst endpoints of the extracted layout.
      - +1.1, -12.9 to +37.8
 
 The top's worst setup endpoint (load bus pair 3's clock gate, -59.4 ps
-extracted) reads +11.2 ps in the estimate before and -25.6 ps corrected. Its data path is
-still 25.8 ps short in the estimate, and its launch and capture latency
+extracted) reads +11.2 ps in the estimate before and -25.6 ps corrected.
+Its data path is still 25.8 ps short in the estimate, and its launch and capture latency
 moved by +19.8 and +34.3 ps. The top's worst hold endpoint
 (``gen_partition[4]`` ``read_index[7]``, -6.4 ps) reads +17.9 ps in the
 estimate corrected against +15.8 ps before, because its port arrival follows
@@ -375,8 +376,8 @@ later than extraction, and the correction made this worse at the top:
 
 The clock nets share the layer values with the signal nets in the global
 route estimate (in a trial, ``set_wire_rc -clock`` left a clock net's
-estimated wire C unchanged there), and their C ratio (0.66 on the top's M5 clock
-nets after the change) pulls the other way from the signal nets of the same
+estimated wire C unchanged there), and their C ratio (0.66 on the top's M5
+clock nets after the change) pulls the other way from the signal nets of the same
 layer. The latency mostly cancels between launch and capture, but not on
 paths from the top's ports, whose arrival follows one register's latency,
 nor between the partition's clk pin and the top's own tree.
@@ -388,10 +389,10 @@ values, so it now sources the kit's values directly.
 Use in the flow
 ---------------
 
-The partition of the closure pass (runs/closure.rst) was built with the
-fitted values at every stage. On the top, the tree balance on global route
-parasitics with the fitted layers diverged: the clk leaves stayed 162 to
-145 ps apart over four rounds of leaf balancing, which added 2,080 stages,
+The partition of the closure pass (run record Closure pass) was built with
+the fitted values at every stage. On the top, the tree balance on global
+route parasitics with the fitted layers diverged. The clk leaves stayed 162
+to 145 ps apart over four rounds of leaf balancing, which added 2,080 stages,
 and the registers then lay 138 ps later than the partitions' with no delay
 stage left to take out::
 

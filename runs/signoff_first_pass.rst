@@ -59,9 +59,8 @@ The drop is now spread over the grid. The worst points are a leaf balancing
 stage (VDD) and a branch buffer (VSS), both single buffers, where the stacked
 pairs of earlier runs read 4.2 to 7.9 mV.
 
-The partition's own checks on the same database: the floorplan check at
-stage ``final`` passed with 51.81% utilization and plain channels of
-11.792 um at most. The macro clock advance from the clock tree stage was 56
+On the same database, the floorplan check at stage ``final`` passed with
+51.81% utilization and plain channels of 11.792 um at most. The macro clock advance from the clock tree stage was 56
 to 79 ps for the data macros and 46 to 47 ps for the two descriptor macros,
 3 to 4 ps short of the 50 ps end of the window, at SS.
 
@@ -93,7 +92,7 @@ With the buffer budget raised (880d8cb) the stage completed:
    * - clock tree
      - -39.6 ps (TNS -50.2)
      - +14.4 ps
-     - 6,444 hold buffers; top registers 527.5 to 589.3 ps at SS (mean
+     - 6,444 hold buffers. Top registers 527.5 to 589.3 ps at SS (mean
        544.6), skew over both levels estimated at 77.0 ps (SS) and 67.5 ps
        (FF)
      - 348 s
@@ -124,8 +123,8 @@ therefore not completed.
 
 .. image:: first_full_pass/smb_top_place.png
 
-The placed top (before its clock tree) shows where the routing time goes:
-the packer and the load input sit in the middle of the 29.4 um west strip
+The placed top (before its clock tree) shows where the routing time goes.
+The packer and the load input sit in the middle of the 29.4 um west strip
 beside the load pins, and fill its whole width over about 200 um of height,
 next to the partitions' west pins on M6. The trial route on older views
 reached 12,068 violations after its first pass. The west input hold buffers

@@ -140,7 +140,7 @@ netlist also shows the 66 TAP registers.
      - pass, 2,000 cycles, ``tdo`` known in all 95 samples, 264 s
    * - ``signoff run signoff/smb_top.toml --only bench``
      -
-     - pass, 16 of 16 items, 90 s; latency 8, 32 bytes per cycle per
+     - pass, 16 of 16 items, 90 s. Latency 8, 32 bytes per cycle per
        partition, MBIST 2,648 cycles
    * - ``signoff run signoff/smb_top.toml --only design``
      -

@@ -1,8 +1,8 @@
 Top back end, second pass
 =========================
 
-The first pass took the top through its clock tree and global route
-(signoff_first_pass.rst). Its detailed route was run again to the end of
+The first pass took the top through its clock tree and global route (run
+record Sign-off, first pass). Its detailed route was run again to the end of
 its seventh pass in the same clean clone, with 8 threads, and stopped
 there:
 
@@ -74,10 +74,10 @@ database, each through its clock tree stage:
    * - beside the partition's pin
      - register tree
      - leaf spread 202 ps before balancing, 546 balancing stages in one
-       round; abandoned
+       round, abandoned
    * - beside the last flop, repeaters to the pin
      - register tree
-     - -15.5 ps; setup repair removed two of the three repeaters
+     - -15.5 ps, setup repair removed two of the three repeaters
    * - beside the partition's pin, repeaters from the last flop
      - a branch of the partition's spine net with delay stages
      - +11.7 ps on the flop-to-latch paths, all paths met (+3.5 ps)
@@ -121,7 +121,7 @@ to 110.2 ps at SS. The spine itself is not balanced again there, and global
 route puts the partitions' clk pins 40 ps apart (330.1 ps for partition 0
 against 370.7 ps for partition 7), which is most of what is left. A trial
 that put delay stages ahead of the spine buffer of each early pair of
-partitions did not converge: every round moved all eight pins 15 to 20 ps
+partitions did not converge. Every round moved all eight pins 15 to 20 ps
 later, and their spread went from 20.9 ps to 16.6, 18.7 and 22.2 ps over
 four rounds. It is not in the flow.
 
@@ -160,10 +160,10 @@ Second pass
 The top was built again from a clean clone of commit d15094d with ``make
 top-route`` and then ``make top-final top-abstract``. The partition's
 databases, views and sign-off run were copied from the first pass's clean
-clone (built at 33bcc80) and held with ``make -o``. The partition's scripts
-changed since then only in the top's branches: its clock tree stage, run
-again at d15094d on the same scan database, gave a database identical to
-the byte. A first try stopped in the clock tree stage, where a spread clock
+clone (built at 33bcc80) and held with ``make -o``. Since then the
+partition's scripts changed only in the top's branches. Its clock tree
+stage, run again at d15094d on the same scan database, gave a database
+identical to the byte. A first try stopped in the clock tree stage, where a spread clock
 buffer of the tck tree had landed on a tap cell (DPL-0033), and a trial of
 the global route stage stopped in repair_design at a do-not-touch scan
 repeater (RSZ-3006). Both are fixed in d15094d.
@@ -179,8 +179,8 @@ repeater (RSZ-3006). Both are fixed in d15094d.
    * - clock tree
      - +2.9 ps
      - -68.3 ps, -49.1 ps
-     - hold repair left the scan_enable port's direct SE loads (RSZ-0064);
-       skew over both levels estimated at 54.7 ps (SS) and 63.1 ps (FF)
+     - hold repair left the scan_enable port's direct SE loads (RSZ-0064).
+       Skew over both levels estimated at 54.7 ps (SS) and 63.1 ps (FF)
      - 461 s
    * - tree balanced on global route parasitics
      - n/a
@@ -190,15 +190,15 @@ repeater (RSZ-3006). Both are fixed in d15094d.
    * - global route
      - +0.7 ps
      - +15.3 ps, +8.3 ps
-     - no overflow; 25,548 cells (3,843 of them hold cells) against 28,922
-       in the first pass; skew over both levels estimated at 88.3 ps (SS)
+     - no overflow. 25,548 cells (3,843 of them hold cells) against 28,922
+       in the first pass. Skew over both levels estimated at 88.3 ps (SS)
        and 101.2 ps (FF), the partitions' clk pins 334.5 to 365.1 ps at SS
      - 633 s
 
 .. image:: top_back_end/smb_top_grt.png
 
 The picture shows the second pass after global route (cells only, drawn
-from its DEF with flow/layout_image.py): the logic still gathers in the
+from its DEF with flow/layout_image.py). The logic still gathers in the
 middle of the west strip beside the load pins, and the strip's northern and
 southern ends hold little beyond the scan repeaters and the entry latches
 beside the partitions.
@@ -271,15 +271,15 @@ Three things stand out:
   cells with 134 and 237 ps of slew, against the 1.0 ns bound between clk
   and ring_clk. They are scan paths timed in functional mode, as the
   partitions' scan inputs were. The top's own timing shows them too once it
-  reads the functional mode's constraints: ``report_checks -from
+  reads the functional mode's constraints, and ``report_checks -from
   scan_in[0]`` on the global route database with constraints/smb_top/func.sdc
   gave -393.3 ps. The global route stage's report, timed with the flow's
-  own constraints, did not list them, and why was not looked into.
+  own constraints, did not list them, and the reason was not investigated.
 - Across the boundary, a partition's MBIST fail flag into the top's
   ``mbist_pass`` register misses by 98 ps, and a partition's ``load_ready``
   into the packer's clock gates by 53 ps. The top's own global route,
   which sees the partition through its timing model, gave +6.1 ps on the
   second.
 
-Neither the SRAM windows nor the descriptor macros moved: their advance is
+Neither the SRAM windows nor the descriptor macros moved. Their advance is
 36.4 and 49.6 ps at SS in every partition.

@@ -1,12 +1,13 @@
 Top grid between the straps, clock leaf buffers and single-pin hold cells
 =========================================================================
 
-The rebuilt top of runs/top_rebuild.rst signed off OPEN on four bars. This
-record covers the three that the layout itself can mend after routing: the
-static drop on VSS at the partitions' centres, the clock pin slew of sparse
-leaves, and the last hold miss on read_valid[5]. The fourth, the scan_out
-port buffers, needs the scan stage of f5b3616 and 10d6a46 and is covered by
-the clean build (runs/clean_build.rst).
+The rebuilt top (run record Top rebuilt on the signed-off partition) signed
+off OPEN on four items. This record covers the three that can be fixed in
+the layout after routing: the static drop on VSS at the partitions' centres,
+the clock pin slew of sparse leaves, and the last hold miss on
+read_valid[5]. The fourth, the scan_out port buffers, needs the scan stage
+of f5b3616 and 10d6a46 and is covered by the clean build (run record Clean
+builds).
 
 Drop at the partitions' centres
 -------------------------------
@@ -85,8 +86,8 @@ rebuilt top with those straps added:
      - 1.39%
      - 0.78%
 
-The own check on the same two layouts, after its bump model was corrected
-(below), at 1.25 times each workload:
+The project's IR check on the same two layouts, after its bump model was
+corrected (below), at 1.25 times each workload:
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +117,9 @@ Sign-off on the final stage with the straps
 -------------------------------------------
 
 The final stage of 94a6df2 ran on the rebuilt top's ECO database (the
-layout that signed off OPEN in runs/top_rebuild.rst): 137 straps on M8, 49
-on M9, 13,882 via arrays, GDS written with 129 cells. Sign-off's grid, power
+layout that signed off OPEN in the run record Top rebuilt on the signed-off partition). It
+placed 137 straps on M8, 49 on M9 and 13,882 via arrays, and wrote the GDS
+with 129 cells. Sign-off's grid, power
 and ir checks on it (``signoff run signoff/smb_top.toml --only
 grid,power,ir``)::
 
@@ -134,13 +136,14 @@ Its DRC (``--only drc``, 38 minutes with 14 jobs) passes as well::
 
 Of the markers that are not judged, V7.M8.AUX.2 (a V7 cut as wide as its M8
 across the strap) rose from 142,617 to 324,142 with the new V7 arrays,
-which follow the grid's own via rule. The own IR check on this layout
-gives the figures of the table above (runs/top_grid_eco/own_ir_final_stage.txt,
-IR DROP PASS). Timing, electrical, LVS and the rest of sign-off were not
-run on it; the straps carry no signals and change no cell.
+which follow the grid's own via rule. The project's IR check on this layout
+gives the figures of the table above
+(runs/top_grid_eco/own_ir_final_stage.txt, IR DROP PASS). Timing,
+electrical, LVS and the rest of sign-off were not run on it, since the
+straps carry no signals and change no cell.
 
-Own IR check and the bumps
---------------------------
+Project IR check and the bumps
+------------------------------
 
 ``scripts/ir_drop.tcl`` put a bump at every crossing of a net's M8 and M9
 straps. Since the unbumped straps of 7b9ef10 that meant nine times the
@@ -155,19 +158,19 @@ Clock pin slew on sparse leaves
 
 Sign-off read 164.4 ps at TT on 68 register clock pins of the rebuilt top
 against 60 ps. Measured in the ECO stage on the extracted route, 80 clock
-pins read over 60 ps at TT, on 34 leaves: the worst,
+pins read over 60 ps at TT, on 34 leaves. The worst,
 ``clknet_leaf_28_clk_regs``, is a BUFx12 at y = 278 um that drives ten MBIST
 fail registers 20 to 28 um south of it and three sinks 60 to 90 um north
 (read steering's clear flag 4, load bus skid flag 2 and the MBIST start
 synchronizer's reset stage), which read 152 to 164 ps. The slew there is
-the wire's: the same pins read 171 ps at SS.
+set by the wire, and the same pins read 171 ps at SS.
 
-A fourth repair, after the tree trials of runs/top_rebuild.rst, was tried in
-the ECO stage on the routed database (commit 5352028): each slow leaf got a
-buffer that drives its far sinks. Three placements were run to the hold
+A fourth repair, after the tree trials of the run record Top rebuilt on the signed-off partition,
+was tried in the ECO stage on the routed database (commit 5352028). Each
+slow leaf got a buffer that drives its far sinks. Three placements were run to the hold
 repair (excerpt in runs/top_grid_eco/leaf_buffer_trial.txt). A copy of the
 leaf buffer fed from the parent net, tried first, took the far sinks' wire
-delay away and left 127 endpoints under 0 ps of hold (FF TNS -675 ps); its
+delay away and left 127 endpoints under 0 ps of hold (FF TNS -675 ps). Its
 sizes had been chosen on timing read before the new nets had estimates, so
 its arrival figures are not given. The other two:
 
@@ -189,15 +192,15 @@ picoseconds against their old arrival, so any change of that size moves
 scan hold. With the last placement, hold repair needed 35 cells at 159
 endpoints, and the incremental route read 456 markers in the first 30% of
 its first pass, four times the 114 of the same stage without the leaf
-buffers (below), against 32 for the ECO of runs/top_rebuild.rst.
+buffers (below), against 32 for the ECO of the run record Top rebuilt on the signed-off partition.
 It then stopped on a scan enable pin without an access point (DRT-1231)
-and started again; the router's count after a restart also holds the
+and started again. The router's count after a restart also holds the
 markers of the stopped start, so its 912 and 1,209 are no measure of the
 second start alone. The run was stopped there, and the leaf buffers were
-taken out of the stage. The clock pin slew stays open. The cause is the tree builder's
-clustering, which puts sinks 60 to 140 um apart on one leaf; a fix belongs
-in the clock tree stage, where the balance and the scan order are built
-around it.
+taken out of the stage. The clock pin slew stays open. The cause is the
+tree builder's clustering, which puts sinks 60 to 140 um apart on one leaf.
+A fix belongs in the clock tree stage, where the balance and the scan order
+are built around it.
 
 Hold at read_valid[5]
 ---------------------
@@ -213,20 +216,20 @@ setup met. In a session on the rebuilt top's final layout with sign-off's
 parasitics, an HB1xp67 in front of that pin gave it hold +23.0 ps and
 setup +51.4 ps (from -3.5 and +117.1 ps).
 
-Three faults of the stage showed on the way, each fixed:
+Three faults of the stage were found and fixed:
 
-- A new cell beside a partition pin was put off its row: the free stretch
-  search ended a row at the partition's edge plus the clearance, past the
-  row's end (DPL-0004 on ``hold_pin_0``).
+- A new cell beside a partition pin was put off its row, because the free
+  stretch search ended a row at the partition's edge plus the clearance,
+  past the row's end (DPL-0004 on ``hold_pin_0``).
 - The endpoints' path objects were read after the first edit, which frees
   them, and the session crashed in ``sta::Path::vertex``.
 - A master swapped through odb drops the estimate of its nets, which then
-  time as ideal wires: a leaf buffer's far sinks read 27 ps earlier than
-  with the estimate. The nets are now estimated again after each swap.
+  time as ideal wires, and a leaf buffer's far sinks read 27 ps earlier
+  than with the estimate. The nets are now estimated again after each swap.
 
 The stage of 620c30c, with the delay cells and without the leaf buffers,
-ran on the rebuilt top's routed database: 17 hold endpoints, 15 hold
-cells as before. Its incremental route stopped twice on scan enable pins
+ran on the rebuilt top's routed database. It found 17 hold endpoints and
+inserted 15 hold cells as before. Its incremental route stopped twice on scan enable pins
 without an access point (DRT-1231, on ``u_load_bus.gen_pair[0].head_block[191]``
 and ``u_packer.merge_data[1066]``), and each stop restarted the route's
 first pass, about 30 minutes on 8 threads. It was stopped in its third

@@ -8,17 +8,17 @@ partition (7307bd7), in a build folder of its own. Trials of the clock tree
 ran beside it from the same scan database, each to global route with 4
 threads a stage.
 
-Own IR check with sign-off's macro power
-----------------------------------------
+Project IR check with sign-off's macro power
+--------------------------------------------
 
 ``scripts/ir_drop.py`` gave each macro the specification's figure alone
 (4 mW for a 256x128, 2.5 mW for a 256x64 at 1 GHz), while sign-off's power
 check adds it to the clock pin energy of the fakeram Liberty views, so the
-own check counted 21.0 mW of macro power in a partition under MBIST against
-sign-off's 38.0 mW. ``scripts/ir_drop.tcl`` now adds the specification's
-figure to the macro's Liberty power, as doc/spec.rst states. Run again on
-the layouts of runs/top_signoff.rst (closure top and signed-off partition)
-with the same activity dumps (runs/top_rebuild/ir_drop_macro_power.txt):
+project's check counted 21.0 mW of macro power in a partition under MBIST
+against sign-off's 38.0 mW. ``scripts/ir_drop.tcl`` now adds the
+specification's figure to the macro's Liberty power, as the specification
+states. Run again on the layouts of the run record Sign-off of the closure pass's top (closure
+top and signed-off partition) with the same activity dumps (runs/top_rebuild/ir_drop_macro_power.txt):
 
 .. list-table::
    :header-rows: 1
@@ -44,22 +44,22 @@ with the same activity dumps (runs/top_rebuild/ir_drop_macro_power.txt):
 
 The check passes on that layout with sign-off's power. Its model of the
 bumps differs from sign-off's, which read 2.77% on VSS at the top at 1.0
-times the same power, so the own figures do not stand in for sign-off's
-``ir`` check.
+times the same power, so the project's figures do not stand in for
+sign-off's ``ir`` check.
 
 Clock pin slew on the top
 -------------------------
 
 Sign-off holds every clock pin to 60 ps of slew at TT, and the top's tree
 left 67 pins over (181.7 ps worst). On global route parasitics of the
-committed flow, 116 register clock pins read over 55 ps at SS, on 33 nets:
-sparse sinks along the strip (read steering's clear flags, the MBIST fail
+committed flow, 116 register clock pins read over 55 ps at SS, on 33 nets.
+Sparse sinks along the strip (read steering's clear flags, the MBIST fail
 registers, status snapshot and TAP data registers, load bus skid flags)
 share leaves whose sinks lie up to 140 um apart, and the far sinks read up
-to 182 ps at SS. The tree builder's clustering makes these leaves; the
+to 182 ps at SS. The tree builder's clustering makes these leaves. The
 earlier trials with fixed cluster limits (222 ps between leaves) and with
-every core leaf split at 40 um (balance diverged to 157.5 ps,
-runs/top_signoff.rst) are the first two attempts. Three more ran this time,
+every core leaf split at 40 um (balance diverged to 157.5 ps, run record
+Sign-off of the closure pass's top) are the first two attempts. Three more were run here,
 each from the same clock tree database, judged at the balance on global
 route parasitics:
 
@@ -73,15 +73,15 @@ route parasitics:
      - every net of a clock buffer with a clock pin over 50 ps at SS has
        the far half of its sinks moved to a new buffer of the same kind on
        the parent net, six rounds
-     - nets over the limit 35, 28, 32, 48, 58, 58: the new buffers load the
-       parent nets, whose leaves then slow down; leaf balancing spread 174,
-       122, 193, 139 ps by round; stopped
+     - nets over the limit 35, 28, 32, 48, 58, 58. The new buffers load the
+       parent nets, whose leaves then slow down. Leaf balancing spread 174,
+       122, 193, 139 ps by round. Stopped
    * - child repeater, BUFx12
      - the far half moves behind a BUFx12 driven by the leaf net itself,
        so the parent carries no more load
-     - nets over the limit 38, 27, 36; the repeaters became the latest
-       leaves and leaf balancing padded every other leaf to them: spread
-       185, 252, 310, 316 ps, then the register balance found no stage to
+     - nets over the limit 38, 27, 36. The repeaters became the latest
+       leaves and leaf balancing padded every other leaf to them (spread
+       185, 252, 310, 316 ps), then the register balance found no stage to
        take out (``no delay stage left``)
    * - child repeater, BUFx10
      - as before, with a cell that leaf balancing does not count as a
@@ -93,8 +93,8 @@ route parasitics:
 
 None was kept. Each split moves sinks between leaves that the balancing has
 matched on a global route, and on this top every incremental global route
-moves the clock wires again (next section), so the balancing is chasing
-both. The slew miss stays in signoff/pending with its figure. A tree whose
+moves the clock wires again (next section), so both the sinks and the
+wires change under the balancing. The slew miss stays in signoff/pending with its figure. A tree whose
 clustering keeps leaves short from the start, and clock nets that keep
 their layers between global routes, are the remaining approaches.
 
@@ -102,8 +102,8 @@ Partition pins on the spine
 ---------------------------
 
 On the committed flow's global route the eight partition clk pins arrive
-335 to 381 ps at SS, and at 99 to 145 ps of slew: the pair buffers of the
-spine drive two partition pins 87 um apart each, and the global router
+335 to 381 ps at SS, and at 99 to 145 ps of slew. The pair buffers of the
+spine each drive two partition pins 87 um apart, and the global router
 takes the spine's leaf nets (those reaching a clocked pin) in the signal
 layer range, so two of them ran 80 and 86 um on M3. Two changes were
 tried from the clock tree stage:
@@ -118,15 +118,15 @@ tried from the clock tree stage:
      - 335 to 381 ps
      - 128.6 and 117.1 ps after balancing, 111 ps at global route
    * - a buffer beside each partition pin
-     - 311 to 371 ps after balancing; 352 to 414 ps at global route
+     - 311 to 371 ps after balancing, 352 to 414 ps at global route
      - 121.1 and 126.4 ps after balancing, 134.8 and 147.1 ps at global
-       route; hold -10.0 ps at FF on read_valid[5] into partition 5
+       route. Hold -10.0 ps at FF on read_valid[5] into partition 5
    * - pin buffers and stages ahead of the early pins' buffers
      - 429 to 449 ps after six rounds (each round moved the latest pin
-       later: 371, 387, 394, 409, 425, 433 ps); 427 to 490 ps at global
+       later, to 371, 387, 394, 409, 425, 433 ps), 427 to 490 ps at global
        route
      - 122.6 and 96.9 ps after balancing, 143.8 and 106.3 ps at global
-       route; setup -13.1 ps at SS
+       route. Setup -13.1 ps at SS
 
 With the pin buffers the spine's upper nets reach M4 to M7 as trunk nets,
 but the arrival at each pin still moves by 20 to 60 ps between one global
@@ -139,7 +139,7 @@ Lockup latches ahead of the partitions
 --------------------------------------
 
 The sign-off hold miss of the closure top (-6.4 ps at FF, skid_block[62]
-into scan_lockup_27_0) is a skew case: the entry latch closes on the
+into scan_lockup_27_0) is a skew case. The entry latch closes on the
 rising edge of a branch of the partition's spine, brought to the mean
 arrival of the partition's registers, 109 ps after the top flop that
 launches into it. The hold repair buffered it to +15 ps on global route
@@ -162,18 +162,18 @@ parasitics (stages added or taken out, a window of 12 ps):
      - 114.4 ps (the register balance delayed the spine afterwards)
    * - target set again on global route parasitics
      - +18.5 ps (scan_lockup_17_0)
-     - 86.8 ps; at SS the latch closes 96 ps after its launching flop
+     - 86.8 ps. At SS the latch closes 96 ps after its launching flop
 
 The target held in the balancing session (worst gap 11.5 ps) and was lost
-in the global route stage's own route: the spine's pair nets, which reach
+in the global route stage's own route. The spine's pair nets, which reach
 the partitions' clocked pins, are leaf nets to the global router and take
-the signal layers, and there its segments read 44 to 60 ps each at SS and
-the branch's first stage 93 ps, against about 20 ps in the clock tree
+the signal layers. There its segments read 44 to 60 ps each at SS and the
+branch's first stage 93 ps, against about 20 ps in the clock tree
 stage. A third variant, branches tapped from the nearest trunk net of the
 top's own tree, reached the southern partitions only through six stages
 (787 ps at SS against a target near 620 ps), since the strip's southern
-140 um holds no trunk buffer. None was kept: the lockup paths are left to
-the hold repairs and the ECO stage.
+140 um holds no trunk buffer. None was kept, and the lockup paths are left
+to the hold repairs and the ECO stage.
 
 The rebuilt top
 ---------------
@@ -193,8 +193,8 @@ The legalizer placed the closure pass's ECO cells against routed cells. The
 stage now places each new or resized cell in the nearest stretch of row
 that leaves three sites free on both sides, and no other cell moves
 (flow/eco.tcl). On this top the repair resized one cell (a threshold swap
-on the load_pending[7] path) and inserted 15 hold cells; 34 nets were routed
-again::
+on the load_pending[7] path) and inserted 15 hold cells, and 34 nets were
+routed again::
 
     stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins
     before  ss         -36.0      -36.0     -16.2      -31.2          0         0
@@ -205,10 +205,10 @@ again::
 The worst hold left at FF is read_valid[5] into partition 5, where a hold
 cell would break setup (RSZ-0064). The router stopped twice on a scan
 enable pin without access point (DRT-1231, head_block[191]/SE and
-merge_data[1066]/SE), neither beside a new cell, and ran again each time;
-the third route went from 264 markers to 111 after four passes and stayed
-there for the remaining 26 (the closure pass's ECO: 246). The markers are
-no longer at the new cells: 96 of the 111 are M2 spacing between the wires
+merge_data[1066]/SE), neither beside a new cell, and ran again each time.
+The third route went from 264 markers to 111 after four passes and stayed
+there for the remaining 26 (246 in the closure pass's ECO). The markers are
+no longer at the new cells, and 96 of the 111 are M2 spacing between the wires
 of clock nets near the clk port (the gated trees' roots, delay stages and
 repeaters at x = 2 to 12 um) and the VDD and VSS rails, and those nets
 carry the clock tree builder's non-default rules (CTS_NDR_*), whose wider
@@ -221,8 +221,9 @@ Sign-off of the rebuilt top
 ``make build/smb_top/6_final.odb`` merged the signed-off partition's GDS
 into the ECO's database (3 minutes), and ``signoff run
 signoff/smb_top.toml -j 6 --record`` ran on it in a copy of the checkout
-at 463e88f with its own build folder (70 minutes, DRC 69 of them), which is why lock
-and record read N/A there; its figures are copied into runs/signoff.csv.
+at 463e88f with its own build folder (70 minutes, DRC 69 of them), which is
+why lock and record read N/A there. Its figures are copied into
+runs/signoff.csv.
 The pending row of the macros was removed before the run
 (runs/top_rebuild/smb_top_signoff.txt)::
 
@@ -232,11 +233,11 @@ The pending row of the macros was removed before the run
    :header-rows: 1
 
    * - check
-     - closure top (runs/top_signoff.rst)
+     - closure top (run record Sign-off of the closure pass's top)
      - rebuilt top with its ECO
    * - slack
-     - setup +2.0 ps; hold -6.4 ps at FF, -4.9 ps in shift at SS
-     - setup +5.3 ps; hold -0.7 ps at FF on read_valid[5] into partition 5,
+     - setup +2.0 ps, hold -6.4 ps at FF, -4.9 ps in shift at SS
+     - setup +5.3 ps, hold -0.7 ps at FF on read_valid[5] into partition 5,
        one endpoint in four modes
    * - macros
      - 12 differences from the LEF the layout was made with
@@ -248,8 +249,8 @@ The pending row of the macros was removed before the run
      - 181.7 ps at TT on 67 pins
      - 164.4 ps at TT on 68 pins
    * - electrical
-     - 2 pins over 320 ps; 37 inputs without a buffer
-     - no slew, capacitance or fanout miss; 32 scan_out ports without a
+     - 2 pins over 320 ps, 37 inputs without a buffer
+     - no slew, capacitance or fanout miss, 32 scan_out ports without a
        buffer
    * - routing, DRC, LVS
      - pass, pass, pass
@@ -266,19 +267,19 @@ rebuild on the signed-off abstract cleared the macros check.
 
 The scan_out ports are driven straight by the partitions' scan outputs,
 since the scan stage wires them after the placement's port buffers exist.
-Flat timing then showed the scan_in side: the scan stage started each
+Flat timing then showed the scan_in side. The scan stage started each
 chain on the port's own net, past the input buffer that placement had set
 beside the pin, so the 32 buffers had no load and no parasitics and the
 script could not judge any mode (``32 drivers or loads without
-parasitics, first input_buffer_scan_in_0_2518/Y``; flat timing FAIL). The
+parasitics, first input_buffer_scan_in_0_2518/Y``, flat timing FAIL). The
 sign-off's port buffer check had counted those buffers on the port's net.
 The scan stage now starts each chain on the buffer's output and gives each
 scan_out a BUFx2 beside its pin (10d6a46, f5b3616). Run on the rebuilt
 top's placement, the stage leaves 0 scan ports unbuffered or with a
 buffer without load, against 64 such faults on the database of this
-build; the fix has not been through a routed top.
+build. The fix has not been through a routed top.
 
-Own checks on the rebuilt top:
+The project's own checks on the rebuilt top gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +307,7 @@ at SS reads its core registers from 549.2 to 675.4 ps (mean 597.4 ps)::
 
     clk registers 27699 mean 597.4 min 549.2 max 675.4 ps early 549.7 late 645.0 ps
 
-Not run on this top: the model correlation (it times the same flat netlist
-as the flat timing script, which cannot annotate this layout), the
-partition floorplan check (the partition is the signed-off one), and a
-``make signoff`` from a clean checkout.
+The model correlation (it times the same flat netlist as the flat timing
+script, which cannot annotate this layout), the partition floorplan check
+(the partition is the signed-off one) and a ``make signoff`` from a clean
+checkout were not run on this top.

@@ -60,11 +60,11 @@ cells with a setup WNS of +13.1 ps at SS (worst path into the read request
 counters), within the 5% target but much closer than before, and its
 pre-tree hold at FF read -3.9 ns.
 
-The top's hold figure of -36 ns came from the flow SDC: the ten-cycle
+The top's hold figure of -36 ns came from the flow SDC. The ten-cycle
 multicycle on ``scan_enable`` also caught flip-flops on ``ring_clk``, whose
 period is five times longer, and moved their hold check by 36 ns. The
 multicycle is now split by clock (commit d09d27e). The -3.9 ns of the repeated
-run had the same root: for the ``ring_clk`` flip-flops the hold multicycle
+run had the same cause. For the ``ring_clk`` flip-flops the hold multicycle
 was counted in launch-clock (1 ns) cycles. Counted at the capture end
 (``-end``, commit 8584a47), the worst pre-tree hold at FF on the same placed
 top is -5.3 ps. Hold is repaired after the clock tree.
@@ -74,6 +74,6 @@ databases. It was seen to fail on a copy of the placed partition with one
 data macro turned to R0, and on the earlier RTL, whose 1,625 flip-flops a
 segment broke the scan bound.
 
-Open after this run: the clock tree and hold repair, routing, the partition's
-typical timing view (sign-off's typical corner needs it), and a top picture
-that draws the partition outlines.
+The clock tree and hold repair, routing, the partition's typical timing view
+(sign-off's typical corner needs it) and a top picture that draws the
+partition outlines were still open after this run.

@@ -15,7 +15,7 @@ signoff/smb_top.toml --only design,bench`` and ``--only mutants`` and
      - wall time (s)
    * - workload
      - every other partition reading alternating-bitmap blocks every cycle
-       while one loads; latency, bandwidth, power activity
+       while one loads. Latency, bandwidth, power activity
      - 0.2
    * - loads
      - zero rules, row straddling, counts 0 to 32, flush rules, 16,384 bytes
@@ -43,7 +43,7 @@ signoff/smb_top.toml --only design,bench`` and ``--only mutants`` and
      - 2.1
    * - resets
      - each reset alone mid-traffic, at minimum length, together, from a
-       random state, first access after each; TAP reset after MBIST (DR-5,
+       random state, first access after each. TAP reset after MBIST (DR-5,
        DR-8, R2-1)
      - 0.9
    * - crossings
@@ -60,7 +60,7 @@ signoff/smb_top.toml --only design,bench`` and ``--only mutants`` and
      - result
      - commit
    * - bench
-     - 11 runs pass, 14.8 s of simulation (limit 40 s); latency 8 on every
+     - 11 runs pass, 14.8 s of simulation (limit 40 s). Latency 8 on every
        partition, 32 bytes per cycle per partition, MBIST 2,648 cycles
      - 8fb1109
    * - mutants
@@ -91,7 +91,7 @@ packer's drop counter for partition numbers at or above
 ``NUM_PARTITIONS``, which no 3-bit partition number reaches with 8
 partitions. Both are now coverage exclusions in signoff/smb_top.toml, each
 with its reason, and CI runs the coverage check with the bench. With them,
-lines and branches come to 100% (final_checks.rst).
+lines and branches come to 100% (run record Final layout checks).
 
 The bench only requires ``scan_out`` to be known. The RTL ties it low, and
 once the flow has stitched the chains it follows the last flip-flop of each
@@ -234,7 +234,8 @@ recorded here with that reason.
        pass compare (``smb_mbist_sequencer``)
      - flat timing of the second pass's global route put the path from a
        partition's fail flag through the stack-high OR into ``mbist_pass``
-       98.3 ps short of the core cycle at SS (runs/top_back_end.rst). The
+       98.3 ps short of the core cycle at SS (run record Top back end,
+       second pass). The
        bench passes on the changed RTL with MBIST in 2,648 cycles, as before,
        and the top's mutants keep the one survivor in the descriptor write
        buffer
@@ -244,15 +245,15 @@ recorded here with that reason.
        reaches no clock-gate enable in the strip (``smb_load_bus``)
      - sign-off of the top of 2bd0aa1 missed setup by 59.4 ps from a
        partition's ``load_ready`` into the pair stage's clock gate, and
-       flat timing by 73.3 ps (runs/load_bus.rst). The bench passes on the
-       changed RTL
+       flat timing by 73.3 ps (run record Load bus pair stage). The bench
+       passes on the changed RTL
    * - 6a15e6c
      - the TAP state register keeps its four-bit encoding through
        synthesis (``fsm_encoding`` set to ``none`` in ``smb_tap``)
      - the ``rtl`` check of the sign-off run of 2bd0aa1 reported 66 TAP
        registers as different from the RTL, because synthesis had recoded
-       the state register, which has no reset, as one-hot (run record "TAP
-       comparison with the RTL"). The bench passes on the changed RTL with
+       the state register, which has no reset, as one-hot (run record TAP
+       comparison with the RTL). The bench passes on the changed RTL with
        read latency 8, 32 bytes per cycle per partition and MBIST in 2,648
        cycles
    * - dc5bd9d
@@ -260,5 +261,5 @@ recorded here with that reason.
        partitions' load pins, and a skid entry, in place of the queue's
        read-pointer multiplexer (``smb_load_bus``)
      - a trial clock tree of the top put the read pointer's fan-out into the
-       partitions' load pins 74.0 ps short at SS (runs/load_bus.rst). The
-       bench passes on the changed RTL
+       partitions' load pins 74.0 ps short at SS (run record Load bus pair
+       stage). The bench passes on the changed RTL

@@ -273,7 +273,7 @@ def main():
             failures += [f"{mode} {corner}: {failure}" for failure in judge(summary, mode, corner, args.skew_limit)]
             lines.append(session_line(mode, corner, summary))
 
-    # a run of some modes or corners does not pass, to avoid it standing in for the whole check
+    # a run of only some modes or corners is reported as partial, so that it cannot pass for the whole check
     verdict = "FAIL" if failures else "PASS"
     if not failures and (args.modes != MODES or args.corners != CORNERS):
         verdict = f"PARTIAL, only {' '.join(args.modes)} at {' '.join(args.corners)}"

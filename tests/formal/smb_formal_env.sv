@@ -41,8 +41,8 @@ module smb_formal_env (
   output logic [3:0]   scan_out
 );
 
-  // the logic of the top that drives the reset, read and MBIST inputs of partition 0. The other
-  // inputs of the partition and of the sequencer are free.
+  // top logic that drives the reset, read and MBIST inputs of partition 0. the other inputs of
+  // the partition and of the sequencer are free.
   logic pair_reset;
 
   always_ff @(posedge clk) begin

@@ -28,8 +28,8 @@ module smb_formal_sweep_collar (
   localparam logic [2:0] Run = 3'd3;
   localparam logic [2:0] Tail = 3'd4;
 
-  // One word of descriptor macro 1 is tracked, at an address taken in the first cycle and held.
-  // It is stale once a sweep write under the collar's select, in a cycle without a collar
+  // one word of descriptor macro 1 is tracked, at an address taken in the first cycle and held.
+  // the word is stale once a sweep write under the collar's select, in a cycle without a collar
   // operation, has put zero over it while it was not known to be zero.
   // address_source is undriven, so it is free once the design is flattened.
   logic [7:0] address_source;
@@ -60,9 +60,9 @@ module smb_formal_sweep_collar (
   // no read finds a stale word
   always_comb assert (!(stale && macro_enable && !write_enable && address == tracked));
 
-  // invariants that tie the word to the MBIST sequence, so that the proof closes by induction.
-  // An operation issued in cycle t reaches the macro in cycle t + 3, through the command, west and
-  // collar registers. Addresses are compared in 9 bits so that nothing wraps.
+  // invariants tying the word to the MBIST sequence, needed for the induction to close.
+  // an operation issued in cycle t reaches the macro in cycle t + 3, through the command, west and
+  // collar registers. addresses are compared in 9 bits so that nothing wraps.
   logic [8:0] own;
   logic [8:0] down;
 

@@ -174,7 +174,7 @@ module smb_top_x_tb;
   end
 
   // core outputs are launched on rising clk, so they are sampled on falling clk
-  // scan_out is not sampled: once the chains are stitched it follows the last flop of each chain, a data
+  // scan_out is not sampled. once the chains are stitched it follows the last flop of each chain, a data
   // register without reset, as dense_data does while dense_valid is low
   always @(negedge clk) begin
     if (core_checked) begin

@@ -160,7 +160,7 @@ proc estimate_nets {nets} {
   }
 }
 proc estimate_again {nets} {
-  global build corners
+  global build corners input
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $build/$input.spef

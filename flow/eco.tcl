@@ -201,10 +201,11 @@ proc slow_arrival {pin} {
 set register_arrivals {}
 if {[llength $repeater_pins] > 0} {
   lassign [::clock_arrival::measure clk] clock_name register_pins register_means
-  dict for {register corners} $register_pins {
-    if {![dict exists $corners ss]} continue
+  dict for {register register_corners} $register_pins {
+    if {![dict exists $register_corners ss]} continue
     set iterm [sta::sta_to_db_pin $register]
-    dict set register_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {[dict get $corners ss] * 1e12}]
+    dict set register_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+      [expr {[dict get $register_corners ss] * 1e12}]
   }
   set window_low [tcl::mathfunc::min {*}[dict values $register_arrivals]]
   set window_high [tcl::mathfunc::max {*}[dict values $register_arrivals]]
@@ -344,7 +345,7 @@ foreach pin $repeater_pins {
     }
   }
   estimate_nets $touched
-  set before [arrivals $watched]
+  set arrivals_before [arrivals $watched]
   set ranges {}
   foreach watched_pin $watched {
     dict set ranges [get_full_name $watched_pin] [register_range [sta::sta_to_db_pin $watched_pin]]
@@ -374,7 +375,7 @@ foreach pin $repeater_pins {
     set shift 0.0
     set excursion 0.0
     dict for {name arrival} [arrivals $watched] {
-      set change [expr {$arrival - [dict get $before $name]}]
+      set change [expr {$arrival - [dict get $arrivals_before $name]}]
       set shift [expr {max($shift, abs($change))}]
       lassign [dict get $ranges $name] low high
       if {$low ne ""} {

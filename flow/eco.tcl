@@ -248,14 +248,14 @@ proc arrivals {pins} {
   return $found
 }
 proc build_stages {source_net loads master points} {
-  global block repeater_names
+  global block repeater_names pass
   set net $source_net
   set stages {}
   foreach point $points {
     lassign $point x y
-    set name clock_repeater_$repeater_names
+    set name clock_repeater_${pass}_$repeater_names
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block clock_repeater_net_$repeater_names]
+    set output [odb::dbNet_create $block clock_repeater_net_${pass}_$repeater_names]
     incr repeater_names
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
@@ -467,7 +467,7 @@ foreach pin $left_pins {
   set index [llength $pin_delays]
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list [get_full_name $pin]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name hold_pin_$index -net_name hold_pin_net_$index
+    -buffer_name hold_pin_${pass}_$index -net_name hold_pin_net_${pass}_$index
   set delay_net [$load getNet]
   set delay_inst [[$delay_net getFirstOutput] getInst]
   set chosen ""

@@ -407,6 +407,13 @@ foreach pin $repeater_pins {
   lassign $best rank figure tie option result
   lassign $option kind source master points
   set built [build_stages $source $group_iterms $master $points]
+  # a copy that takes every sink of the leaf replaces the leaf buffer, which would be left without loads
+  if {$kind eq "copy" && [llength $others] == 0} {
+    puts "clock repeaters: [$driver getName] has no loads left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set touched [lrange $touched 1 end]
+  }
   estimate_nets [concat $touched [stage_nets $built]]
   incr repeaters [llength $built]
   lappend repeater_nets {*}$touched {*}[stage_nets $built]

@@ -306,3 +306,75 @@ views and sign-off were therefore not run, nor were the project's own checks
 of the final layouts (scan shift, four-state, netlist bench, flat timing,
 threshold share, IR drop). A whole ``make signoff`` takes about 5.5 hours with two
 jobs, and the next clean run needs that much machine time in one piece.
+
+ECO passes of 420bcf8 on the routed top of 547abeb
+--------------------------------------------------
+
+The ECO stage now chooses each repeater by its arrival change (run record
+Clock layers on the top, Repeaters chosen by arrival) and runs a second
+pass on the extraction of the first. Both passes ran on a copy of the build
+of 1f3f11f, whose stages up to the top's route are those of 547abeb, with
+the commands and environment of flow/backend.mk. The partition's stages
+were not run again, since its path through the stage did not change.
+Three starts of the first pass stopped on faults of the new code (the setup
+repair on the estimator's state after the trials, a proc without the
+pass's input, a loop variable that overwrote the list of corners), each
+fixed in its own commit before the next start.
+
+The first pass took 10,401 s, with two DRT-1231 restarts (the pin
+``skid_block[101]/D`` of the earlier builds and then
+``u_packer.s0_data[57]/SI``), each costing one pin access and two full
+router passes of about 25 minutes. Its report::
+
+    stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins
+    before  ss          -2.1       -2.1     -11.4      -22.3          0         0
+    before  ff         244.2        0.0     -11.1      -11.1          0         0
+    after   ss          22.2        0.0       7.4        0.0          0         0
+    after   ff         243.4        0.0       1.0        0.0          0         0
+    cells added       25
+    clock repeaters   13
+    clock pins over 60.0 ps at TT: 9 before, 1 after
+      u_load_bus.gen_pair[2].u_head_gate.u_cell/CLK 60.5 ps
+    nets rerouted     62
+    router violations 156
+
+Against the first pass of 1f3f11f, the repeaters were 13 copies of leaf
+buffers in place of 15 series stages, and the hold repair behind them
+needed 11 cells in place of 48. Hold after the extraction reads +1.0 ps at
+FF, where 1f3f11f read -5.3 ps. One clock gate's pin came out 0.5 ps over
+the limit after the reroute, which the second pass takes up.
+
+The second pass first stopped in its repeater step, because the pass named
+its repeaters from 0 again and odb refused a name of the first pass
+(420bcf8 names them by pass). Its second start was still running when this
+was written. To learn where the first pass stands, its database was also
+taken alone to the final stage in a copy of the build folder, as if the
+second pass had found nothing to do, and timed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the first pass alone
+     - result
+   * - sign-off, ``--only timing``
+     - slack met in every mode at both corners (setup +20.8 ps, hold
+       +2.3 ps), clocks (44 items), electrical, constrained, exceptions, sdc
+       and corners pass; slack failed only on its pending row, which no
+       longer applies and is removed
+   * - flat timing
+     - FAIL, could not be judged: one driver without parasitics,
+       ``wire12510/Y``
+   * - flat timing, figures of the same run
+     - skew 88.9 ps at SS and 79.3 ps at FF, hold +16.3 ps at SS and
+       +2.3 ps at FF, setup -4.9 ps at SS on 14 endpoints
+
+``wire12510`` was the leaf buffer of ``load_pending[4]``, whose only sink
+the repeater step moved to a copy on its input net. It was left without
+loads, so no wire and no parasitics, and flat timing, which fails on any
+driver without them, could not judge the layout. The ECO stage now removes
+a leaf buffer that a copy leaves without loads (the copy then stands in its
+place). The setup miss of flat timing runs from ``pair_reset[0]`` into
+partition 7's ``rst_n``, where the top's BUFx6f drives 80.8 fF and delivers
+a 171.9 ps edge, and the partition's first buffer takes 265.8 ps on it.
+The partition's views, characterized at a sharp input edge, give the top's
+repairs and sign-off a smaller delay, as on 547abeb (-1.4 ps).

@@ -294,3 +294,93 @@ it must also bound each repeated sink's arrival at SS by the latest register
 arrival of the tree, and the repeater's cell and position by that bound.
 That is not done, and the figure stands in signoff/pending.
 
+
+Repeaters chosen by arrival
+---------------------------
+
+A series repeater adds its own delay to the sinks behind it, and in front of
+a clock gate to every register of the gate's tree. The log of the 1f3f11f
+ECO shows ``clock_repeater_13`` ahead of ``u_status_snapshot.u_holding_gate``
+with 24.8 ps of delay at FF, which made every status snapshot register later
+and left the hold miss of 4.9 ps into ``holding[405]``.
+
+The ECO stage (3c3bb8b) now tries four arrangements for each slow group and
+keeps one. Besides the series repeaters of before, it tries a copy of the
+leaf buffer driven from the leaf's own input net, at the group or halfway to
+it, and a BUFx4f there. Each trial is timed on the placement estimate of the
+nets it changes, at TT for the slew and at SS for the clock arrival of the
+group, of the leaf's other sinks and of the parent net's loads. An
+arrangement must bring the group under 55 ps and leave the other sinks no
+slower. Among those, the stage takes the one that moves the fewest registers
+past the window of the top's register arrivals before repair (582.1 to
+656.6 ps at SS on 547abeb's routed top), and then the one with the smallest
+shift. The registers behind a clock gate or a buffer count at their own
+arrival. On the routed top of 547abeb (log of the ECO's first pass in the
+build of 52813a2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow pin
+     - series: slew, shift, past window (ps)
+     - chosen
+     - chosen: slew, shift, past window (ps)
+   * - ``load_pending[4]``
+     - 27.2, 24.4, 0
+     - copy of BUFx6f, halfway
+     - 24.7, 22.7, 0
+   * - ``mbist_command_write[0]``
+     - 25.7, 27.1, 0 (another sink slower)
+     - copy of BUFx12, halfway
+     - 18.7, 8.0, 0
+   * - ``gen_pair[1].u_skid_gate``
+     - 35.7, 30.1, 12.2
+     - copy of BUFx12f, halfway
+     - 26.4, 12.9, 0
+   * - ``gen_pair[2].head_partition``
+     - 33.2, 32.0, 0
+     - copy of BUFx12, halfway
+     - 25.0, 5.4, 0
+   * - ``gen_pair[2].skid_partition``
+     - 32.2, 54.6, 32.4 (two stages)
+     - copy of BUFx12, halfway
+     - 44.8, 6.9, 0
+   * - ``gen_pair[3].skid_partition``
+     - 45.7, 37.7, 8.6
+     - copy of BUFx12, halfway
+     - 36.3, 6.3, 0
+   * - ``skid_valid[2]``
+     - 25.0, 42.2, 0 (another sink slower)
+     - BUFx4f at the group
+     - 6.9, 22.7, 0 (another sink slower in every trial)
+   * - ``u_packer.s2_valid``
+     - 43.1, 22.5, 0
+     - BUFx4f at the group
+     - 9.2, 15.5, 0
+   * - ``u_packer.spare_bitmap[25]``
+     - 37.8, 34.2, 2.2
+     - copy of BUFx12, halfway
+     - 29.2, 5.8, 0
+   * - ``clear_started[1]``
+     - 35.6, 80.8, 30.0 (two stages)
+     - copy of BUFx12, halfway
+     - 51.5, 23.9, 0
+   * - ``holding[672]``
+     - 31.3, 29.2, 13.9
+     - copy of BUFx12, halfway
+     - 23.4, 5.3, 0
+   * - ``u_holding_gate``
+     - 36.8, 30.4, 17.8
+     - copy of BUFx12, halfway
+     - 27.7, 17.5, 0
+   * - ``scan_lockup_25_0``
+     - 29.1, 31.2, 18.3 (another sink slower)
+     - copy of BUFx12, halfway
+     - 21.5, 6.2, 0
+
+Every series arrangement moved arrival by 22 to 81 ps, and six of them took
+registers up to 32 ps past the window, which is how the 1f3f11f build came to
+131.2 ps of skew. The copies move arrival by 5 to 24 ps and keep every
+register inside the window. Behind them the pass found 10 hold endpoints
+(worst -16.1 ps, scan paths in the load bus) and added 11 hold cells,
+against 52 endpoints and 48 cells behind the series repeaters.

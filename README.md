@@ -174,9 +174,14 @@ Flow stages, one script each in flow/, with databases in build/:
 
 The top's global route target first runs `flow/top_balance.tcl`
 (build/smb_top/4_1_balance.odb), which balances the tree again on global
-route parasitics. The ECO stage (`flow/eco.tcl`, 5_3_eco.odb) times the
-extracted routed layout at both corners, places repeaters on the top's slow
-clock leaves, repairs what misses and reroutes only the changed nets; with nothing to repair it copies the routed database.
+route parasitics. The ECO stage (`flow/eco.tcl`) runs twice. Its first pass
+(5_3_eco.odb) times the extracted routed layout at both corners, gives each
+slow clock leaf of the top a repeater (a copy of the leaf buffer on the
+leaf's input net, or stages in series, whichever meets the slew with the
+least change of arrival), repairs what misses and reroutes the changed
+nets. The second pass (5_4_eco.odb) extracts that result and repairs what
+still misses, in the same way. A pass with nothing to repair copies its
+input database.
 The final stage (`flow/finish.tcl`) places the fillers, fills the gaps
 between the top's M8 and M9 straps, and writes the GDS, netlist and SPEF.
 

@@ -490,3 +490,13 @@ view and are estimates.
      - n/a
      - n/a
      - n/a
+   * - first ECO pass of 52813a2 on the routed top of 547abeb, top (clean_build.rst)
+     - top
+     - ECO first pass to final (second pass left out), sign-off timing met
+     - +20.8
+     - 0
+     - +2.3
+     - n/a
+     - 156 router markers, sign-off routing and LVS pass
+     - n/a
+     - n/a

@@ -31,13 +31,17 @@ flat timing (setup -1.4 ps and hold -14.2 ps at SS; skew 87.2 ps at SS and
 the extraction (3400656) and places repeaters on the slow clock leaves
 (ddbcffa), and the top's timing model is timed from both levels' netlists
 (1f3f11f), which brings it within 1.1 ps of flat timing at every port
-(runs/handoff.rst). A build of 1f3f11f from the routed top of 547abeb
-(runs/clean_build.rst) cleared both misses in a sign-off run by hand: every
-clock pin within 60 ps at TT, the scan_in ports met, DRC, routing and LVS
-passing, and one hold miss left, 4.9 ps at FF on one scan path that the
-ECO's hold repair left on its estimate. Its repeaters cost skew, though:
-flat timing reads 131.2 ps over both levels at SS against 100 ps, one
-repeated sink arriving 44 ps after the latest register before.
+(runs/handoff.rst). The ECO stage now chooses each clock repeater by the arrival change it
+causes and runs a second pass on its own extraction (52813a2 to 290d91e).
+Its first pass on the routed top of 547abeb (runs/clean_build.rst) gave
+the slow leaves 13 copies of their leaf buffers in place of series
+repeaters, needed 11 hold cells, and read hold +1.0 ps at FF after the
+extraction. In sign-off's timing of that layout every mode meets setup
+(+20.8 ps) and hold (+2.3 ps), and clocks and electrical pass. Flat timing
+reads skew of 88.9 ps at SS and 79.3 ps at FF, but fails, because one leaf
+buffer was left without loads (removed by the stage since 290d91e) and
+because setup misses by 4.9 ps into partition 7's `rst_n`, where the
+partition's scalar input arcs do not see the slow edge at its pin.
 Each miss stands in
 signoff/pending with its figure.
 
@@ -75,17 +79,17 @@ estimates.
 | scan chains | 32, at most 1,200, within 5% | 888 to 889 (0.11%), 53 lockup latches at the top | top scan stage report | 4c5abc4 |
 | top setup and hold at global route, flow constraints | 0 | +6.1 ps at SS, +15.0 ps at FF, no overflow | top global route, clean build | 547abeb |
 | top slew at global route | 320 ps | no pin over | top global route, clean build | 547abeb |
-| core skew over both levels | 100 ps | 547abeb: 87.2 ps at SS, 80.0 ps at FF on the final layouts. 1f3f11f: 131.2 ps at SS (a repeated sink at 702.6 ps), 89.4 ps at FF | scripts/flat_timing.py | 547abeb; 1f3f11f |
+| core skew over both levels | 100 ps | 547abeb: 87.2 ps at SS, 80.0 ps at FF on the final layouts. 1f3f11f: 131.2 ps at SS (a repeated sink at 702.6 ps), 89.4 ps at FF. 52813a2, first ECO pass alone: 88.9 ps at SS, 79.3 ps at FF (figures of a run that could not judge, see flat timing) | scripts/flat_timing.py | 547abeb; 1f3f11f; 52813a2 |
 | top routing | clean | 0 router violations, 8,357 s with 8 threads on a shared machine | top detailed route, clean build | 547abeb |
 | top setup and hold, routed and extracted, flow constraints | 0 | -2.1 ps at SS, hold +3.2 ps at FF before the ECO; +7.5 ps and +3.3 ps after (the ECO stage read its constraints before the extraction, see top sign-off) | top ECO stage, clean build | 547abeb |
 | top ECO | no misses left | 1 resize, no hold cell, one DRT-1231 restart; 67 router markers (Metal Spacing of clock nets against the rails on M1 and M2), sign-off routing and DRC pass; 9 clock pins over 60 ps left | top ECO stage, clean build | 547abeb |
 | top sign-off | SIGNOFF PASS | 547abeb: SIGNOFF FAIL, 26 passed, slack and clocks open. 1f3f11f (ECO onward, by hand): slack open on one endpoint (hold -4.9 ps at FF), clocks and electrical failing only on pending rows that no longer apply | top sign-off, `--record` on 547abeb; by hand on 1f3f11f | 547abeb; 1f3f11f |
-| top setup and hold, every mode | 0 | 547abeb: setup +7.5 ps, hold -12.8 ps at FF on scan_in[3] and scan_in[27]. 1f3f11f: hold -4.9 ps at FF on clear_started[2] into holding[405]/SI | top sign-off | 547abeb; 1f3f11f |
+| top setup and hold, every mode | 0 | 547abeb: setup +7.5 ps, hold -12.8 ps at FF on scan_in[3] and scan_in[27]. 1f3f11f: hold -4.9 ps at FF on clear_started[2] into holding[405]/SI. 52813a2, first ECO pass alone: setup +20.8 ps, hold +2.3 ps | top sign-off | 547abeb; 1f3f11f; 52813a2 |
 | top static IR drop, MBIST workload | 2.0% | 1.40% VSS, 0.72% VDD, 364.7 mW | top sign-off, clean build | 547abeb |
-| top clock pin slew at TT | 60 ps | 547abeb: 114.7 ps on 8 of 6,422 pins. 1f3f11f: every pin within 60 ps, with 15 repeaters | top sign-off | 547abeb; 1f3f11f |
+| top clock pin slew at TT | 60 ps | 547abeb: 114.7 ps on 8 of 6,422 pins. 1f3f11f: every pin within 60 ps, with 15 repeaters. 52813a2, first ECO pass alone: clocks pass with 13 leaf buffer copies | top sign-off | 547abeb; 1f3f11f; 52813a2 |
 | top electrical | clean | every slew, capacitance and fanout item passes; all 64 scan ports buffered | top sign-off, clean build | 547abeb |
 | top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | pass (3 of 3 items), pass, pass, pass, pass, pass | top sign-off, clean build | 547abeb |
-| flat timing over both levels | 0, skew 100 ps | 547abeb FAIL: setup -1.4 ps, hold -14.2 ps at SS. 1f3f11f FAIL: setup +2.5 ps, hold -4.9 ps at FF, skew 131.2 ps at SS | scripts/flat_timing.py | 547abeb; 1f3f11f |
+| flat timing over both levels | 0, skew 100 ps | 547abeb FAIL: setup -1.4 ps, hold -14.2 ps at SS. 1f3f11f FAIL: setup +2.5 ps, hold -4.9 ps at FF, skew 131.2 ps at SS. 52813a2, first ECO pass alone: FAIL, not judged (wire12510/Y without parasitics); its figures setup -4.9 ps at SS into partition 7's rst_n, hold +2.3 ps at FF | scripts/flat_timing.py | 547abeb; 1f3f11f; 52813a2 |
 | SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py, clean build | 547abeb |
 | own IR at 1.25 times each workload | 2.5% top, 3.0% sum | pass: MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20% and 1.49% | scripts/ir_drop.py, clean build | 547abeb |
 | scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), pass | own checks, clean build | 547abeb |
@@ -109,26 +113,27 @@ the top's electrical, grid, power and ir checks and the own IR check at
 
 Open, each with its row in signoff/pending:
 
-- The top's sign-off: on the build of 1f3f11f (ECO stage onward from the
-  routed top of 547abeb), one hold miss of 4.9 ps at FF on a scan path into
-  `u_status_snapshot.holding[405]`, which the ECO's hold repair left on its
-  estimate (runs/clean_build.rst). A delay cell at that endpoint after the
-  extraction, as the ECO stage already places where repair_timing stops,
-  is the planned fix. No top sign-off with `--record` has run on 1f3f11f.
-- Skew over both levels (flat timing): the clock repeaters of ddbcffa put
-  one sink 44 ps after the latest register, so flat timing reads 131.2 ps
-  at SS against 100 ps on 1f3f11f (87.2 ps on 547abeb). The repeaters must
-  also bound each repeated sink's arrival at SS (runs/clock_layers.rst).
+- The top's sign-off: the full run on the first ECO pass of 52813a2 and
+  the second ECO pass were still running when this was written. Their
+  figures go to runs/clean_build.rst.
+- Flat timing on that layout could not be judged (a leaf buffer without
+  loads, removed by the ECO stage since 290d91e, which has not yet run on
+  a layout). Its skew of 88.9 ps at SS and 79.3 ps at FF and its hold are
+  within the limits.
 - Flat setup into partition inputs: the partition's scalar input arcs miss
   the slow edges that the top delivers to its pins, so the top's repairs
-  and sign-off read those paths more hopefully than flat timing (-1.4 ps
-  into partition 7's `rst_n` on 547abeb, 27 ps on the read ports in the
-  model comparison).
+  and sign-off read those paths more optimistically than flat timing
+  (-1.4 ps into partition 7's `rst_n` on 547abeb, -4.9 ps on the first ECO
+  pass of 52813a2, where a 171.9 ps edge reaches the pin, and 27 ps on the
+  read ports in the model comparison). A transition limit on the
+  partitions' input pins in the top's constraints, and views characterized
+  at that edge, would remove it; both change every top stage.
 - The ECO stage's incremental route on the top stops short of zero markers
   (67 Metal Spacing markers of clock nets against the rails on 547abeb, 81
   with 5 shorts on 1f3f11f, where sign-off's routing and LVS checks pass),
   and it can stop on a pin without access point (DRT-1231) and start
-  again, which made the stage take 7,847 s and 7,933 s.
+  again, which made the stage take 7,847 s and 7,933 s, and the first pass
+  of 52813a2 10,401 s with two restarts.
 - The clock distribution redesign of the plan (balance cells that track
   across corners, spread balance buffers) is not done. The top's clock
   stages keep the kit's wire RC: with the fitted values the tree balance on

@@ -497,6 +497,6 @@ view and are estimates.
      - 0
      - +2.3
      - n/a
-     - 156 router markers, sign-off routing and LVS pass
+     - 156 router markers, sign-off LVS passes
      - n/a
      - n/a

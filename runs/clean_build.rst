@@ -378,3 +378,39 @@ partition 7's ``rst_n``, where the top's BUFx6f drives 80.8 fF and delivers
 a 171.9 ps edge, and the partition's first buffer takes 265.8 ps on it.
 The partition's views, characterized at a sharp input edge, give the top's
 repairs and sign-off a smaller delay, as on 547abeb (-1.4 ps).
+
+The full sign-off of the first pass alone, with ``--record``, ended in::
+
+    SIGNOFF PASS smb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+(runs/clean_build/smb_top_signoff_52813a2.txt). DRC passed with 0
+violations, routing with 0 router violations, LVS, mutants, gatesim and
+ir (1.40% static drop) too. Setup is +20.8 ps and hold +2.3 ps at FF,
+clock skew at the port registers 76.4 ps, and the worst clock pin slew at
+TT 54.0 ps. The figures it wrote are now in runs/signoff.csv. This layout
+is not what the flow makes, because the flow's second pass found the clock
+gate pin at 60.5 ps and repaired it.
+
+The second pass, started again at 420bcf8, took 84 minutes without a
+restart::
+
+    stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins
+    before  ss          22.2        0.0       7.4        0.0          0         0
+    before  ff         243.4        0.0       1.0        0.0          0         0
+    after   ss          22.2        0.0       7.6        0.0          0         0
+    after   ff         243.2        0.0       4.1        0.0          0         0
+    cells added       2
+    clock repeaters   1
+    clock pins over 60.0 ps at TT: 1 before, 0 after
+    hold delay cells at single pins: 1
+    nets rerouted     5
+    router violations 0
+
+The project's own checks on its final layouts: scan shift (32 chains of
+888 to 889), four-state, the netlist bench (MBIST 2,628 cycles, latency 8,
+32 bytes per cycle), the SLVT share (0.05%) and IR at 1.25 times both
+workloads (1.85% summed at MBIST, 1.49% at the mixed workload) pass. Flat
+timing fails as on the first pass, on the same unloaded ``wire12510``,
+with skew 88.8 ps at SS and 79.1 ps at FF, hold +16.2 ps at SS and +4.4 ps
+at FF, and setup -4.8 ps at SS into partition 7's ``rst_n``. The top's
+sign-off of this layout was still running when this was written.

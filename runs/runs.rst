@@ -492,11 +492,21 @@ view and are estimates.
      - n/a
    * - first ECO pass of 52813a2 on the routed top of 547abeb, top (clean_build.rst)
      - top
-     - ECO first pass to final (second pass left out), sign-off timing met
+     - ECO first pass to final (second pass left out), SIGNOFF PASS
      - +20.8
      - 0
      - +2.3
      - n/a
-     - 156 router markers, sign-off LVS passes
+     - 156 router markers in the ECO's report, sign-off DRC and routing 0
+     - n/a
+     - 5,177
+   * - both ECO passes of 420bcf8 on the routed top of 547abeb, top (clean_build.rst)
+     - top
+     - second ECO pass to final, own checks pass but flat timing
+     - +22.2
+     - 0
+     - +4.1
+     - n/a
+     - 0 router violations in the second pass
      - n/a
      - n/a

@@ -384,3 +384,11 @@ registers up to 32 ps past the window, which is how the 1f3f11f build came to
 register inside the window. Behind them the pass found 10 hold endpoints
 (worst -16.1 ps, scan paths in the load bus) and added 11 hold cells,
 against 52 endpoints and 48 cells behind the series repeaters.
+
+Extracted after the reroute, the first pass left one clock pin over 60 ps
+at TT (``u_load_bus.gen_pair[2].u_head_gate`` at 60.5 ps, not among the
+slow pins before), which the second pass gave a BUFx4f copy. Sign-off's
+clock check passed on the first pass alone, with 54.0 ps the worst clock
+pin. Flat timing reads skew of 88.8 ps at SS and 79.1 ps at FF over both
+levels on the second pass's layout, against 131.2 ps and 89.4 ps behind
+the series repeaters of 1f3f11f (run record Clean builds).

@@ -412,5 +412,15 @@ The project's own checks on its final layouts: scan shift (32 chains of
 workloads (1.85% summed at MBIST, 1.49% at the mixed workload) pass. Flat
 timing fails as on the first pass, on the same unloaded ``wire12510``,
 with skew 88.8 ps at SS and 79.1 ps at FF, hold +16.2 ps at SS and +4.4 ps
-at FF, and setup -4.8 ps at SS into partition 7's ``rst_n``. The top's
-sign-off of this layout was still running when this was written.
+at FF, and setup -4.8 ps at SS into partition 7's ``rst_n``.
+
+The top's sign-off of this layout, with ``--record``, ended in::
+
+    SIGNOFF FAIL smb_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+(runs/clean_build/smb_top_signoff_420bcf8.txt). All 60 slack items passed
+(setup +20.9 ps, hold +2.5 ps). The check failed only because the
+checkout of 420bcf8 still held the top's slack row in signoff/pending,
+which 9a35750 removed, and sign-off fails a pending row under which
+nothing fails. DRC, routing, LVS, clocks, electrical, ir, mutants and
+gatesim pass. runs/signoff.csv holds the figures of this run.

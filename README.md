@@ -39,8 +39,10 @@ cells. That layout, taken alone to the final stage, gave **SIGNOFF PASS on
 smb_top** with `--record` (29 checks; setup +20.8 ps, hold +2.3 ps, DRC,
 LVS and routing clean, static drop 1.40%; runs/clean_build.rst). It is not
 the flow's own output, whose second pass added one clock repeater and one
-delay cell (0 router violations), and whose sign-off was still running at
-this commit. The block is still not signed off, because flat timing fails
+delay cell (0 router violations). The sign-off of that output (420bcf8)
+passed 28 checks and all 60 slack items (setup +20.9 ps, hold +2.5 ps) and
+failed only on the top's slack row that its checkout still held in
+signoff/pending, which 9a35750 removed. The block is still not signed off, because flat timing fails
 on both layouts. One leaf buffer left without loads stops it from judging
 (the ECO stage removes such buffers since 290d91e, not yet run on a
 layout). Its figures show skew within the limit (88.8 ps at SS, 79.1 ps at
@@ -50,7 +52,7 @@ other own check passes on the second pass's layout.
 Each miss stands in
 signoff/pending with its figure.
 
-![routed top with the partitions' cells, first ECO pass of 52813a2 on the routed top of 547abeb](runs/clean_build/smb_top_final_52813a2.png)
+![routed top with the partitions' cells, both ECO passes of 420bcf8 on the routed top of 547abeb](runs/clean_build/smb_top_final_420bcf8.png)
 
 ## Targets and results
 
@@ -88,7 +90,7 @@ estimates.
 | top routing | clean | 0 router violations, 8,357 s with 8 threads on a shared machine | top detailed route, clean build | 547abeb |
 | top setup and hold, routed and extracted, flow constraints | 0 | -2.1 ps at SS, hold +3.2 ps at FF before the ECO; +7.5 ps and +3.3 ps after (the ECO stage read its constraints before the extraction, see top sign-off) | top ECO stage, clean build | 547abeb |
 | top ECO | no misses left | 1 resize, no hold cell, one DRT-1231 restart; 67 router markers (Metal Spacing of clock nets against the rails on M1 and M2), sign-off routing and DRC pass; 9 clock pins over 60 ps left | top ECO stage, clean build | 547abeb |
-| top sign-off | SIGNOFF PASS | 52813a2, first ECO pass alone on the routed top of 547abeb: **SIGNOFF PASS**, 29 passed, `--record`. 547abeb: SIGNOFF FAIL, 26 passed, slack and clocks open. 1f3f11f (ECO onward, by hand): slack open on one endpoint (hold -4.9 ps at FF), clocks and electrical failing only on pending rows that no longer apply | top sign-off, `--record` on 52813a2 and 547abeb; by hand on 1f3f11f | 52813a2; 547abeb; 1f3f11f |
+| top sign-off | SIGNOFF PASS | 52813a2, first ECO pass alone on the routed top of 547abeb: **SIGNOFF PASS**, 29 passed, `--record`. 420bcf8, both ECO passes: 28 passed, slack failing only on a pending row that 9a35750 removed (60 of 60 items met). 547abeb: SIGNOFF FAIL, 26 passed, slack and clocks open. 1f3f11f (ECO onward, by hand): slack open on one endpoint (hold -4.9 ps at FF), clocks and electrical failing only on pending rows that no longer apply | top sign-off, `--record` on 52813a2 and 547abeb; by hand on 1f3f11f | 52813a2; 547abeb; 1f3f11f |
 | top setup and hold, every mode | 0 | 547abeb: setup +7.5 ps, hold -12.8 ps at FF on scan_in[3] and scan_in[27]. 1f3f11f: hold -4.9 ps at FF on clear_started[2] into holding[405]/SI. 52813a2, first ECO pass alone: setup +20.8 ps, hold +2.3 ps | top sign-off | 547abeb; 1f3f11f; 52813a2 |
 | top static IR drop, MBIST workload | 2.0% | 1.40% VSS, 0.72% VDD, 364.7 mW | top sign-off, clean build | 547abeb |
 | top clock pin slew at TT | 60 ps | 547abeb: 114.7 ps on 8 of 6,422 pins. 1f3f11f: every pin within 60 ps, with 15 repeaters. 52813a2, first ECO pass alone: clocks pass with 13 leaf buffer copies | top sign-off | 547abeb; 1f3f11f; 52813a2 |
@@ -119,8 +121,9 @@ the top's electrical, grid, power and ir checks and the own IR check at
 Open, each with its row in signoff/pending:
 
 - The top's sign-off on the flow's own output (both ECO passes of
-  420bcf8) was still running at this commit. The first pass alone gave
-  SIGNOFF PASS.
+  420bcf8) failed only on a pending row that its checkout still held. A
+  sign-off run on the present pending list has not run on that layout. The
+  first pass alone gave SIGNOFF PASS.
 - Flat timing could not be judged on either layout (a leaf buffer without
   loads, removed by the ECO stage since 290d91e, which has not yet run on
   a layout). Its skew (88.8 ps at SS, 79.1 ps at FF) and hold are within

@@ -114,11 +114,28 @@ dict for {corner figures} $before {
   if {$slew + $capacitance > 0} { set electrical_miss 1 }
 }
 
+# buffers without loads
+# A leaf buffer whose copy took every sink was left driving nothing by the first pass of 52813a2
+# (wire12510). Its output net has no parasitics, so flat timing could not judge the layout. Such buffers
+# are removed with their nets, and the nets that fed them are routed again.
+set unloaded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match {BUF*} [$master getName]] && ![string match {HB*} [$master getName]] &&
+      ![string match {INV*} [$master getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} continue
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    lappend unloaded $inst
+  }
+}
+
 set report [open $reports/eco$suffix.rpt w]
 puts $report "stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins"
 write_timing_table $report before $before
 
-if {!$setup_miss && !$hold_miss && !$electrical_miss && [llength $repeater_pins] == 0} {
+if {!$setup_miss && !$hold_miss && !$electrical_miss && [llength $repeater_pins] == 0 && [llength $unloaded] == 0} {
   file copy -force $build/$input.odb $build/$output.odb
   puts $report "\nnothing to repair: setup and slew met, hold at least $hold_floor ps at both corners"
   puts $report "$output.odb is a copy of $input.odb"
@@ -166,6 +183,25 @@ proc estimate_again {nets} {
     read_spef -corner $corner $build/$input.spef
   }
   estimate_nets [lsort -unique $nets]
+}
+
+set removed {}
+set feeding {}
+foreach inst $unloaded {
+  lappend removed [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend feeding [$iterm getNet]
+    }
+  }
+  set net [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+if {[llength $feeding] > 0} {
+  estimate_again $feeding
 }
 
 # repeaters on slow clock leaves
@@ -715,6 +751,7 @@ write_timing_table $report after $after
 puts $report ""
 puts $report "cells added       [llength $added]"
 puts $report "cells resized     [llength $resized]"
+puts $report "cells removed     [llength $removed] without loads [join $removed]"
 puts $report "clock repeaters   $repeaters"
 foreach choice $repeater_choices {
   puts $report [format "  %s, %d sinks: %s %s x%d, slew %.1f ps, arrival shift %.1f ps, %.1f ps past the window at SS on the estimate" {*}$choice]

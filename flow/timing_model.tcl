@@ -6,13 +6,44 @@ foreach command {set_input_delay set_output_delay set_load} {
   rename $command flow_$command
   proc $command {args} {}
 }
+
+# edges at the constrained pins
+# The top drives most of the partition's pins through long strip wires, with edges of 120 to 660 ps at SS
+# on the routed top of 547abeb, where the driving cell gives 15 ps. Margins timed at the driving cell's
+# edge alone put the reset path into partition 7 at +71.5 ps in the top's timing and at -4.8 ps in flat
+# timing. The partition's margins are therefore timed at a range of edges and written as tables on the
+# constrained pin's transition, and its data inputs drop their driving cell for it. The top's model, timed
+# flat at 15 to 22 minutes a corner, keeps the driving cell's edge.
+set input_slews [expr {$top eq "smb_partition" ? {10 40 80 160 320 640} : {}}]
+set driving_cells {}
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {
+  lappend ::driving_cells $args
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-foreach command {set_input_delay set_output_delay set_load} {
+foreach command {set_input_delay set_output_delay set_load set_driving_cell} {
   rename $command {}
   rename flow_$command $command
 }
 set_propagated_clock [all_clocks]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach drive $driving_cells {
+  set ports [lmap port [lindex $drive end] {get_full_name $port}]
+  if {[llength $input_slews] > 0} {
+    set ports [lmap port $ports {expr {$port in $clock_ports ? $port : [continue]}}]
+  }
+  if {[llength $ports] > 0} {
+    set_driving_cell {*}[lrange $drive 0 end-1] [get_ports $ports]
+  }
+}
 
 set model $build/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $model.nominal
@@ -91,12 +122,21 @@ proc check_margin {port clock edge type rf} {
   return $worst
 }
 
-dict for {key values} $checks {
-  lassign $key pin clock type
-  regexp {^(setup|hold)_(rising|falling)$} $type -> check edge
-  set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
-  foreach rf {rise fall} {
-    dict set checks $key $rf [check_margin $pin $clock $edge $check $rf]
+set constrained [get_ports [lsort -unique [lmap key [dict keys $checks] {lindex $key 0}]]]
+set margins {}
+foreach slew [expr {[llength $input_slews] > 0 ? $input_slews : {driving}}] {
+  if {$slew ne "driving"} {
+    set_input_transition $slew $constrained
+  }
+  dict for {key values} $checks {
+    lassign $key pin clock type
+    regexp {^(setup|hold)_(rising|falling)$} $type -> check edge
+    set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
+    foreach rf {rise fall} {
+      set margin [check_margin $pin $clock $edge $check $rf]
+      dict set margins $key $rf [concat [expr {[dict exists $margins $key $rf] ? [dict get $margins $key $rf] : {}}] \
+                                   [list $margin]]
+    }
   }
 }
 
@@ -193,15 +233,21 @@ while {[gets $input line] >= 0} {
     set type ""
   } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
   } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
-  } elseif {[regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table]} {
+  } elseif {[regexp {^(\s*)(\w+)\((scalar|template_\d+)\)(.*)$} $line -> indent table template tail]} {
+    if {[llength $input_slews] > 0 && [dict exists $checks "$pin $related $type"] &&
+        $table in {rise_constraint fall_constraint}} {
+      puts $output "$indent$table\(input_transition\)$tail"
+      puts $output "$indent  index_1(\"[join $input_slews {, }]\");"
+      continue
+    }
   } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
     set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
     if {[dict exists $checks "$pin $related $type"] && $table in {rise_constraint fall_constraint}} {
-      set value [dict get $checks "$pin $related $type" $rf]
-      if {$value eq ""} {
+      set values [dict get $margins "$pin $related $type" $rf]
+      if {"" in $values} {
         error "no endpoint for the $type arc of $pin at $related"
       }
-      set numbers [format %.5f [expr {$value * 1e12}]]
+      set numbers [join [lmap value $values {format %.5f [expr {$value * 1e12}]}] ,]
     } elseif {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
       set shift [dict get $drives $related [expr {$type eq "rising_edge" ? "rise" : "fall"}]]
       if {$corner eq "ff"} {
@@ -214,6 +260,13 @@ while {[gets $input line] >= 0} {
     set line "$head$numbers$tail"
   }
   puts $output $line
+  if {[llength $input_slews] > 0 && [string match "*nom_voltage*" $line]} {
+    puts $output ""
+    puts $output "  lu_table_template(input_transition) \{"
+    puts $output "    variable_1 : constrained_pin_transition;"
+    puts $output "    index_1(\"[join $input_slews {, }]\");"
+    puts $output "  \}"
+  }
 }
 close $input
 close $output

@@ -37,6 +37,13 @@ Levels
 first synthesis so that the placed total comes nearest 190,000 cells. The
 count and the choice are recorded under Sizes.
 
+The top is timed with the partition's Liberty views. Each input's setup and
+hold margin in them is a table on the edge at the pin, from 10 to 640 ps,
+because the strip wires bring edges of 120 to 660 ps at SS to most partition
+pins, while the partition's own constraints drive them through a BUFx2 with
+an edge of about 15 ps. The views are written from the routed partition at
+each corner in a session of its own (flow/abstract.tcl).
+
 Clocks and modes
 ----------------
 

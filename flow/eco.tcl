@@ -123,9 +123,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![string match {BUF*} [$master getName]] && ![string match {HB*} [$master getName]] &&
       ![string match {INV*} [$master getName]]} continue
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL"} continue
-  set net [$output getNet]
+  set driver_pin [$inst getFirstOutput]
+  if {$driver_pin eq "NULL"} continue
+  set net [$driver_pin getNet]
   if {$net eq "NULL" || [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
     lappend unloaded $inst
   }

@@ -251,7 +251,10 @@ and take the chip's derate like any cell's. They give each output's latest
 arrival in the SS and TT views and its earliest in the FF view, which serves
 hold. Every arc is timed at the slew of the constraints' driving cell but
 counts from the pin without that cell's delay, and the chip's timing adds
-its own driver into the pin capacitance.
+its own driver into the pin capacitance. The partition's views, which time
+the top, give each input's setup and hold as a table on the edge at the
+pin from 10 to 640 ps instead, because the top's strip wires bring edges of
+120 to 660 ps to most partition pins.
 
 The top's model was compared with flat timing of both netlists on the same
 layout of the 547abeb build, with the chip's registers at the published

@@ -510,3 +510,13 @@ view and are estimates.
      - 0 router violations in the second pass
      - n/a
      - n/a
+   * - tabled partition views and second ECO pass of eb175bd on the first pass of 52813a2, routed top of 547abeb, top (partition_input_edges.rst)
+     - top
+     - final, SIGNOFF PASS on both levels, flat timing and every own check pass
+     - +7.6
+     - 0
+     - +3.3
+     - n/a
+     - 0 router violations, sign-off DRC 0
+     - n/a
+     - 5,177

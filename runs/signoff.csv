@@ -17,16 +17,16 @@ smb_partition,wire_length_um,180940
 smb_top,bench_mbist_cycles,2648
 smb_top,bench_read_bytes_per_cycle_per_partition,32
 smb_top,bench_read_latency_cycles,8
-smb_top,cell_area_um2,5177.59
+smb_top,cell_area_um2,5177.45
 smb_top,core_area_um2,173728
 smb_top,die_area_um2,173829
 smb_top,excepted_endpoints,4726
 smb_top,exceptions,19
-smb_top,hold_slack_ns,0.002523
+smb_top,hold_slack_ns,0.003341
 smb_top,max_delays_ns,1
 smb_top,period_ns,1
-smb_top,power_mw,364.759
-smb_top,setup_slack_ns,0.020869
+smb_top,power_mw,364.749
+smb_top,setup_slack_ns,0.007564
 smb_top,synth_cells,20011
 smb_top,timed_endpoints,76504
-smb_top,wire_length_um,557066
+smb_top,wire_length_um,557069

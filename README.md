@@ -11,54 +11,35 @@ integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 
 ![routed partition](runs/partition_grid/smb_partition_final.png)
 
-The block is **not signed off**. The partition is: `make signoff` from
-clean clones of 808d3be and of 547abeb rebuilt it to the same netlist as
-the signed-off build of 7307bd7 and gave SIGNOFF PASS in `signoff run
---record` (28 checks; setup +37.9 ps, hold +9.8 ps, static drop 0.222%;
-runs/clean_build.rst). The clean build of 547abeb also took the top through
-its ECO stage and sign-off (resumed once at a session boundary): SIGNOFF
-FAIL with 26 checks passed, DRC, LVS, routing, grid, power, ir, macros,
-rtl, levels and mutants among them, setup met in every mode (+7.5 ps), and
-two misses open. Hold misses by 12.8 ps at FF on two scan_in ports, because
-the ECO stage read its constraints before the extraction, so its port
-budgets referred to a register 21 ps late. Clock pin slew at TT reaches
-114.7 ps on 8 of 6,422 pins (limit 60 ps), on single far sinks of long
-leaves. The electrical check failed only on its pending row, which no
-longer applied and is removed. Every own check of that build passed except
-flat timing (setup -1.4 ps and hold -14.2 ps at SS; skew 87.2 ps at SS and
-80.0 ps at FF), and the own IR check passes at 1.25 times both workloads
-(1.85% summed at MBIST). The ECO stage now reads the top's constraints after
-the extraction (3400656) and places repeaters on the slow clock leaves
-(ddbcffa), and the top's timing model is timed from both levels' netlists
-(1f3f11f), which brings it within 1.1 ps of flat timing at every port
-(runs/handoff.rst). The ECO stage now chooses each clock repeater by the arrival change it
-causes and runs a second pass on its own extraction (52813a2 to 290d91e).
-Its first pass on the routed top of 547abeb gave the slow leaves 13 copies
-of their leaf buffers in place of series repeaters and needed 11 hold
-cells. That layout, taken alone to the final stage, gave **SIGNOFF PASS on
-smb_top** with `--record` (29 checks; setup +20.8 ps, hold +2.3 ps, DRC,
-LVS and routing clean, static drop 1.40%; runs/clean_build.rst). It is not
-the flow's own output, whose second pass added one clock repeater and one
-delay cell (0 router violations). The sign-off of that output (420bcf8)
-passed 28 checks and all 60 slack items (setup +20.9 ps, hold +2.5 ps) and
-failed only on the top's slack row that its checkout still held in
-signoff/pending, which 9a35750 removed. The block is still not signed off, because flat timing fails
-on both layouts. One leaf buffer left without loads stops it from judging
-(the ECO stage removes such buffers since 290d91e, not yet run on a
-layout). Its figures show skew within the limit (88.8 ps at SS, 79.1 ps at
-FF) and setup 4.8 ps short into partition 7's `rst_n`, where the
-partition's scalar input arcs do not see the slow edge at its pin. Every
-other own check passes on the second pass's layout.
-Each miss stands in
-signoff/pending with its figure.
+The block is **not signed off**, because no single `make signoff` from a
+clean checkout has yet finished on the present flow. Both levels pass on one
+layout. The partition gave SIGNOFF PASS with `--record` (28 checks; setup
++37.9 ps, hold +9.8 ps, static drop 0.222%), again from clean clones of
+808d3be and 547abeb (runs/clean_build.rst). On the routed top of 547abeb,
+the flow's first ECO pass of 52813a2 and its second of eb175bd, with the
+partition's views written by eb175bd, gave **SIGNOFF PASS on smb_top** with
+`--record` (29 checks; setup +7.6 ps, hold +3.3 ps, DRC, LVS and routing
+clean, static drop 1.40%), and every own check passes on that layout: flat
+timing (setup +8.6 ps, hold +4.4 ps at FF, core skew 88.8 ps at SS and 79.1
+ps at FF), scan shift, four-state, the netlist bench, SLVT share and IR at
+1.25 times both workloads (runs/partition_input_edges.rst). Flat timing
+had failed on the earlier layouts at setup into partition 7's `rst_n`,
+because the partition's views held one setup figure per pin, timed at a 15
+ps edge, where the top delivers edges of 120 to 660 ps to most partition
+pins. The views now table each margin by that edge, so the top's timing
+reads the reset path within 1.0 ps of flat timing (eb175bd). `make
+signoff RELEASE=1` from a clean clone of a383316 started at 05:05 UTC on
+2026-12-28 and takes longer than one session. The remaining miss stands in
+signoff/pending.
 
-![routed top with the partitions' cells, both ECO passes of 420bcf8 on the routed top of 547abeb](runs/clean_build/smb_top_final_420bcf8.png)
+![routed top with the partitions' cells, first ECO pass of 52813a2 and second of eb175bd on the routed top of 547abeb](runs/clean_build/smb_top_final_eb175bd.png)
 
 ## Targets and results
 
 Figures come from the run and commit that each row names: the partition's
-from runs/partition_grid.rst, the top's from the clean build of 547abeb and
-its sign-off (runs/clean_build.rst), older ones from the rebuilt top
+from runs/partition_grid.rst, the top's from the layout of eb175bd
+(runs/partition_input_edges.rst), the clean build of 547abeb and its
+sign-off (runs/clean_build.rst), older ones from the rebuilt top
 (runs/top_rebuild.rst) and the closure pass (runs/closure.rst). Figures that
 involve the SRAM macros rest on their typical-only timing view and are
 estimates.
@@ -86,24 +67,24 @@ estimates.
 | scan chains | 32, at most 1,200, within 5% | 888 to 889 (0.11%), 53 lockup latches at the top | top scan stage report | 4c5abc4 |
 | top setup and hold at global route, flow constraints | 0 | +6.1 ps at SS, +15.0 ps at FF, no overflow | top global route, clean build | 547abeb |
 | top slew at global route | 320 ps | no pin over | top global route, clean build | 547abeb |
-| core skew over both levels | 100 ps | 547abeb: 87.2 ps at SS, 80.0 ps at FF on the final layouts. 1f3f11f: 131.2 ps at SS (a repeated sink at 702.6 ps), 89.4 ps at FF. 52813a2, first ECO pass alone: 88.9 ps at SS, 79.3 ps at FF (figures of a run that could not judge, see flat timing) | scripts/flat_timing.py | 547abeb; 1f3f11f; 52813a2 |
+| core skew over both levels | 100 ps | eb175bd: 88.8 ps at SS, 79.1 ps at FF. 547abeb: 87.2 ps at SS, 80.0 ps at FF. 1f3f11f: 131.2 ps at SS (a repeated sink at 702.6 ps), 89.4 ps at FF | scripts/flat_timing.py | eb175bd; 547abeb; 1f3f11f |
 | top routing | clean | 0 router violations, 8,357 s with 8 threads on a shared machine | top detailed route, clean build | 547abeb |
 | top setup and hold, routed and extracted, flow constraints | 0 | -2.1 ps at SS, hold +3.2 ps at FF before the ECO; +7.5 ps and +3.3 ps after (the ECO stage read its constraints before the extraction, see top sign-off) | top ECO stage, clean build | 547abeb |
 | top ECO | no misses left | 1 resize, no hold cell, one DRT-1231 restart; 67 router markers (Metal Spacing of clock nets against the rails on M1 and M2), sign-off routing and DRC pass; 9 clock pins over 60 ps left | top ECO stage, clean build | 547abeb |
-| top sign-off | SIGNOFF PASS | 52813a2, first ECO pass alone on the routed top of 547abeb: **SIGNOFF PASS**, 29 passed, `--record`. 420bcf8, both ECO passes: 28 passed, slack failing only on a pending row that 9a35750 removed (60 of 60 items met). 547abeb: SIGNOFF FAIL, 26 passed, slack and clocks open. 1f3f11f (ECO onward, by hand): slack open on one endpoint (hold -4.9 ps at FF), clocks and electrical failing only on pending rows that no longer apply | top sign-off, `--record` on 52813a2 and 547abeb; by hand on 1f3f11f | 52813a2; 547abeb; 1f3f11f |
-| top setup and hold, every mode | 0 | 547abeb: setup +7.5 ps, hold -12.8 ps at FF on scan_in[3] and scan_in[27]. 1f3f11f: hold -4.9 ps at FF on clear_started[2] into holding[405]/SI. 52813a2, first ECO pass alone: setup +20.8 ps, hold +2.3 ps | top sign-off | 547abeb; 1f3f11f; 52813a2 |
-| top static IR drop, MBIST workload | 2.0% | 1.40% VSS, 0.72% VDD, 364.7 mW | top sign-off, clean build | 547abeb |
-| top clock pin slew at TT | 60 ps | 547abeb: 114.7 ps on 8 of 6,422 pins. 1f3f11f: every pin within 60 ps, with 15 repeaters. 52813a2, first ECO pass alone: clocks pass with 13 leaf buffer copies | top sign-off | 547abeb; 1f3f11f; 52813a2 |
+| top sign-off | SIGNOFF PASS | eb175bd views and second ECO pass on the first pass of 52813a2 (routed top of 547abeb): **SIGNOFF PASS**, 29 passed, `--record`. 52813a2, first ECO pass alone: SIGNOFF PASS, 29 passed, `--record` (scalar views). 547abeb: SIGNOFF FAIL, 26 passed, slack and clocks open | top sign-off, `--record` | eb175bd (checkout a383316); 52813a2; 547abeb |
+| top setup and hold, every mode | 0 | eb175bd: setup +7.6 ps at SS (reset path into partition 7, tabled views), hold +3.3 ps at FF. 52813a2, first ECO pass alone: setup +20.8 ps, hold +2.3 ps (scalar views). 547abeb: setup +7.5 ps, hold -12.8 ps at FF on scan_in[3] and scan_in[27] | top sign-off | eb175bd; 52813a2; 547abeb |
+| top static IR drop, MBIST workload | 2.0% | 1.40% VSS, 0.72% VDD, 364.7 mW | top sign-off | eb175bd; 547abeb |
+| top clock pin slew at TT | 60 ps | eb175bd: 54.0 ps, 0 of 6,422 pins over. 547abeb: 114.7 ps on 8 of 6,422 pins | top sign-off | eb175bd; 547abeb |
 | top electrical | clean | every slew, capacitance and fanout item passes; all 64 scan ports buffered | top sign-off, clean build | 547abeb |
 | top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | pass (3 of 3 items), pass, pass, pass, pass, pass | top sign-off, clean build | 547abeb |
-| flat timing over both levels | 0, skew 100 ps | 547abeb FAIL: setup -1.4 ps, hold -14.2 ps at SS. 1f3f11f FAIL: setup +2.5 ps, hold -4.9 ps at FF, skew 131.2 ps at SS. 52813a2, first ECO pass alone: FAIL, not judged (wire12510/Y without parasitics); its figures setup -4.9 ps at SS into partition 7's rst_n, hold +2.3 ps at FF | scripts/flat_timing.py | 547abeb; 1f3f11f; 52813a2 |
+| flat timing over both levels | 0, skew 100 ps | eb175bd: **PASS**, setup +8.6 ps at SS, hold +16.2 ps at SS and +4.4 ps at FF, every mode. 52813a2 and 420bcf8: FAIL, not judged (wire12510/Y without parasitics), setup -4.8 ps into partition 7's rst_n. 547abeb FAIL: setup -1.4 ps, hold -14.2 ps at SS | scripts/flat_timing.py | eb175bd (checkout a383316); 52813a2; 547abeb |
 | SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py, clean build | 547abeb |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | pass: MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20% and 1.49% | scripts/ir_drop.py, clean build | 547abeb |
-| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), pass | own checks, clean build | 547abeb |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | pass: MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20% and 1.49% | scripts/ir_drop.py | eb175bd; 547abeb |
+| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), pass (0.05%) | own checks | eb175bd; 547abeb |
 | hand-off views with manifest | built | 40 files, checks pass | `make handoff` in `make signoff`, clean build | 547abeb |
 | top timing model against flat timing | within a few ps | 1.1 ps largest at any port, insertion within 0.5 ps, with the model timed from both netlists (27.4 ps on read_valid[3] with the build's own views) | correlation script on views written by flow/top_model.tcl from the final layout of the clean build | 1f3f11f (layout of 547abeb) |
 | CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 18 min 22 s | `.ci/run` | b92a75a |
-| `make signoff` from a clean clone | both levels, every own check | partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary | runs/clean_build.rst | 547abeb |
+| `make signoff` from a clean clone | both levels, every own check | 547abeb: partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary. a383316 with `RELEASE=1`: started 2026-12-28 05:05 UTC, not finished | runs/clean_build.rst | 547abeb; a383316 |
 
 ## What is closed and what is open
 
@@ -116,26 +97,23 @@ stitching, the partition from synthesis through an ECO stage to its GDS,
 hand-off views and SIGNOFF PASS, the ECO stage itself at both levels, `make handoff` with its
 manifest and checks, the top's timing model (within 1.1 ps of flat timing),
 the top's electrical, grid, power and ir checks and the own IR check at
-1.25 times both workloads, and the integration notes (doc/integration.rst).
+1.25 times both workloads, the partition's views with setup and hold tabled
+by the edge at each input, sign-off and every own check of both levels on
+one layout (eb175bd, flat timing included), and the integration notes
+(doc/integration.rst).
 
-Open, each with its row in signoff/pending:
+Open (the first with its row in signoff/pending):
 
-- The top's sign-off on the flow's own output (both ECO passes of
-  420bcf8) failed only on a pending row that its checkout still held. A
-  sign-off run on the present pending list has not run on that layout. The
-  first pass alone gave SIGNOFF PASS.
-- Flat timing could not be judged on either layout (a leaf buffer without
-  loads, removed by the ECO stage since 290d91e, which has not yet run on
-  a layout). Its skew (88.8 ps at SS, 79.1 ps at FF) and hold are within
-  the limits.
-- Flat setup into partition inputs: the partition's scalar input arcs miss
-  the slow edges that the top delivers to its pins, so the top's repairs
-  and sign-off read those paths more optimistically than flat timing
-  (-1.4 ps into partition 7's `rst_n` on 547abeb, -4.9 ps on the first ECO
-  pass of 52813a2, where a 171.9 ps edge reaches the pin, and 27 ps on the
-  read ports in the model comparison). A transition limit on the
-  partitions' input pins in the top's constraints, and views characterized
-  at that edge, would remove it; both change every top stage.
+- A whole `make signoff` from a clean checkout: the clean build of 547abeb
+  took longer than a session (top route 8,357 s, ECO 7,847 s) and was
+  resumed once, and the layout that passes at both levels was built by
+  stages run on a copy of that build. The release run (`make signoff
+  RELEASE=1` from a clean clone of a383316) started on 2026-12-28 and has
+  not finished.
+- The top's timing model keeps one setup and hold figure per input, timed
+  at the driving cell's edge, because a table of edges would take most of a
+  session at 15 to 22 minutes a corner. The partition's views carry the
+  tables.
 - The ECO stage's incremental route on the top stops short of zero markers
   (67 Metal Spacing markers of clock nets against the rails on 547abeb, 81
   with 5 shorts on 1f3f11f, where sign-off's routing and LVS checks pass),
@@ -149,9 +127,6 @@ Open, each with its row in signoff/pending:
 - Hold cells: the table of runs/hold_cells.rst places 34% of the top's hold
   cells on paths that met hold without them. Its fixes (scan chains ordered
   by clock leaf, partition input hold margins) are not in the flow.
-- A whole `make signoff` inside one session: the clean build of 547abeb
-  took longer than a session (top route 8,357 s, ECO 7,847 s) and was
-  resumed once. The release run (`make signoff RELEASE=1`) has not run.
 
 ## Building and testing
 

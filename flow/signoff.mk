@@ -1,6 +1,7 @@
 SIGNOFF_JOBS ?= 8
-# make signoff RELEASE=1 applies the release bars, under which an open item fails
-SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
+# make signoff RELEASE=1 applies the release bars, under which an open item fails. A release run compares
+# its figures with runs/signoff.csv and cannot write them, so only the other runs record.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 CHECKS_DIR   := build/signoff/checks
 
 PARTITION_FINAL := $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.v $(PARTITION_DIR)/6_final.spef \

@@ -149,7 +149,8 @@ views, runs `signoff run --record` on the partition and then on the top, and
 runs the project's own checks of the final layouts (flow/signoff.mk), two
 jobs at a time. It took longer than one 8-hour session on the clean build of
 547abeb and runs outside CI. `make signoff
-RELEASE=1` adds the release bars to both sign-off runs. Every check runs
+RELEASE=1` runs both sign-offs with the release bars in place of
+`--record`, so their figures must lie within 2% of runs/signoff.csv. Every check runs
 even when an earlier one fails, and the target fails when any of them does.
 
 Flow stages, one script each in flow/, with databases in build/:

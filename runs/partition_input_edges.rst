@@ -217,5 +217,6 @@ and of the partition's run above.
 This layout is the flow's own output on the routed top of 547abeb, with
 the first ECO pass of 52813a2 and the second of eb175bd, and both levels
 pass sign-off and every own check on it. It is not one ``make signoff``
-from a clean checkout. That run, at a383316 with the release bars, started
-at 05:05 UTC and takes longer than a session.
+from a clean checkout. That run, with the release bars, started from a clean
+clone of a383316 at 05:02 UTC and takes longer than a session (run record
+Release 1.0).

@@ -1,0 +1,64 @@
+Release 1.0
+===========
+
+The release run is ``make signoff RELEASE=1`` in a fresh clone with an
+empty build folder (a link to a new folder under /var/cache). It rebuilds
+both levels from the RTL, runs each level's sign-off with the release bars,
+the own checks and ``make handoff``. It takes longer than one session, so
+it is resumed in the same build folder, where make redoes only the stages
+whose inputs changed.
+
+Run
+---
+
+The run started from a clone of a383316 at 2026-12-28 05:02:01 UTC, with
+two jobs at a time as the target runs them. The partition was rebuilt to
+the same database, netlist and views as the build of eb175bd that signed
+off (same SHA-256 for 6_final.odb, 6_final.v and the SS view). Its ECO stage
+added 6 hold cells and routed them to 0 violations (hold at FF +9.8 ps), and
+its second pass had nothing to repair.
+
+The partition's sign-off then stopped at once::
+
+    signoff run signoff/smb_partition.toml -j 8 --record --release --out build/signoff/smb_partition
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+flow/signoff.mk passed ``--record`` with ``--release``. A release run
+compares its figures with runs/signoff.csv, within 2% (a slack within 2% of
+the period), and cannot write them. 81c0752 passes ``--release`` alone. The
+make was stopped by its process group five minutes into the top's tree
+balance, the clone was brought to 81c0752, which differs from a383316 in
+flow/signoff.mk and in documents and records only, and the same command was
+started again at 06:41:26 UTC in the same build folder. Make reran the
+partition's second ECO pass (62 s, since a pass with nothing to repair
+copies its input database with the input's date, which leaves it older than
+the input's SPEF) and the top's tree balance, and nothing else upstream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition
+     - top
+   * - synthesis, floorplan, placement, scan
+     - 174 s
+     - 449 s
+   * - clock tree
+     - 153 s
+     - 530 s
+   * - detailed route (8 threads)
+     - 1,692 s
+     - not reached
+   * - ECO stage, both passes (8 threads)
+     - 1,672 s
+     - not reached
+   * - final, views
+     - 68 s, three views of 418 to 423 s
+     - not reached
+   * - sign-off, ``--release``
+     - running
+     - not reached
+
+The run had not finished when this record was written. The top's stages,
+both sign-offs, the own checks and the hand-off views remain, and the
+figures of the targets table still come from the runs that each row names.

@@ -28,8 +28,10 @@ because the partition's views held one setup figure per pin, timed at a 15
 ps edge, where the top delivers edges of 120 to 660 ps to most partition
 pins. The views now table each margin by that edge, so the top's timing
 reads the reset path within 1.0 ps of flat timing (eb175bd). `make
-signoff RELEASE=1` from a clean clone of a383316 started at 05:05 UTC on
-2026-12-28 and takes longer than one session. The remaining miss stands in
+signoff RELEASE=1` from a clean clone of a383316 started at 05:02 UTC on
+2026-12-28, was resumed in the same build folder at 81c0752 after its
+partition sign-off refused `--record` with `--release`, and takes longer
+than one session (runs/release_1_0.rst). The remaining miss stands in
 signoff/pending.
 
 ![routed top with the partitions' cells, first ECO pass of 52813a2 and second of eb175bd on the routed top of 547abeb](runs/clean_build/smb_top_final_eb175bd.png)
@@ -84,7 +86,7 @@ estimates.
 | hand-off views with manifest | built | 40 files, checks pass | `make handoff` in `make signoff`, clean build | 547abeb |
 | top timing model against flat timing | within a few ps | 1.1 ps largest at any port, insertion within 0.5 ps, with the model timed from both netlists (27.4 ps on read_valid[3] with the build's own views) | correlation script on views written by flow/top_model.tcl from the final layout of the clean build | 1f3f11f (layout of 547abeb) |
 | CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 18 min 22 s | `.ci/run` | b92a75a |
-| `make signoff` from a clean clone | both levels, every own check | 547abeb: partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary. a383316 with `RELEASE=1`: started 2026-12-28 05:05 UTC, not finished | runs/clean_build.rst | 547abeb; a383316 |
+| `make signoff` from a clean clone | both levels, every own check | 547abeb: partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary. a383316 with `RELEASE=1`, resumed at 81c0752: started 2026-12-28 05:02 UTC, not finished | runs/clean_build.rst, runs/release_1_0.rst | 547abeb; a383316, 81c0752 |
 
 ## What is closed and what is open
 
@@ -108,8 +110,8 @@ Open (the first with its row in signoff/pending):
   took longer than a session (top route 8,357 s, ECO 7,847 s) and was
   resumed once, and the layout that passes at both levels was built by
   stages run on a copy of that build. The release run (`make signoff
-  RELEASE=1` from a clean clone of a383316) started on 2026-12-28 and has
-  not finished.
+  RELEASE=1` from a clean clone of a383316, resumed at 81c0752) started on
+  2026-12-28 and has not finished.
 - The top's timing model keeps one setup and hold figure per input, timed
   at the driving cell's edge, because a table of edges would take most of a
   session at 15 to 22 minutes a corner. The partition's views carry the

@@ -55,9 +55,25 @@ the input's SPEF) and the top's tree balance, and nothing else upstream.
    * - final, views
      - 68 s, three views of 418 to 423 s
      - not reached
+   * - tree balance, global route
+     - n/a
+     - 653 s, 689 s
    * - sign-off, ``--release``
-     - running
+     - SIGNOFF PASS, 29 checks
      - not reached
+
+The partition's sign-off with the release bars passed, its figures within
+the record's 2% (the ``record`` check, 17 of 17 items)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS smb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's global route read setup +0.3 ps at SS and hold -5.0 ps at FF with
+no overflow, against +6.1 ps and +15.0 ps on the clean build of 547abeb. Its
+hold repair gave up (RSZ-0064) on two scan paths from the status snapshot
+into ``u_load_bus.gen_pair[2].head_block``, -5.0 ps and -2.4 ps, which the
+ECO stage's delay cells at single pins serve. The only input of these
+stages that changed since 547abeb is the partition's views, now tabled.
 
 The run had not finished when this record was written. The top's stages,
 both sign-offs, the own checks and the hand-off views remain, and the

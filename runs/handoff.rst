@@ -377,3 +377,31 @@ sign-off times the partitions by their views, which still hold scalar arcs,
 and reads these paths 27 ps more optimistically than flat timing.
 scripts/flat_timing.py therefore remains the check of these paths.
 
+
+Correlation on the layout of eb175bd
+------------------------------------
+
+The top's SS and FF views were written again by flow/top_model.tcl (804 s
+and 925 s with 4 threads) from the layout that signed off with the tabled
+partition views (run record Edges at the partition inputs), and compared
+with flat timing by the commands of ``make correlate-model``, which were run
+directly (runs/clean_build/model_correlation_eb175bd.txt)::
+
+    group          corner check     model     flat    diff port max  port
+    load inputs    ss     setup      31.4     31.0     0.4      0.4  load_data[74]
+    read inputs    ss     setup      51.5     51.1     0.4      0.4  read_index[13]
+    load outputs   ss     setup      64.4     63.6     0.8      0.9  load_pending[3]
+    dense outputs  ss     setup     300.7    300.0     0.7      0.9  dense_data[496]
+    load inputs    ff     hold       42.8     42.0     0.7      0.7  load_data[222]
+    read inputs    ff     hold       30.0     29.5     0.5      0.7  read_index[29]
+    load outputs   ff     hold       63.1     63.4    -0.3     -0.3  load_ready
+    dense outputs  ff     hold       37.0     37.3    -0.3     -0.2  dense_data[13]
+    insertion ss: model 588.9 ps, flat 588.5 ps, difference 0.4 ps
+    insertion ff: model 363.4 ps, flat 363.0 ps, difference 0.4 ps
+    model correlation: PASS (tolerance 5 ps)
+
+The largest difference at one port is 0.9 ps. The partition's views now
+table their margins by the edge at each pin (eb175bd), so the top's
+sign-off no longer reads the read paths more optimistically than flat
+timing. Its worst setup, +7.6 ps on the reset path into partition 7, lies
+within 1.0 ps of flat timing's +8.6 ps.

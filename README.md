@@ -84,9 +84,9 @@ estimates.
 | own IR at 1.25 times each workload | 2.5% top, 3.0% sum | pass: MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20% and 1.49% | scripts/ir_drop.py | eb175bd; 547abeb |
 | scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), pass (0.05%) | own checks | eb175bd; 547abeb |
 | hand-off views with manifest | built | 40 files, checks pass | `make handoff` in `make signoff`, clean build | 547abeb |
-| top timing model against flat timing | within a few ps | 1.1 ps largest at any port, insertion within 0.5 ps, with the model timed from both netlists (27.4 ps on read_valid[3] with the build's own views) | correlation script on views written by flow/top_model.tcl from the final layout of the clean build | 1f3f11f (layout of 547abeb) |
+| top timing model against flat timing | within a few ps | eb175bd layout: 0.9 ps largest at any port, insertion within 0.4 ps. 547abeb layout: 1.1 ps, with the model timed from both netlists (27.4 ps on read_valid[3] with the build's own views) | correlation commands of `make correlate-model` on views written by flow/top_model.tcl from the final layout (runs/handoff.rst) | eb175bd (checkout a383316); 1f3f11f (layout of 547abeb) |
 | CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 18 min 22 s | `.ci/run` | b92a75a |
-| `make signoff` from a clean clone | both levels, every own check | 547abeb: partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary. a383316 with `RELEASE=1`, resumed at 81c0752: started 2026-12-28 05:02 UTC, not finished | runs/clean_build.rst, runs/release_1_0.rst | 547abeb; a383316, 81c0752 |
+| `make signoff` from a clean clone | both levels, every own check | 547abeb: partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary. a383316 with `RELEASE=1`, resumed at 81c0752: partition rebuilt to the signed-off database and SIGNOFF PASS under the release bars (29 checks); top in detailed route, not finished | runs/clean_build.rst, runs/release_1_0.rst | 547abeb; a383316, 81c0752 |
 
 ## What is closed and what is open
 
@@ -97,7 +97,7 @@ the self-checking testbench with its eleven runs, coverage and both mutant
 draws answered, constraints for the four modes at both levels, scan
 stitching, the partition from synthesis through an ECO stage to its GDS,
 hand-off views and SIGNOFF PASS, the ECO stage itself at both levels, `make handoff` with its
-manifest and checks, the top's timing model (within 1.1 ps of flat timing),
+manifest and checks, the top's timing model (within 0.9 ps of flat timing),
 the top's electrical, grid, power and ir checks and the own IR check at
 1.25 times both workloads, the partition's views with setup and hold tabled
 by the edge at each input, sign-off and every own check of both levels on

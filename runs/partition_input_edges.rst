@@ -220,3 +220,16 @@ pass sign-off and every own check on it. It is not one ``make signoff``
 from a clean checkout. That run, with the release bars, started from a clean
 clone of a383316 at 05:02 UTC and takes longer than a session (run record
 Release 1.0).
+
+Edges over the kit's limit
+--------------------------
+
+The tables fix the timing of these paths, not the edges themselves. On the
+layout of eb175bd, the same reading as above still gives 222 partition pins
+over 320 ps, the kit's transition limit at the cell inputs behind them
+(worst 660.2 ps at partition 0's ``load_bytes[205]``). No check judges them.
+Sign-off's electrical check sees the partitions only through their views,
+whose pins carry no transition limit, and flat timing reads no slew. A
+``max_transition`` on the views' input pins would let the top's repairs and
+sign-off hold them, and changes every stage of the top. The miss stands in
+signoff/pending.

@@ -104,7 +104,7 @@ by the edge at each input, sign-off and every own check of both levels on
 one layout (eb175bd, flat timing included), and the integration notes
 (doc/integration.rst).
 
-Open (the first with its row in signoff/pending):
+Open (the first two with their rows in signoff/pending):
 
 - A whole `make signoff` from a clean checkout: the clean build of 547abeb
   took longer than a session (top route 8,357 s, ECO 7,847 s) and was
@@ -112,6 +112,11 @@ Open (the first with its row in signoff/pending):
   stages run on a copy of that build. The release run (`make signoff
   RELEASE=1` from a clean clone of a383316, resumed at 81c0752) started on
   2026-12-28 and has not finished.
+- Edges over the kit's 320 ps limit at 222 partition input pins (worst
+  660.2 ps, `load_bytes` of partitions 0 and 1), which no check judges
+  because the partition's views carry no transition limit
+  (runs/partition_input_edges.rst). A limit on the views' pins changes
+  every top stage.
 - The top's timing model keeps one setup and hold figure per input, timed
   at the driving cell's edge, because a table of edges would take most of a
   session at 15 to 22 minutes a corner. The partition's views carry the

@@ -31,8 +31,9 @@ reads the reset path within 1.0 ps of flat timing (eb175bd). `make
 signoff RELEASE=1` from a clean clone of a383316 started at 05:02 UTC on
 2026-12-28, was resumed in the same build folder at 81c0752 after its
 partition sign-off refused `--record` with `--release`, and takes longer
-than one session (runs/release_1_0.rst). The remaining miss stands in
-signoff/pending.
+than one session (runs/release_1_0.rst). That run and the edges over the
+kit's 320 ps limit at 222 partition input pins, which no check judges,
+stand in signoff/pending.
 
 ![routed top with the partitions' cells, first ECO pass of 52813a2 and second of eb175bd on the routed top of 547abeb](runs/clean_build/smb_top_final_eb175bd.png)
 

@@ -48,7 +48,8 @@ the input's SPEF) and the top's tree balance, and nothing else upstream.
      - 530 s
    * - detailed route (8 threads)
      - 1,692 s
-     - not reached
+     - running, 9,719 and then 1,926 violations after its first two passes
+       (9,638 and 2,097 on the clean build of 547abeb)
    * - ECO stage, both passes (8 threads)
      - 1,672 s
      - not reached

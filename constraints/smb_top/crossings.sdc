@@ -1,4 +1,5 @@
-# rst_n and ring_rst_n are asynchronous and pass reset synchronizers, so they get a delay bound instead of a clock
+# rst_n and ring_rst_n are asynchronous and pass reset synchronizers, so they get a delay bound instead of a clock.
+# rst_n also clears the TAP's core access flag directly, and the same bound holds its recovery into tck
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -6,6 +7,6 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# the done flag and core reset state reach the TAP through synchronizers, and the fail bits are held until done
+# the done flag reaches the TAP through a synchronizer, and the pass and fail bits change only as done rises
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -97,8 +97,6 @@ module smb_mbist_sequencer #(
       active <= 1'b0;
       select <= 1'b0;
       done <= 1'b0;
-      pass <= 1'b0;
-      fail <= '0;
       wait_count <= '0;
       element <= '0;
       address <= '0;
@@ -110,7 +108,6 @@ module smb_mbist_sequencer #(
             state <= Drain;
             active <= 1'b1;
             done <= 1'b0;
-            pass <= 1'b0;
             wait_count <= '0;
           end
         end
@@ -151,8 +148,6 @@ module smb_mbist_sequencer #(
             active <= 1'b0;
             select <= 1'b0;
             done <= 1'b1;
-            pass <= registered_fail == '0;
-            fail <= registered_fail;
           end else begin
             wait_count <= wait_count + 6'd1;
           end
@@ -161,6 +156,16 @@ module smb_mbist_sequencer #(
           state <= Idle;
         end
       endcase
+    end
+  end
+
+  // result
+  // Neither a reset nor a start clears the result. It changes only as done rises, after done has been low
+  // for a whole run, so the TAP's synchronized done is low whenever pass or a fail bit changes.
+  always_ff @(posedge clk) begin
+    if (state == Tail && wait_count == 6'(TailCycles - 1)) begin
+      pass <= registered_fail == '0;
+      fail <= registered_fail;
     end
   end
 

@@ -2,6 +2,7 @@ module smb_tap #(
   parameter int NUM_PARTITIONS = 8
 ) (
   input  logic                            tck,
+  input  logic                            rst_n,
   input  logic                            tms,
   input  logic                            tdi,
   output logic                            tdo,
@@ -51,6 +52,9 @@ module smb_tap #(
   logic [StatusLength-1:0] data_shift;
   logic [StatusLength-1:0] status_capture;
   logic done_sync;
+  logic core_access;
+  logic test_mode_bit;
+  logic start_pending;
 
   // state machine
   always_comb begin
@@ -106,7 +110,7 @@ module smb_tap #(
     end
   end
 
-  // done qualifies the fail bits, which are stable while it is high
+  // done qualifies the pass and fail bits, which the sequencer changes only as done rises
   smb_sync #(
     .STAGES (2)
   ) u_done_sync (
@@ -143,16 +147,39 @@ module smb_tap #(
     end
   end
 
+  // core access
+  // The TAP has no power-up state, so rst_n takes away its hold on the core at once, with tck idle too.
+  // Only Test-Logic-Reset gives it back. A release that meets a rising tck edge in Test-Logic-Reset can
+  // leave either value, and a flag left low waits for the next Test-Logic-Reset.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      core_access <= 1'b0;
+    end else if (state == TestLogicReset) begin
+      core_access <= 1'b1;
+    end
+  end
+
+  assign test_mode = test_mode_bit && core_access;
+
   // update and reset act on falling tck
+  // An MBIST start waits in start_pending until the TAP goes on from Update-DR to Run-Test/Idle or a
+  // capture state. A TMS reset passes Update-DR on its way from a DR state and goes on to
+  // Test-Logic-Reset, which drops the start.
   always_ff @(negedge tck) begin
     if (state == TestLogicReset) begin
-      test_mode <= 1'b0;
+      test_mode_bit <= 1'b0;
+      start_pending <= 1'b0;
       mbist_start_toggle <= 1'b0;
     end else if (state == UpdateDr) begin
       if (instruction == ScanSetup) begin
-        test_mode <= data_shift[0];
+        test_mode_bit <= data_shift[0];
       end
       if (instruction == MbistCtrl && data_shift[0]) begin
+        start_pending <= 1'b1;
+      end
+    end else if (state == RunTestIdle || state == CaptureDr || state == CaptureIr) begin
+      start_pending <= 1'b0;
+      if (start_pending && core_access) begin
         mbist_start_toggle <= !mbist_start_toggle;
       end
     end

@@ -256,6 +256,7 @@ module smb_top #(
     .NUM_PARTITIONS (NUM_PARTITIONS)
   ) u_tap (
     .tck                (tck),
+    .rst_n              (rst_n),
     .tms                (tms),
     .tdi                (tdi),
     .tdo                (tdo),

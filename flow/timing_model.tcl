@@ -15,6 +15,11 @@ foreach command {set_input_delay set_output_delay set_load} {
 # constrained pin's transition, and its data inputs drop their driving cell for it. The top's model, timed
 # flat at 15 to 22 minutes a corner, keeps the driving cell's edge.
 set input_slews [expr {$top eq "smb_partition" ? {10 40 80 160 320 640} : {}}]
+
+# The kit's cells take at most 320 ps at an input (default_max_transition of its libraries). The partition's
+# input pins carry the same limit, so that the top's repairs and sign-off hold the edges that the top
+# delivers to the cells behind them.
+set input_transition_limit 320
 set driving_cells {}
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {
@@ -260,6 +265,9 @@ while {[gets $input line] >= 0} {
     set line "$head$numbers$tail"
   }
   puts $output $line
+  if {[llength $input_slews] > 0 && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    puts $output "${indent}max_transition : $input_transition_limit;"
+  }
   if {[llength $input_slews] > 0 && [string match "*nom_voltage*" $line]} {
     puts $output ""
     puts $output "  lu_table_template(input_transition) \{"

@@ -55,6 +55,7 @@ module smb_tap #(
   logic core_access;
   logic test_mode_bit;
   logic start_pending;
+  logic commit_state;
 
   // state machine
   always_comb begin
@@ -161,6 +162,8 @@ module smb_tap #(
 
   assign test_mode = test_mode_bit && core_access;
 
+  assign commit_state = state == RunTestIdle || state == CaptureDr || state == CaptureIr;
+
   // update and reset act on falling tck
   // An MBIST start waits in start_pending until the TAP goes on from Update-DR to Run-Test/Idle or a
   // capture state. A TMS reset passes Update-DR on its way from a DR state and goes on to
@@ -169,7 +172,6 @@ module smb_tap #(
     if (state == TestLogicReset) begin
       test_mode_bit <= 1'b0;
       start_pending <= 1'b0;
-      mbist_start_toggle <= 1'b0;
     end else if (state == UpdateDr) begin
       if (instruction == ScanSetup) begin
         test_mode_bit <= data_shift[0];
@@ -177,16 +179,29 @@ module smb_tap #(
       if (instruction == MbistCtrl && data_shift[0]) begin
         start_pending <= 1'b1;
       end
-    end else if (state == RunTestIdle || state == CaptureDr || state == CaptureIr) begin
+    end else if (commit_state) begin
       start_pending <= 1'b0;
-      if (start_pending && core_access) begin
-        mbist_start_toggle <= !mbist_start_toggle;
-      end
     end
   end
 
-  always_ff @(negedge tck) begin
-    logic_reset <= state == TestLogicReset;
+  // The two signals that cross to the core take their reset values from rst_n as well, so that the core
+  // sees the TAP in reset until it has passed Test-Logic-Reset.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start_toggle <= 1'b0;
+    end else if (state == TestLogicReset) begin
+      mbist_start_toggle <= 1'b0;
+    end else if (commit_state && start_pending && core_access) begin
+      mbist_start_toggle <= !mbist_start_toggle;
+    end
+  end
+
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      logic_reset <= 1'b1;
+    end else begin
+      logic_reset <= state == TestLogicReset || !core_access;
+    end
   end
 
   always_ff @(negedge tck) begin

@@ -69,7 +69,7 @@ output_pct = [0, 30]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous core reset, released through u_core_reset"
+reason = "asynchronous core reset, released through u_core_reset. It also clears the TAP's core access flag and start toggle and sets its reset flag at once, so that no power-up state of the TAP reaches the core"
 
 [[crossing]]
 scheme = "reset"
@@ -81,7 +81,7 @@ reason = "asynchronous ring reset, released through u_ring_reset"
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
-reason = "with test_mode set the tester drives both resets straight past the synchronizers, in step with its own clock"
+reason = "with test_mode set the tester drives ring_rst_n straight past its synchronizer, in step with its own clock. rst_n stays high in test mode, because a low rst_n clears test_mode at once"
 
 # ring to core
 [[crossing]]
@@ -120,7 +120,7 @@ reason = "MBIST done flag through smb_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["mbist_fail*", "mbist_pass*"]
-reason = "fail and pass bits are stable while done is high and are captured only with the synchronized done"
+reason = "pass and the fail bits change only in the core cycle in which done rises, after done has been low for a whole run of at least 2,560 cycles, so they are stable whenever the synchronized done is high, and the TAP captures them only with it"
 
 # scan path into the partitions
 [[crossing]]
@@ -132,7 +132,7 @@ reason = "a segment that ends on ring_clk flops enters its partition's chain thr
 [[crossing]]
 scheme = "static"
 from = ["u_test_mode_buf.Y"]
-reason = "test_mode is a TAP register bit that is set before a test and held by case analysis in every mode"
+reason = "test_mode is SCAN_SETUP bit 0 gated by the TAP's core access flag, which rst_n clears at once and only Test-Logic-Reset sets. It is 0 from the first rst_n on in functional use, changes only when a tester writes SCAN_SETUP, passes Test-Logic-Reset or lowers rst_n, and every mode holds it by case analysis"
 
 [[inserted]]
 hold = { scan_enable = 0, "smb_partition/scan_in*" = 0 }

@@ -487,12 +487,18 @@ parallel, in 256 cycles. Reads and loads of that partition wait as after a
 reset. A read of any index after the sweep returns an all-zero block and
 counts no parity error.
 
-The clear takes effect a few core cycles after the ring response. Blocks
-accepted for partition p around that time are either discarded or stored
-after the sweep, and the order is free. The fabric must wait for
-``load_pending`` of p to fall before it clears p if it wants every earlier
-block handled by the clear, and must not load p until the response has
-returned and ``load_pending`` of p has fallen again.
+The clear takes effect in the core after the ring response, and
+``load_pending`` of p is high at most 10 ``clk`` cycles after the rising
+``ring_clk`` edge that takes the request. Blocks accepted for partition p
+around that time are either discarded or stored after the sweep, and the
+order is free. The fabric must wait for ``load_pending`` of p to fall
+before it clears p if it wants every earlier block handled by the clear, and
+must not load p until the response has returned and ``load_pending`` of p
+has fallen again.
+
+A CLEAR that arrives during the sweep starts the sweep again. A CLEAR during
+an MBIST run is accepted, the run is not disturbed, and the partition is
+empty after the run.
 
 Resets
 ------
@@ -506,10 +512,14 @@ Resets
      - what it leaves
    * - ``rst_n`` low
      - 32 ``clk`` cycles with ``clk`` running
-     - packer, load bus, each partition's input buffer, pointer, counters
-       and read pipeline, request steering counters, MBIST sequencer and
-       fail bits, the core side of every crossing
-     - stored rows (unreachable after the sweep), ring registers, TAP
+     - packer, load bus, each partition's input buffer, pointer, counters,
+       sticky fail bits and read pipeline, request steering counters
+       (READS_p, DROPPED_PARTITION), the MBIST sequencer and done, the core
+       side of every crossing, and at once, with ``tck`` idle too, the TAP's
+       core access (see TAP) and its MBIST start toggle
+     - stored rows (unreachable after the sweep), the last MBIST result
+       (pass and fail bits), ring registers, the TAP controller, instruction
+       and data registers, so the JTAG chain keeps working
    * - ``ring_rst_n`` low
      - 8 ``ring_clk`` cycles with ``ring_clk`` running
      - ring node pipeline, ring registers, status snapshot, the ring side of
@@ -517,8 +527,8 @@ Resets
      - all core and TAP state
    * - ``tms`` high for 5 rising ``tck`` edges
      - 5 ``tck`` cycles
-     - TAP state (Test-Logic-Reset), instruction (IDCODE), ``test_mode``,
-       the TAP side of the MBIST start crossing
+     - TAP state (Test-Logic-Reset), instruction (IDCODE), SCAN_SETUP, an
+       MBIST start not yet taken, the TAP side of the MBIST start crossing
      - all core and ring state, and an MBIST run in progress continues
 
 ``load_ready`` falls, ``load_pending`` becomes all ones and read requests
@@ -536,7 +546,7 @@ the top until their partition is ready. A partition serves reads from the
 cycle in which its sweep ends, which can be up to 2 cycles before its
 ``load_pending`` falls, and such reads return all-zero blocks.
 
-``ring_out_valid`` falls at most 3 ``ring_clk`` cycles after ``ring_rst_n``
+``ring_out_valid`` falls at most 4 ``ring_clk`` cycles after ``ring_rst_n``
 falls, and ring input words are discarded while the ring node is in reset.
 The first ring word after ``ring_rst_n`` rises that the node takes is the
 one present at the fourth rising ``ring_clk`` edge with ``ring_rst_n`` high.
@@ -547,9 +557,11 @@ command that the other side has answered without error:
 - A CLEAR or MBIST start that was answered before the core's reset is
   subsumed by that reset.
 - A CLEAR written while the core is in reset, or while an earlier CLEAR is
-  still on its way to the core, gets an error response and has no effect.
-- An MBIST start shifted in while the core is in reset is ignored, and the
-  MBIST status register then still shows done low.
+  still on its way to the core (at most 4 ``ring_clk`` cycles after the
+  edge that takes it), gets an error response and has no effect.
+- An MBIST start shifted in while the core is in reset, or before the TAP
+  has passed Test-Logic-Reset since ``rst_n`` was last low, is ignored, and
+  MBIST_STATUS then still shows done low.
 - A reset of the ring or of the TAP never starts a clear or an MBIST run.
 
 Register ring
@@ -605,13 +617,16 @@ cycle without ``ring_in_valid`` gives a cycle without ``ring_out_valid``.
    * - 0x01
      - STATUS
      - read
-     - bits 7:0 partition ready, bits 15:8 partition overflow, bits 23:16
-       ``load_pending``, bit 24 core in reset, bit 25 MBIST active, bit 26
-       MBIST done, bit 27 MBIST fail
+     - bits 7:0 partition ready (``status_ready``, which an MBIST run
+       leaves set), bits 15:8 partition overflow, bits 23:16 the top's
+       ``load_pending`` port, bit 24 core in reset, bit 25 MBIST active,
+       bit 26 MBIST done, bit 27 MBIST fail (done and not pass). Bits of
+       partitions at or above N read 0
    * - 0x02
      - CLEAR
      - write
-     - bit p clears partition p, reads as 0
+     - bit p clears partition p, bits for partitions at or above N are
+       ignored, reads as 0
    * - 0x03
      - DROPPED_PARTITION
      - read
@@ -638,28 +653,31 @@ cycle without ``ring_in_valid`` gives a cycle without ``ring_out_valid``.
 
 Every other address, a write to a read-only register, and a CLEAR as listed
 under Resets get a response with error 1 and change nothing. A read of an
-address with p at or above N returns 0 with error 1.
+address with p at or above N also gets error 1. Bits that the table does not
+name read 0, and a read answered with error 1 returns data 0.
 
 The read-only core values are a snapshot. The ring side requests it, the core
 captures every value in one cycle and holds it until the request falls, and
 the ring side copies it into its registers. A new snapshot is taken at least
-every 16 ``ring_clk`` cycles, so a value read can be that old. While the core
-is in reset the snapshot is not renewed and STATUS bit 24 is set. After
-``ring_rst_n`` the snapshot registers read 0 until the first snapshot arrives.
+every 16 ``ring_clk`` cycles, so a value read is at most 16 ``ring_clk``
+cycles old. While the core is in reset the snapshot is not renewed. STATUS
+bit 24 and the CLEAR refusal follow each edge of ``rst_n`` within 3 ``clk``
+and 3 ``ring_clk`` cycles. After ``ring_rst_n`` the snapshot registers read
+0 until the first snapshot arrives.
 
 TAP
 ---
 
 The TAP follows IEEE 1149.1 (Test Access Port and Boundary-Scan Architecture,
-the TAP controller and instruction register clauses). It has no TRST and is
-reset by five rising ``tck`` edges with ``tms`` high. The IR is 4 bits and
-shifts LSB first. In Capture-IR it loads binary 0101. The instruction updates
-on the falling edge of ``tck`` in Update-IR, and in Test-Logic-Reset it
-becomes IDCODE. Data registers capture in Capture-DR and shift LSB first in
-Shift-DR on rising ``tck``. ``tdo`` changes only on falling ``tck``. In the
-Shift-IR and Shift-DR states it gives the LSB of the selected register, and
-elsewhere it is driven high, because the connection to the next block is
-point to point and has no bus to release. No parity bit is shifted.
+the TAP controller and instruction register clauses). It has neither TRST nor
+a power-on reset and is reset by five rising ``tck`` edges with ``tms`` high.
+The IR is 4 bits and shifts LSB first. In Capture-IR it loads binary 0101. The
+instruction updates on the falling edge of ``tck`` in Update-IR, and in
+Test-Logic-Reset it becomes IDCODE. Data registers capture in Capture-DR and
+shift LSB first in Shift-DR on rising ``tck``. ``tdo`` changes only on falling
+``tck``. In the Shift-IR and Shift-DR states it gives the LSB of the selected
+register, and elsewhere it is driven high, because the connection to the next
+block is point to point and has no bus to release. No parity bit is shifted.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +692,7 @@ point to point and has no bus to release. No parity bit is shifted.
      - 32
    * - 1000
      - MBIST_CTRL
-     - bit 0 starts a run at Update-DR when 1, captures 0
+     - bit 0 set at Update-DR starts a run (see MBIST), captures 0
      - 1
    * - 1001
      - MBIST_STATUS
@@ -682,7 +700,7 @@ point to point and has no bus to release. No parity bit is shifted.
      - 50
    * - 1010
      - SCAN_SETUP
-     - bit 0 ``test_mode``, captures its present value
+     - bit 0 ``test_mode``, captures ``test_mode`` as the core sees it
      - 1
    * - 1111
      - BYPASS
@@ -693,18 +711,37 @@ Every other code selects BYPASS. IDCODE holds version 1 in bits 31:28, part
 number 0x5B0D in bits 27:12, manufacturer identity 0x000 in bits 11:1 (to be
 assigned at chip integration) and 1 in bit 0.
 
-MBIST_STATUS captures bit 0 done and bit 1 pass (done and no fail bit set).
-Bits 2+6p+m hold the fail bit of macro m of partition p (numbered as under
-Macros and arbitration). While done is low all fail bits read 0. Bits for
-p at or above N read 0.
+The TAP acts on the core only while it holds core access. A low ``rst_n``
+takes core access away at once, with ``tck`` idle too. It returns at a
+rising ``tck`` edge at which the TAP is in Test-Logic-Reset and ``rst_n`` is
+high. Without core access ``test_mode`` is 0, no MBIST run can start, and
+the core sees the TAP as in reset. SCAN_SETUP and MBIST_CTRL therefore act
+on the core only after the TAP has passed Test-Logic-Reset since ``rst_n``
+was last low. An update of either made without core access has no effect.
+Functional operation needs no TAP reset.
+
+MBIST_STATUS captures bit 0 done, taken through two ``tck`` flip-flops, and
+bit 1 pass (done and no fail bit set). Bits 2+6p+m hold the fail bit of
+macro m of partition p (numbered as under Macros and arbitration). While
+done is low all fail bits read 0. Bits for p at or above N read 0.
+
+The pass and fail bits are those of the last completed run. They change
+only as done rises at the end of a run and are kept through a core reset or
+a start, which clear only done. A capture around a core reset or a start
+therefore reads either the last result (0x3 after a passing run) or all
+zeros, never done with pass low and no fail bit set.
 
 MBIST
 -----
 
-An MBIST run starts at the Update-DR of MBIST_CTRL with bit 0 set, unless the
-core is in reset or a run is active. The sequencer then:
+An Update-DR of MBIST_CTRL with bit 0 set marks a start. The run starts at
+the next falling ``tck`` edge in Run-Test/Idle, Capture-DR or Capture-IR,
+which the TAP reaches from Update-DR directly, through Select-DR-Scan, or
+through Select-DR-Scan and Select-IR-Scan. The start crosses to the core,
+and ``load_ready`` is low and new read requests are ignored at most 10
+``clk`` cycles after that edge. The sequencer:
 
-1. drops ``load_ready`` and ignores new read requests,
+1. clears done, drops ``load_ready`` and ignores new read requests,
 2. waits until every accepted block has been written and every read in
    flight has delivered its block,
 3. clears the load state of each partition (input buffer, partial row,
@@ -712,16 +749,23 @@ core is in reset or a run is active. The sequencer then:
 4. runs March C- on all 48 macros in parallel, one operation per cycle:
    up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
    which is 10 x 256 = 2560 operations,
-5. waits for the last compare, then sets done, and accepts loads and reads
-   again. The read gate can open up to 4 cycles before ``load_ready`` rises,
-   and reads then return all-zero blocks.
+5. waits for the last compare, then records pass and the fail bits, sets
+   done, and accepts loads and reads again. The read gate can open up to 4
+   cycles before ``load_ready`` rises, and reads then return all-zero blocks.
 
-A run takes at most 3000 cycles from the Update-DR edge's synchronized start
-to done. All macros end at zero, which is the empty state. Each index then
+A run takes at most 3000 cycles from the start's arrival in the core to
+done. All macros end at zero, which is the empty state. Each index then
 reads as an all-zero block with no parity error, and the stored blocks are
 lost. The counters of the ring registers are not cleared by a run. A fail bit
 is set when a read of its macro returns any bit that differs from the
 expected background.
+
+A start is ignored while the core is in reset, while a run is active and
+while the TAP is without core access. Test-Logic-Reset drops a start that is
+marked and not yet taken. A TMS reset from Shift-DR, Exit1-DR, Pause-DR or
+Exit2-DR passes Update-DR and goes on through Select-DR-Scan and
+Select-IR-Scan into Test-Logic-Reset. With MBIST_CTRL selected and 1 in its
+register it marks a start and drops it again, so no TMS reset starts a run.
 
 Scan
 ----
@@ -731,12 +775,19 @@ and ring flip-flop along 32 chains from ``scan_in`` to ``scan_out``, with
 ``clk`` and ``ring_clk`` driven from one 100 MHz source. The TAP's
 flip-flops are not scanned.
 
-In test mode ``rst_n`` and ``ring_rst_n`` bypass their synchronizers, so the
-tester controls the resets directly. With ``scan_enable`` low the block then
-works as in functional operation, with the same reset rules and
-reset-to-ready time. Every macro's chip enable is held low while
-``test_mode`` and ``scan_enable`` are both high, so shifting never writes the
-macros. ``rst_n`` and ``ring_rst_n`` are held high while shifting.
+Test mode is entered by writing SCAN_SETUP with bit 0 set after the TAP has
+passed Test-Logic-Reset with ``rst_n`` high (see TAP). A low ``rst_n`` ends
+test mode at once, and SCAN_SETUP must then be written again after a
+Test-Logic-Reset. ``rst_n`` therefore acts through its synchronizer in test
+mode too. ``ring_rst_n`` bypasses its synchronizer in test mode, so the tester
+controls the ring reset directly. With ``scan_enable`` low the block works as
+in functional operation, with the same reset rules and reset-to-ready time,
+except that the ring reset acts two ``ring_clk`` cycles sooner. The first ring
+word that the node takes after ``ring_rst_n`` rises is then the one at the
+second rising ``ring_clk`` edge with ``ring_rst_n`` high. Every macro's chip
+enable is held low while ``test_mode`` and ``scan_enable`` are both high, so
+shifting never writes the macros. ``rst_n`` and ``ring_rst_n`` are held high
+while shifting.
 
 The chains are stitched after placement, and ``scan_out`` is low in the RTL.
 Chain 4p+j runs from ``scan_in[4p+j]`` through a segment of the top's

@@ -338,11 +338,15 @@ Resets
      - TAP reset, no TRST
      - 5 ``tck`` cycles
 
-After ``rst_n`` rises every partition clears its descriptors, and
-``load_pending`` falls at most 280 ``clk`` cycles after the first rising
-edge with ``rst_n`` high. The fabric must wait for it before it reads what
-it loads. What each reset clears and leaves is in the Interface manual,
-Resets. In test mode both resets bypass their synchronizers.
+After ``rst_n`` rises every partition clears its descriptors, and the
+fabric must wait for ``load_pending`` to fall before it reads what it loads.
+What each reset clears and leaves, and the reset-to-ready time, are in the
+Interface manual, Resets.
+
+Functional operation needs no TAP reset and no order between the resets.
+MBIST and scan work only after the TAP has passed Test-Logic-Reset with
+``rst_n`` high, so a TMS reset must follow every release of ``rst_n``
+before they are used (Interface manual, TAP).
 
 Power
 -----
@@ -429,7 +433,7 @@ The JTAG chain runs down the column. ``tdi`` enters on the north edge and
 ``tdo`` leaves on the south edge for the next block's ``tdi``, point to
 point, and ``tdo`` is driven high outside Shift-IR and Shift-DR. ``tck`` and
 ``tms`` reach every block of the column. Each TAP has a 4-bit instruction
-register. IDCODE (0001) is the instruction after reset and captures
+register. IDCODE (0001) is the instruction after a TMS reset and captures
 0x15B0D001, whose manufacturer identity (bits 11:1) is 0x000 until the chip
 assigns one. The register ring runs the same way, ``ring_in`` on the north
 edge to ``ring_out`` on the south edge, one ``ring_clk`` cycle for each
@@ -437,11 +441,12 @@ block, and addresses a block by its hop count. The instructions, the data
 registers and the ring registers are specified in the Interface manual, TAP
 and Register ring.
 
-Scan shift needs SCAN_SETUP (1010) with bit 0 set, which sets
-``test_mode``, then ``scan_enable`` high, with ``clk`` and ``ring_clk`` from
-one 100 MHz source and both resets held high. The 32 chains run from
-``scan_in[4p+j]`` through the top's flip-flops beside partition p and then
-partition p's segment j to ``scan_out[4p+j]``.
+Scan shift needs a TMS reset with ``rst_n`` high, then SCAN_SETUP (1010)
+written with bit 0 set, which sets ``test_mode``, then ``scan_enable`` high,
+with ``clk`` and ``ring_clk`` from one 100 MHz source and both resets held
+high. How each reset acts in test mode is given in the Interface manual, Scan.
+The 32 chains run from ``scan_in[4p+j]`` through the top's flip-flops beside
+partition p and then partition p's segment j to ``scan_out[4p+j]``.
 
 .. list-table::
    :header-rows: 1
@@ -461,15 +466,14 @@ partition p's segment j to ``scan_out[4p+j]``.
      - scan stage report and scan shift simulation of the final netlists,
        clean build of 547abeb
 
-MBIST runs March C- on all 48 macros at once. It starts at the Update-DR of
-MBIST_CTRL (1000) with bit 0 set. MBIST_STATUS (1001) then reads done in
-bit 0 and pass in bit 1, and the sticky fail bit of macro m of partition p
-in bit 2 + 6p + m, with m numbered as in the Interface manual, Macros and
-arbitration. The ring's STATUS register gives active, done and fail in bits
-25 to 27. A run takes at most 3,000 ``clk`` cycles from its synchronized
-start and took 2,628 on the final netlists (netlist bench, clean build of
+MBIST runs March C- on all 48 macros at once. It is started by shifting 1
+into MBIST_CTRL (1000), and the TAP states that start it, the cases in which
+a start is ignored and the bound on its length are in the Interface manual,
+MBIST. MBIST_STATUS (1001) reads done, pass and the fail bit of every macro
+of the last run, and the ring's STATUS register gives active, done and fail
+in bits 25 to 27 (Interface manual, TAP and Register ring). A run took 2,628
+``clk`` cycles on the final netlists (netlist bench, clean build of
 547abeb). A run leaves every macro at zero, which loses the stored weights.
-A start while the core is in reset is ignored.
 
 Estimates
 ---------
@@ -527,3 +531,8 @@ of 547abeb.
        insertion
    * - IDCODE
      - manufacturer identity 0x000 until the chip assigns one
+   * - TAP in the views
+     - the netlists and views of the 547abeb build come from RTL whose TAP
+       has no core access flag and starts MBIST at Update-DR, so they do
+       not behave as the Interface manual gives under TAP, MBIST and Scan.
+       The views must be rebuilt from the present RTL

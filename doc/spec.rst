@@ -92,29 +92,40 @@ handshake or toggle.
      - 5.0 ns
      - ``test_mode`` 0, ``scan_enable`` 0, MBIST select 1
 
-``test_mode`` is bit 0 of the TAP's SCAN_SETUP register. It leaves the TAP
-through the kit buffer ``u_test_mode_buf``, and the MBIST select leaves the
-sequencer through ``u_mbist_select_buf``, so each mode's constraints hold
-them by case analysis on the buffers' output pins. In the partition both are
-ports. ``scan_enable`` is never held in shift mode, so its fanout is timed.
+``test_mode`` is bit 0 of the TAP's SCAN_SETUP register, gated by the TAP's
+core access flag (Interface manual, TAP). It leaves the TAP through the kit
+buffer ``u_test_mode_buf``, and the MBIST select leaves the sequencer through
+``u_mbist_select_buf``, so each mode's constraints hold them by case analysis
+on the buffers' output pins. In the partition both are ports. ``scan_enable``
+is never held in shift mode, so its fanout is timed.
 
 Resets
 ------
 
 ``rst_n`` is synchronized at the top by a two-stage synchronizer and then runs
 through a synchronous reset pipeline, one register for each pair of
-partitions, into each partition's ``rst_n``. In test mode the synchronizer is
-bypassed, so the tester controls the reset directly. Every core flip-flop uses
-a synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
+partitions, into each partition's ``rst_n``. Every core flip-flop uses a
+synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
 one, and only control state is reset. ``ring_rst_n`` is synchronized in the
-ring node. The TAP has no TRST and resets through TMS.
+ring node. Both synchronizers have a bypass for test mode, but only the ring
+reset can act through it. A low ``rst_n`` clears ``test_mode`` at once, so it
+always passes its synchronizer (Interface manual, Scan).
+
+The TAP has neither TRST nor a power-on reset, and its controller and
+registers are reset through TMS alone. Three of its flip-flops are reset
+asynchronously by ``rst_n`` so that no power-up state of the TAP reaches the
+core: the core access flag, which gates ``test_mode`` and the MBIST start,
+the MBIST start toggle, and the TAP reset flag that crosses to the core.
+Only Test-Logic-Reset sets the core access flag again, and the reset flag
+stays set until then. These are the block's only asynchronous resets, and
+the TAP's flip-flops are not scanned.
 
 After ``rst_n`` each partition writes a zero descriptor with good parity to
 every index, both descriptor macros in parallel, before it takes loads or
-reads. The sweep takes 256 cycles, and the reset-to-ready time (at most 280
-cycles) is the synchronizer, the reset pipeline and the sweep. A partition
-clear repeats the sweep, and a cleared partition reads as empty, as after
-reset or MBIST.
+reads. The sweep takes 256 cycles, and with the synchronizer and the reset
+pipeline it makes up the reset-to-ready time (Interface manual, Resets). A
+partition clear repeats the sweep, and a cleared partition reads as empty, as
+after reset or MBIST.
 
 The command crossings (ring CLEAR into the core, TAP MBIST start into the
 core) are toggles. Each side's reset state is synchronized to the other. The
@@ -244,6 +255,14 @@ bits before it compares them, since their OR spans the height of the stack.
 The run takes 10 x 256 = 2,560 operation cycles. Draining the load path and
 the read pipeline before the first operation, and the last compare after it,
 add less than 100 cycles against the 440 allowed.
+
+The TAP holds a start marked at Update-DR and toggles the start toggle only
+in the state that follows (Interface manual, MBIST), so that Test-Logic-Reset
+can drop the start on the TMS reset path through Update-DR. The sequencer
+keeps pass and the fail bits through a reset and a start and writes them
+only in the cycle in which done rises. The done flag has then been low for
+the whole run of at least 2,560 cycles, so the TAP captures the 49 result
+bits qualified by its synchronized done and needs no synchronizer for them.
 
 Top strip
 ---------

@@ -163,20 +163,33 @@ class Block:
         self.mbist_done = False
         self.mbist_fail = 0
         self.test_mode = 0
+        self.core_access = False
 
     def core_reset(self):
+        # the last MBIST result stays, hidden while done is low
         for partition in self.partitions:
             partition.reset()
         self.dropped_partition = 0
         self.reads = [0] * self.count
         self.mbist_done = False
-        self.mbist_fail = 0
+        self.core_access = False
+        self.test_mode = 0
 
     def ring_reset(self):
         self.scratch = 0
 
     def tap_reset(self):
         self.test_mode = 0
+        self.core_access = True
+
+    def scan_setup(self, value):
+        if self.core_access:
+            self.test_mode = value & 1
+
+    def mbist_start(self, bit, following):
+        """Whether an Update-DR of MBIST_CTRL starts a run. following is the first of run_test_idle,
+        capture_dr, capture_ir and test_logic_reset that the TAP reaches after Update-DR."""
+        return bool(bit & 1) and self.core_access and following in ("run_test_idle", "capture_dr", "capture_ir")
 
     def load(self, partition, index, lanes, fp8=False, flush=False):
         if partition >= self.count:

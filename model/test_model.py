@@ -182,6 +182,32 @@ class TapTest(unittest.TestCase):
         self.assertEqual(model.IDCODE >> 12 & 0xFFFF, 0x5B0D)
         self.assertEqual(model.IDCODE & 1, 1)
 
+    def test_core_access(self):
+        block = model.Block()
+        block.scan_setup(1)
+        self.assertEqual(block.test_mode, 0)
+        self.assertFalse(block.mbist_start(1, "run_test_idle"))
+        block.tap_reset()
+        block.scan_setup(1)
+        self.assertEqual(block.test_mode, 1)
+        block.core_reset()
+        self.assertEqual(block.test_mode, 0)
+        self.assertFalse(block.mbist_start(1, "run_test_idle"))
+        block.tap_reset()
+        self.assertTrue(block.mbist_start(1, "run_test_idle"))
+        self.assertTrue(block.mbist_start(1, "capture_ir"))
+        self.assertFalse(block.mbist_start(1, "test_logic_reset"))
+        self.assertFalse(block.mbist_start(0, "capture_dr"))
+
+    def test_result_hidden_by_core_reset(self):
+        block = model.Block()
+        block.mbist(fail_bits=1 << 9)
+        self.assertEqual(block.mbist_status(), 1 | 1 << 11)
+        block.core_reset()
+        self.assertEqual(block.mbist_status(), 0)
+        self.assertEqual(block.status() >> 26 & 3, 0)
+        self.assertEqual(block.mbist_fail, 1 << 9)
+
     def test_lengths(self):
         self.assertEqual(model.instruction_length(model.IR_MBIST_STATUS), 50)
         self.assertEqual(model.instruction_length(model.IR_BYPASS), 1)

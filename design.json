@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=crossings",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=powerup"
     ]
   },
   "spec": "doc/spec.rst",

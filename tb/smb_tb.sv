@@ -89,9 +89,12 @@ module smb_tb;
     forever #2.5 ring_clk = ~ring_clk;
   end
 
+  // tck stops low, as a tester may leave it at power-up
+  bit tck_stopped = 0;
+
   initial begin
     #3.11;
-    forever #10.0 tck = ~tck;
+    forever #10.0 tck = !tck && !tck_stopped;
   end
 
   // ports
@@ -1110,20 +1113,58 @@ module smb_tb;
     tap_shift(0, length, value, captured);
   endtask
 
-  longint update_dr_cycle = 0;
-  int update_count = 0;
+  // paths from Update-DR of an MBIST start to the state whose falling tck edge starts the run
+  localparam int VIA_IDLE = 0;
+  localparam int VIA_CAPTURE_DR = 1;
+  localparam int VIA_CAPTURE_IR = 2;
 
-  // shift MBIST_CTRL = 1 and stop in Update-DR, noting the clk cycle of the falling edge that updates
+  longint start_cycle = 0;
+  int start_count = 0;
+
+  // first clk cycle with load_ready low since the last Update-DR of an MBIST start
+  longint ready_fall_cycle = -1;
+
+  always @(negedge clk) begin
+    if (!load_ready && ready_fall_cycle < 0) ready_fall_cycle = cycle;
+  end
+
+  // shift MBIST_CTRL = 1 and stop in Update-DR, watching load_ready from its falling tck edge on
   task automatic tap_mbist_start_to_update(logic next_select);
     logic [3:0] ir;
     logic [127:0] out;
     tap_instruction(IR_MBIST_CTRL, ir);
     tap_shift(0, 1, 128'd1, out, 1);
     @(negedge tck);
-    update_dr_cycle = cycle;
-    update_count++;
+    ready_fall_cycle = -1;
     tms = next_select;
     @(posedge tck);
+  endtask
+
+  // an MBIST start that goes on from Update-DR along the path, noting the clk cycle of the falling tck
+  // edge that starts the run, and back to Run-Test/Idle
+  task automatic tap_mbist_start(int path = VIA_IDLE);
+    logic bit_out;
+    tap_mbist_start_to_update(path != VIA_IDLE);
+    if (path == VIA_CAPTURE_IR) tap_clock(1, 0, bit_out);
+    if (path != VIA_IDLE) tap_clock(0, 0, bit_out);
+    @(negedge tck);
+    start_cycle = cycle;
+    start_count++;
+    tms = path != VIA_IDLE;
+    @(posedge tck);
+    if (path != VIA_IDLE) begin
+      tap_clock(1, 0, bit_out);
+      tap_clock(0, 0, bit_out);
+    end
+  endtask
+
+  // load_ready must fall within 10 clk cycles of the edge that starts the run, and not before it
+  task automatic check_start_time(string path_name);
+    int delay = int'(ready_fall_cycle - start_cycle);
+    if (ready_fall_cycle < 0) fail($sformatf("load_ready never fell after an MBIST start through %s", path_name));
+    else if (delay < 1 || delay > 10) begin
+      fail($sformatf("load_ready fell %0d clk cycles after the falling tck edge in %s that starts the run, expected 1 to 10", delay, path_name));
+    end
   endtask
 
   task automatic read_mbist_status(output logic [49:0] status);
@@ -2034,8 +2075,8 @@ module smb_tb;
       end
     end
 
-    // with test_mode set and scan_enable low the block works as in functional mode, except that
-    // rst_n bypasses its synchronizer
+    // with test_mode set and scan_enable low the block works as in functional mode, and rst_n ends
+    // test mode
     tap_instruction(IR_SCAN_SETUP, ir);
     tap_data(1, 128'd1, out);
     tap_data(1, 128'd1, out);
@@ -2060,11 +2101,12 @@ module smb_tb;
     for (int p = 0; p < N; p++) check_partition_registers(p);
     tap_instruction(IR_SCAN_SETUP, ir);
     tap_data(1, 128'd0, out);
+    if (out[0] != 1'b0) fail("SCAN_SETUP still reads 1 after rst_n");
     scan_in = '0;
   endtask
 
   // one MBIST run through the TAP, timed by polling STATUS on the ring
-  task automatic mbist_run(output int cycles_seen, output logic [49:0] status);
+  task automatic mbist_run(output int cycles_seen, output logic [49:0] status, input int path = VIA_IDLE);
     logic [31:0] value;
     bit started = 0;
     bit done = 0;
@@ -2072,16 +2114,16 @@ module smb_tb;
     for (int p = 0; p < N; p++) mark_unsure(p);
     mbist_low_seen = 0;
     mbist_window = 1;
-    tap_mbist_start_to_update(0);
+    tap_mbist_start(path);
 
-    // cycles are counted from the falling tck edge in Update-DR to done read in ring STATUS bit 26
+    // cycles are counted from the falling tck edge that starts the run to done read in ring STATUS bit 26
     while (!done && polls < 2000) begin
       ring_read(REG_STATUS, value);
       polls++;
       if (value[25] || !value[26]) started = 1;
       if (started && value[26]) done = 1;
     end
-    cycles_seen = int'(cycle - update_dr_cycle);
+    cycles_seen = int'(cycle - start_cycle);
     if (!done) fail($sformatf("MBIST done not seen in STATUS after %0d cycles", cycles_seen));
     for (int waited = 0; waited < 1000 && mbist_window; waited++) @(negedge clk);
     if (mbist_window) begin
@@ -2090,7 +2132,7 @@ module smb_tb;
       for (int p = 0; p < N; p++) release_unsure(p, cycle);
     end
     if (mbist_low_cycles > MBIST_LIMIT) fail($sformatf("load_ready low for %0d cycles of MBIST, limit %0d", mbist_low_cycles, MBIST_LIMIT));
-    note($sformatf("MBIST: done in STATUS %0d cycles after Update-DR, load_ready low for %0d cycles", cycles_seen, mbist_low_cycles));
+    note($sformatf("MBIST: done in STATUS %0d cycles after the start, load_ready low for %0d cycles", cycles_seen, mbist_low_cycles));
     if (value[25]) fail("STATUS shows MBIST active together with done");
     for (int p = 0; p < N; p++) wait_available(p);
     read_mbist_status(status);
@@ -2310,12 +2352,37 @@ module smb_tb;
     rst_n = 1'b1;
   endtask
 
+  // ring_rst_n low for 8 ring cycles with a request in every ring cycle, numbered in its data field
+  task automatic ring_reset_under_requests(string when);
+    int first_log;
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1;
+    for (int i = 0; i < 30; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_word(1, 1, 0, 0, REG_IDENT, 32'(i));
+      if (i == 10) ring_rst_n = 1'b0;
+      if (i == 18) begin
+        ring_rst_n = 1'b1;
+        first_log = ring_log.size();
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_busy = 0;
+    if (ring_log.size() == first_log) fail($sformatf("no ring word came out after ring_rst_n%s", when));
+    else if (ring_log[first_log] != ring_word(1, 0, 0, 0, REG_IDENT, 32'd21)) begin
+      fail($sformatf("first ring word after ring_rst_n%s is %h, expected the word present at the fourth rising edge (data 21)", when, ring_log[first_log]));
+    end
+  endtask
+
   // resets alone, together, at their minimum lengths and from random state
   task automatic test_resets();
     logic [31:0] value;
     logic [3:0] ir;
     logic [127:0] out;
-    int first_log;
     bit error;
     logic [N-1:0] readers = 8'b0000_1011;
 
@@ -2355,25 +2422,7 @@ module smb_tb;
       tap_traffic();
     join_none
     core_traffic(8'h0F, 6, 120, 70);
-    while (ring_busy) @(negedge ring_clk);
-    ring_busy = 1;
-    for (int i = 0; i < 30; i++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1'b1;
-      ring_in_data = ring_word(1, 1, 0, 0, REG_IDENT, 32'(i));
-      if (i == 10) ring_rst_n = 1'b0;
-      if (i == 18) begin
-        ring_rst_n = 1'b1;
-        first_log = ring_log.size();
-      end
-    end
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    @(negedge ring_clk);
-    @(negedge ring_clk);
-    ring_busy = 0;
-    if (ring_log.size() == first_log) fail("no ring word came out after ring_rst_n");
-    else if (ring_log[first_log] != ring_word(1, 0, 0, 0, REG_IDENT, 32'd21)) fail($sformatf("first ring word after ring_rst_n is %h, expected the word present at the fourth rising edge (data 21)", ring_log[first_log]));
+    ring_reset_under_requests("");
     check_register(REG_SCRATCH, 0, "SCRATCH after ring_rst_n");
     traffic_on = 0;
     stop_reads();
@@ -2630,20 +2679,33 @@ module smb_tb;
       note($sformatf("rst_n %0d cycles into a CLEAR: response %b error %b", 4 * k, got, error));
     end
 
-    // TAP reset in each tck cycle after an MBIST start
+    // TAP reset in each tck cycle after an MBIST start. The run starts at the falling tck edge in
+    // Run-Test/Idle, and a TMS reset straight from Update-DR drops the start, so k = 0 runs nothing.
+    tap_reset();
     for (int k = 0; k < 5; k++) begin
       logic bit_out;
       int falls = 0;
+      if (k == 0) begin
+        tap_mbist_start_to_update(1);
+        repeat (4) tap_clock(1, 0, bit_out);
+        tap_clock(0, 0, bit_out);
+        for (int waited = 0; waited < 400; waited++) begin
+          @(negedge clk);
+          if (!load_ready) falls++;
+        end
+        if (falls != 0) fail($sformatf("load_ready low in %0d cycles after a TMS reset straight from Update-DR of an MBIST start", falls));
+        continue;
+      end
       for (int p = 0; p < N; p++) mark_unsure(p);
       mbist_low_seen = 0;
       mbist_window = 1;
-      tap_mbist_start_to_update(k == 0);
-      repeat (k == 0 ? 0 : k - 1) tap_clock(0, 0, bit_out);
-      repeat (k == 0 ? 4 : 5) tap_clock(1, 0, bit_out);
+      tap_mbist_start_to_update(0);
+      repeat (k - 1) tap_clock(0, 0, bit_out);
+      repeat (5) tap_clock(1, 0, bit_out);
       tap_clock(0, 0, bit_out);
       for (int waited = 0; waited < 4000 && mbist_window; waited++) @(negedge clk);
       if (mbist_window) begin
-        fail($sformatf("no MBIST run when the TAP was reset %0d tck cycles after Update-DR", k));
+        fail($sformatf("no MBIST run when the TAP was reset %0d tck cycles after the start", k - 1));
         mbist_window = 0;
       end
       for (int p = 0; p < N; p++) release_unsure(p, cycle);
@@ -2651,9 +2713,9 @@ module smb_tb;
         @(negedge clk);
         if (!load_ready) falls++;
       end
-      if (falls != 0) fail($sformatf("load_ready low again after the MBIST run, TAP reset %0d tck cycles after Update-DR", k));
+      if (falls != 0) fail($sformatf("load_ready low again after the MBIST run, TAP reset %0d tck cycles after the start", k - 1));
       read_mbist_status(status);
-      if (status != 50'b11) fail($sformatf("MBIST_STATUS reads %h after a TAP reset %0d tck cycles after Update-DR", status, k));
+      if (status != 50'b11) fail($sformatf("MBIST_STATUS reads %h after a TAP reset %0d tck cycles after the start", status, k - 1));
     end
 
     // after a completed run, weights survive a TAP reset
@@ -2668,16 +2730,20 @@ module smb_tb;
     end
     read_all('1);
 
-    // rst_n in each tck cycle after an MBIST start
+    // rst_n in each tck cycle after an MBIST start. A start needs a Test-Logic-Reset since the last
+    // rst_n, and a run that began before rst_n must have dropped load_ready.
     for (int k = 0; k < 5; k++) begin
       int falls = 0;
-      int updates = update_count;
+      int starts = start_count;
+      int delay = 20 * k + 2;
+      tap_reset();
       fork
-        tap_mbist_start_to_update(0);
+        tap_mbist_start(VIA_IDLE);
         begin
-          wait (update_count != updates);
-          repeat (20 * k + 2) @(negedge clk);
+          wait (start_count != starts);
+          repeat (delay) @(negedge clk);
           rst_n = 1'b0;
+          if (delay > 10) check_start_time("Run-Test/Idle");
           repeat (32) @(negedge clk);
           rst_n = 1'b1;
         end
@@ -2687,14 +2753,208 @@ module smb_tb;
         @(negedge clk);
         if (!load_ready) falls++;
       end
-      if (falls != 0) fail($sformatf("MBIST ran after rst_n %0d cycles after Update-DR", 20 * k + 2));
+      if (falls != 0) fail($sformatf("MBIST ran after rst_n %0d cycles after the start", delay));
       ring_read_settled(REG_STATUS, value);
-      if (value[27:25] != 0) fail($sformatf("STATUS bits 27:25 read %b after rst_n %0d cycles after Update-DR", value[27:25], 20 * k + 2));
+      if (value[27:25] != 0) fail($sformatf("STATUS bits 27:25 read %b after rst_n %0d cycles after the start", value[27:25], delay));
     end
     read_mbist_status(status);
     if (status[0]) fail("MBIST_STATUS shows done after every run was cut by rst_n");
     preload_all(8, 900);
     read_all('1);
+  endtask
+
+  // power-up: the TAP has no reset of its own, so tck is stopped in the state under test before both resets
+  task automatic stop_tck();
+    @(negedge tck);
+    tck_stopped = 1;
+  endtask
+
+  task automatic power_up_resets();
+    fork
+      pulse_rst_n();
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (8) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_ready();
+  endtask
+
+  // clk cycles from the fall of rst_n to load_ready seen low, with rst_n held low for 32 cycles
+  task automatic timed_rst_n(output int cycles);
+    cycles = -1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int low = 1; low <= 32; low++) begin
+      @(negedge clk);
+      if (!load_ready && cycles < 0) cycles = low;
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic expect_no_run(int length, string when);
+    longint end_cycle = cycle + longint'(length);
+    int falls = 0;
+    bit active = 0;
+    fork
+      while (cycle < end_cycle) begin
+        @(negedge clk);
+        if (!load_ready) falls++;
+      end
+      begin
+        logic [31:0] value;
+        while (cycle < end_cycle) begin
+          ring_read(REG_STATUS, value);
+          if (value[25]) active = 1;
+        end
+      end
+    join
+    if (falls != 0) fail($sformatf("load_ready low in %0d cycles %s", falls, when));
+    if (active) fail($sformatf("STATUS bit 25 set %s", when));
+  endtask
+
+  task automatic check_loaded(int blocks, string when);
+    int wrong = 0;
+    bit bad;
+    for (int i = 0; i < blocks; i++) begin
+      longint earlier [N];
+      for (int p = 0; p < N; p++) begin
+        earlier[p] = delivered_total[p];
+        read_queue[p].push_back(i);
+      end
+      wait_cycles(LATENCY + 4);
+      for (int p = 0; p < N; p++) begin
+        if (delivered_total[p] == earlier[p] || last_dense[p] !== model_read(p, i, bad)) wrong++;
+      end
+    end
+    if (wrong != 0) fail($sformatf("%0d of %0d stored blocks do not read back as loaded %s", wrong, N * blocks, when));
+  endtask
+
+  task automatic test_powerup();
+    tap_state_t left [4] = '{PAUSE_DR, SHIFT_DR, EXIT1_DR, EXIT2_DR};
+    string left_name [4] = '{"Pause-DR", "Shift-DR", "Exit1-DR", "Exit2-DR"};
+    string path_name [3] = '{"Run-Test/Idle", "Capture-DR", "Capture-IR"};
+    logic [3:0] ir;
+    logic [127:0] out;
+    logic [49:0] status;
+    logic bit_out;
+    int functional_fall;
+    int fall;
+    int cycles_seen;
+
+    power_on();
+    timed_rst_n(functional_fall);
+    wait_ready();
+    note($sformatf("load_ready falls %0d cycles after rst_n in functional mode", functional_fall));
+
+    // MBIST_CTRL with 1 in bit 0 left in a DR state, then a TMS reset through Update-DR
+    foreach (left[c]) begin
+      string when = $sformatf("after a TMS reset from %s left by power-up with MBIST_CTRL bit 0 set", left_name[c]);
+      tap_reset();
+      tap_instruction(IR_MBIST_CTRL, ir);
+      tap_moves(3, 3'b001);
+      tap_clock(left[c] != SHIFT_DR, 1, bit_out);
+      if (left[c] == PAUSE_DR || left[c] == EXIT2_DR) tap_clock(0, 0, bit_out);
+      if (left[c] == EXIT2_DR) tap_clock(1, 0, bit_out);
+      stop_tck();
+      power_up_resets();
+      for (int p = 0; p < N; p++) begin
+        for (int i = 0; i < 16; i++) push_load(p, i, make_block(bitmap_with_count(1 + 31 * i / 15, 40 * c + i), 4000 + 100 * c + 16 * p + i, 0), 0, i == 15);
+      end
+      wait_idle();
+      fork
+        expect_no_run(MBIST_LIMIT, when);
+        begin
+          tms = 1'b1;
+          tdi = 1'b1;
+          tck_stopped = 0;
+          @(posedge tck);
+          repeat (4) tap_clock(1, 1, bit_out);
+          tap_clock(0, 0, bit_out);
+        end
+      join
+      check_loaded(16, when);
+      read_mbist_status(status);
+      if (status != '0) fail($sformatf("MBIST_STATUS reads %h %s", status, when));
+    end
+
+    // test_mode set at power-up, with tck stopped from then on
+    tap_reset();
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd1, out);
+    stop_tck();
+    power_up_resets();
+    timed_rst_n(fall);
+    if (fall != functional_fall) fail($sformatf("load_ready fell %0d cycles after rst_n with test_mode set at power-up, expected %0d as in functional mode", fall, functional_fall));
+    wait_ready();
+    ring_reset_under_requests(" with test_mode set at power-up");
+    tck_stopped = 0;
+
+    // MBIST_STATUS captured from 10 ns before to 60 ns after the fall of rst_n that follows a passing run.
+    // The capture edge is 70 ns after a falling tck edge in Run-Test/Idle.
+    for (int offset = -10; offset <= 60; offset += 10) begin
+      tap_reset();
+      mbist_run(cycles_seen, status);
+      if (status != 50'b11) fail($sformatf("MBIST_STATUS reads %h after the run before a capture %0d ns after rst_n", status, offset));
+      tap_instruction(IR_MBIST_STATUS, ir);
+      @(negedge tck);
+      fork
+        begin
+          #(real'(70 - offset));
+          rst_n = 1'b0;
+          repeat (32) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          tap_moves(3, 3'b001);
+          for (int i = 0; i < 50; i++) tap_clock(i == 49, 0, status[i]);
+          tap_moves(2, 2'b01);
+        end
+      join
+      wait_ready();
+      note($sformatf("MBIST_STATUS captured %0d ns after rst_n fell reads %h", offset, status));
+      if (status != 50'b11 && status != '0) fail($sformatf("MBIST_STATUS captured %0d ns after rst_n fell reads %h, expected 3 or 0", offset, status));
+    end
+
+    // TMS reset from Shift-DR of MBIST_CTRL with bit 0 set
+    tap_reset();
+    tap_instruction(IR_MBIST_CTRL, ir);
+    tap_moves(3, 3'b001);
+    repeat (5) tap_clock(1, 1, bit_out);
+    tap_clock(0, 0, bit_out);
+    expect_no_run(400, "after a TMS reset from Shift-DR of MBIST_CTRL with bit 0 set");
+
+    // after rst_n neither SCAN_SETUP nor MBIST_CTRL acts until a Test-Logic-Reset
+    pulse_rst_n();
+    wait_ready();
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd1, out);
+    tap_data(1, 128'd0, out);
+    if (out[0] != 1'b0) fail("SCAN_SETUP reads back 1 when written after rst_n with no Test-Logic-Reset");
+    tap_mbist_start(VIA_IDLE);
+    expect_no_run(400, "after an MBIST start made after rst_n with no Test-Logic-Reset");
+
+    // after a Test-Logic-Reset SCAN_SETUP holds, and rst_n ends test mode at the functional time
+    tap_reset();
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd1, out);
+    tap_data(1, 128'd1, out);
+    if (out[0] != 1'b1) fail("SCAN_SETUP does not read back 1 after a Test-Logic-Reset");
+    timed_rst_n(fall);
+    if (fall != functional_fall) fail($sformatf("load_ready fell %0d cycles after rst_n in test mode, expected %0d as in functional mode", fall, functional_fall));
+    wait_ready();
+    tap_data(1, 128'd0, out);
+    if (out[0] != 1'b0) fail("SCAN_SETUP still reads 1 after rst_n");
+
+    // a start goes on through Run-Test/Idle, Capture-DR or Capture-IR
+    tap_reset();
+    for (int path = VIA_IDLE; path <= VIA_CAPTURE_IR; path++) begin
+      mbist_run(cycles_seen, status, path);
+      check_start_time(path_name[path]);
+      if (status != 50'b11) fail($sformatf("MBIST_STATUS reads %h after a start through %s", status, path_name[path]));
+    end
   endtask
 
   // seeded random traffic
@@ -2825,6 +3085,7 @@ module smb_tb;
       "mbist": test_mbist();
       "resets": test_resets();
       "crossings": test_crossings();
+      "powerup": test_powerup();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -18,6 +18,7 @@ OUTPUT_PIN = re.compile(r"\.(Q|QN)\(([^)]*)\)")
 WRAPPER = """\
 module tap_after_reset (
   input logic        tck,
+  input logic        rst_n,
   input logic        tms,
   input logic        tdi,
   input logic        mbist_done,
@@ -27,9 +28,9 @@ module tap_after_reset (
   logic rtl_tdo, rtl_test_mode, rtl_toggle, rtl_reset;
   logic net_tdo, net_test_mode, net_toggle, net_reset;
 
-  smb_tap_rtl u_rtl (.tck, .tms, .tdi, .tdo(rtl_tdo), .test_mode(rtl_test_mode), .mbist_start_toggle(rtl_toggle),
+  smb_tap_rtl u_rtl (.tck, .rst_n, .tms, .tdi, .tdo(rtl_tdo), .test_mode(rtl_test_mode), .mbist_start_toggle(rtl_toggle),
                      .logic_reset(rtl_reset), .mbist_done, .mbist_pass, .mbist_fail);
-  smb_tap u_net (.tck, .tms, .tdi, .tdo(net_tdo), .test_mode(net_test_mode), .mbist_start_toggle(net_toggle),
+  smb_tap u_net (.tck, .rst_n, .tms, .tdi, .tdo(net_tdo), .test_mode(net_test_mode), .mbist_start_toggle(net_toggle),
                  .logic_reset(net_reset), .mbist_done, .mbist_pass, .mbist_fail);
 
   // a flop takes the value its input held in the step before the edge, so tms is taken from that step too
@@ -143,6 +144,9 @@ def check_registers(out, lib_dir, netlist):
         "design -copy-from gate -as gate gate",
         f"equiv_make -blacklist {blacklist} gold gate equiv",
         "hierarchy -top equiv",
+        # the rst_n flops of both sides, with their clear taken as synchronous, since the SAT passes read no
+        # asynchronous cell
+        "async2sync",
         "equiv_simple -seq 2",
         "equiv_induct -seq 4",
         f"tee -o {out / 'status.txt'} equiv_status",

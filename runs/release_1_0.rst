@@ -76,6 +76,14 @@ into ``u_load_bus.gen_pair[2].head_block``, -5.0 ps and -2.4 ps, which the
 ECO stage's delay cells at single pins serve. The only input of these
 stages that changed since 547abeb is the partition's views, now tabled.
 
-The run had not finished when this record was written. The top's stages,
-both sign-offs, the own checks and the hand-off views remain, and the
-figures of the targets table still come from the runs that each row names.
+Outcome
+-------
+
+The run did not finish. The machine was replaced while the top was in
+detailed route, and its build folder under /var/cache was not kept, so no
+top database, sign-off or hand-off view of this run exists. The release of
+a383316 was then withdrawn rather than restarted, because the RTL changed:
+the TAP's power-up state could reach the core and MBIST_STATUS could mix two
+results around a core reset (run record TAP power-up state). The next
+release run starts from the commit that carries that repair, and its record
+follows the same form as this one.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -32,6 +33,15 @@ NOISE = [
     "sorry: constant selects in always_* processes are not fully supported",
     "sorry: ifnone with an edge-sensitive path is not supported",
 ]
+
+
+# reset orders of the bench, each with the outputs that it cannot judge
+ORDERS = {
+    "tap-first": (),
+    "beside": (),
+    "resets-first": (),
+    "tck-idle": ("tdo",),
+}
 
 
 def verdict(label, passed, detail):
@@ -73,10 +83,13 @@ def main():
                         help="use FILE in place of the design file of the same name")
     parser.add_argument("--out", default="build/xsim/rtl", help="build folder")
     parser.add_argument("--cycles", type=int, default=2000, help="clk cycles to simulate")
-    parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit of the run in seconds")
+    parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit of each simulation in seconds")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations run at once")
     args = parser.parse_args()
 
     label = "rtl" if args.rtl else "netlist"
+    if args.jobs < 1:
+        return verdict(label, False, f"--jobs {args.jobs} runs nothing")
     out = Path(args.out)
     if not out.is_absolute():
         out = ROOT / out
@@ -123,35 +136,69 @@ def main():
         return verdict(label, False, f"iverilog exited with {result.returncode}, see {compile_log}")
 
     # simulate
-    run_log = out / "run.log"
-    command = ["vvp", "-n", str(image), f"+cycles={args.cycles}"]
-    with run_log.open("w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout, cwd=out)
-        except subprocess.TimeoutExpired:
-            return verdict(label, False, f"no result after {args.timeout} s, see {run_log}")
-    seconds = time.monotonic() - start
+    def simulate(order):
+        run_dir = out / order
+        run_dir.mkdir(exist_ok=True)
+        run_log = run_dir / "run.log"
+        command = ["vvp", "-n", str(image), f"+cycles={args.cycles}", f"+order={order}"]
+        began = time.monotonic()
+        with run_log.open("w") as log:
+            try:
+                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout,
+                                        cwd=run_dir)
+            except subprocess.TimeoutExpired:
+                return None, run_log, time.monotonic() - began
+            except OSError as error:
+                log.write(f"{error}\n")
+                return -1, run_log, time.monotonic() - began
+        return result.returncode, run_log, time.monotonic() - began
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        runs = dict(zip(ORDERS, pool.map(simulate, ORDERS)))
+
+    failed = [order for order in ORDERS if judge(label, order, *runs[order], args.timeout)]
+    if failed:
+        return verdict(label, False, f"{len(failed)} of {len(ORDERS)} reset orders fail: " + " ".join(failed))
+    return verdict(label, True, f"all {len(ORDERS)} reset orders pass ({time.monotonic() - start:.0f} s)")
+
+
+def judge(label, order, returncode, run_log, seconds, timeout):
+    label = f"{label} {order}"
+    if returncode is None:
+        return verdict(label, False, f"no result after {timeout} s, see {run_log}")
     text = run_log.read_text()
 
-    # verdict
     for line in text.splitlines():
         if line.startswith("XSIM") and "TRAFFIC DONE" not in line:
-            print(line)
+            print(f"{order}: {line}")
+    ran = re.search(r"^XSIM ORDER (\S+)$", text, re.MULTILINE)
     unknown = sorted(set(re.findall(r"^XSIM UNKNOWN (\S+)", text, re.MULTILINE)))
     unchecked = re.findall(r"^XSIM NOT CHECKED (\S+)", text, re.MULTILINE)
+    unjudged = dict(re.findall(r"^XSIM NOT JUDGED (\S+) \((.*)\)$", text, re.MULTILINE))
     traffic = re.findall(r"^XSIM TRAFFIC FAIL [^:]*: (.*)$", text, re.MULTILINE)
+    order_errors = re.findall(r"^XSIM ORDER FAIL (.*)$", text, re.MULTILINE)
     cycles = re.search(r"^XSIM CYCLES (\d+)", text, re.MULTILINE)
     passed = re.search(r"^XSIM RESULT PASS", text, re.MULTILINE) is not None
 
+    if order_errors:
+        return verdict(label, False, order_errors[0])
+    if ran is None or ran.group(1) != order:
+        return verdict(label, False, f"the bench did not run this order, see {run_log}")
     if unknown:
         return verdict(label, False, "unknown after reset: " + " ".join(unknown))
     if traffic:
         return verdict(label, False, f"{len(traffic)} traffic failures, first: {traffic[0]}")
     if unchecked:
         return verdict(label, False, "never checked: " + " ".join(unchecked))
-    if result.returncode != 0 or not passed or cycles is None:
-        return verdict(label, False, f"vvp exited with {result.returncode} and no pass line, see {run_log}")
-    return verdict(label, True, f"every control output known over {cycles.group(1)} clk cycles ({seconds:.0f} s)")
+    if sorted(unjudged) != sorted(ORDERS[order]):
+        return verdict(label, False, "not judged: " + (" ".join(sorted(unjudged)) or "none") +
+                       ", expected: " + (" ".join(ORDERS[order]) or "none"))
+    if returncode != 0 or not passed or cycles is None:
+        return verdict(label, False, f"vvp exited with {returncode} and no pass line, see {run_log}")
+    detail = f"every control output known over {cycles.group(1)} clk cycles, test_mode known at the reset releases"
+    for name, reason in unjudged.items():
+        detail += f", {name} not judged ({reason})"
+    return verdict(label, True, f"{detail} ({seconds:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -13,7 +13,10 @@ module smb_top_x_tb;
   // cycles after an asserting reset edge before each output must show the reset
   localparam int RESET_ACT = 4;
   localparam int DENSE_ACT = 12;
-  localparam int RING_RESET_ACT = 3;
+  localparam int RING_RESET_ACT = 4;
+
+  // rising edges after a release at which the raw and synchronized resets differ
+  localparam int SYNC_STAGES = 2;
 
   localparam int LOAD_PARTITION = 3;
   localparam logic [8:0] LOAD_INDEX = 9'd37;
@@ -36,8 +39,13 @@ module smb_top_x_tb;
     forever #2.5 ring_clk = ~ring_clk;
   end
 
+  // tck stays low until the reset order starts it
+  string order = "";
+  bit tck_runs = 0;
+
   initial begin
     #3.11;
+    wait (tck_runs);
     forever #10.0 tck = ~tck;
   end
 
@@ -63,7 +71,7 @@ module smb_top_x_tb;
   logic [47:0] ring_in_data = '0;
   wire ring_out_valid;
   wire [47:0] ring_out_data;
-  logic tms = 1'b1;
+  logic tms = 1'b0;
   logic tdi = 1'b0;
   wire tdo;
 
@@ -105,7 +113,8 @@ module smb_top_x_tb;
   localparam int OUT_RING_OUT_VALID = 4;
   localparam int OUT_RING_OUT_DATA = 5;
   localparam int OUT_TDO = 6;
-  localparam int OUTPUTS = 7;
+  localparam int OUT_TEST_MODE = 7;
+  localparam int OUTPUTS = 8;
 
   function automatic string output_name(int id);
     case (id)
@@ -115,7 +124,8 @@ module smb_top_x_tb;
       OUT_DENSE_DATA: return "dense_data";
       OUT_RING_OUT_VALID: return "ring_out_valid";
       OUT_RING_OUT_DATA: return "ring_out_data";
-      default: return "tdo";
+      OUT_TDO: return "tdo";
+      default: return "test_mode";
     endcase
   endfunction
 
@@ -125,6 +135,7 @@ module smb_top_x_tb;
   int unknowns [OUTPUTS];
   longint first_unknown [OUTPUTS];
   int traffic_errors = 0;
+  int order_errors = 0;
 
   initial begin
     void'($value$plusargs("cycles=%d", run_cycles));
@@ -151,6 +162,11 @@ module smb_top_x_tb;
   function automatic void traffic_fail(string message);
     traffic_errors++;
     $display("XSIM TRAFFIC FAIL clk cycle %0d (%0t): %s", cycle, $realtime, message);
+  endfunction
+
+  function automatic void order_fail(string message);
+    order_errors++;
+    $display("XSIM ORDER FAIL %s", message);
   endfunction
 
   // checks start once each reset has had time to act
@@ -197,6 +213,26 @@ module smb_top_x_tb;
       if (ring_out_valid === 1'b1) begin
         sample(OUT_RING_OUT_DATA, $isunknown(ring_out_data), $sformatf("%h", ring_out_data));
       end
+    end
+  end
+
+  // test_mode picks the raw or the synchronized reset and must be known while the two differ. it is read
+  // at the kit buffer, which keeps its instance name in the netlists for case analysis
+  initial begin
+    @(negedge rst_n);
+    @(posedge rst_n);
+    repeat (SYNC_STAGES) begin
+      @(posedge clk);
+      sample(OUT_TEST_MODE, $isunknown(dut.u_test_mode_buf.Y), $sformatf("%b at the rst_n release", dut.u_test_mode_buf.Y));
+    end
+  end
+
+  initial begin
+    @(negedge ring_rst_n);
+    @(posedge ring_rst_n);
+    repeat (SYNC_STAGES) begin
+      @(posedge ring_clk);
+      sample(OUT_TEST_MODE, $isunknown(dut.u_test_mode_buf.Y), $sformatf("%b at the ring_rst_n release", dut.u_test_mode_buf.Y));
     end
   end
 
@@ -296,16 +332,13 @@ module smb_top_x_tb;
     end
   endtask
 
-  // reset and traffic
-  initial begin
-    logic out;
+  // resets
+  bit resets_released = 0;
+  bit tap_reset_done = 0;
+  realtime release_time = 0;
+  realtime tap_reset_time = 0;
 
-    // tap reset through tms, so that test_mode is known before the core reset is released
-    repeat (TAP_RESET_EDGES) @(posedge tck);
-    @(negedge tck);
-    tms = 1'b0;
-    tap_checked = 1;
-
+  task automatic reset_core_and_ring();
     fork
       begin
         @(negedge clk);
@@ -320,21 +353,72 @@ module smb_top_x_tb;
         ring_rst_n = 1'b1;
       end
     join
+    release_time = $realtime;
+    resets_released = 1;
+  endtask
 
-    fork
-      tap_read_idcode();
-      begin
-        wait_load_idle(READY_LIMIT, "the rst_n release");
-        load_block();
-        wait_load_idle(200, "the load");
-        read_block();
-        ring_read_status();
-      end
-    join
+  task automatic reset_tap();
+    @(negedge tck);
+    tms = 1'b1;
+    repeat (TAP_RESET_EDGES) @(posedge tck);
+    tap_reset_time = $realtime;
+    @(negedge tck);
+    tms = 1'b0;
+    tap_checked = 1;
+    tap_reset_done = 1;
+  endtask
+
+  task automatic core_traffic();
+    wait_load_idle(READY_LIMIT, "the rst_n release");
+    load_block();
+    wait_load_idle(200, "the load");
+    read_block();
+    ring_read_status();
     $display("XSIM TRAFFIC DONE clk cycle %0d", cycle);
+  endtask
 
-    while (cycle < run_cycles) @(negedge clk);
-    finish_run();
+  // reset orders
+  //   tap-first     tms reset, then rst_n and ring_rst_n
+  //   beside        tms reset alongside both resets, Test-Logic-Reset after both releases
+  //   resets-first  tck idle until both resets are released, then the tms reset
+  //   tck-idle      tck never runs and the tap is never reset
+  initial begin
+    void'($value$plusargs("order=%s", order));
+    tck_runs = order == "tap-first" || order == "beside";
+
+    if (order != "tap-first" && order != "beside" && order != "resets-first" && order != "tck-idle") begin
+      order_fail($sformatf("unknown reset order '%s'", order));
+      finish_run();
+    end
+    else begin
+      $display("XSIM ORDER %s", order);
+
+      fork
+        begin
+          if (order == "tap-first") wait (tap_reset_done);
+          reset_core_and_ring();
+          core_traffic();
+        end
+        begin
+          if (order == "resets-first") begin
+            wait (resets_released);
+            tck_runs = 1;
+          end
+          if (tck_runs) begin
+            reset_tap();
+            tap_read_idcode();
+          end
+        end
+      join
+
+      if (order == "beside" && tap_reset_time <= release_time) begin
+        order_fail($sformatf("Test-Logic-Reset at %0t, not after the release of both resets at %0t",
+                             tap_reset_time, release_time));
+      end
+
+      while (cycle < run_cycles) @(negedge clk);
+      finish_run();
+    end
   end
 
   initial begin
@@ -345,10 +429,18 @@ module smb_top_x_tb;
 
   // summary
   function automatic void finish_run();
-    int failed = traffic_errors;
+    int failed = traffic_errors + order_errors;
     for (int id = 0; id < OUTPUTS; id++) begin
+      // tdo is a falling-edge tap register without reset and stays unknown while tck is idle
+      if (id == OUT_TDO && !tck_runs) begin
+        $display("XSIM NOT JUDGED %s (tck idle)", output_name(id));
+        continue;
+      end
       if (id == OUT_DENSE_DATA || id == OUT_RING_OUT_DATA) begin
         $display("XSIM CHECKED %s samples %0d unknown %0d (only while valid)", output_name(id), samples[id], unknowns[id]);
+      end
+      else if (id == OUT_TEST_MODE) begin
+        $display("XSIM CHECKED %s samples %0d unknown %0d (at the reset releases)", output_name(id), samples[id], unknowns[id]);
       end
       else begin
         $display("XSIM CHECKED %s samples %0d unknown %0d", output_name(id), samples[id], unknowns[id]);

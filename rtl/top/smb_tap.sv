@@ -52,8 +52,8 @@ module smb_tap #(
   logic [StatusLength-1:0] data_shift;
   logic [StatusLength-1:0] status_capture;
   logic done_sync;
+  logic [2:0] reset_edges;
   logic core_access;
-  logic test_mode_bit;
   logic start_pending;
   logic commit_state;
 
@@ -149,18 +149,27 @@ module smb_tap #(
   end
 
   // core access
-  // The TAP has no power-up state, so rst_n takes away its hold on the core at once, with tck idle too.
-  // Only Test-Logic-Reset gives it back. A release that meets a rising tck edge in Test-Logic-Reset can
-  // leave either value, and a flag left low waits for the next Test-Logic-Reset.
+  // The TAP has no power-up state, so rst_n clears every TAP register that acts on the core at once, with
+  // tck idle too. The access comes back at the fifth consecutive rising tck edge with tms high after rst_n
+  // has risen, counted by registers that rst_n clears, so the flag stays known in a four-state
+  // simulation that starts from an unknown TAP state. A TMS reset made while rst_n is low gives no access.
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      core_access <= 1'b0;
-    end else if (state == TestLogicReset) begin
-      core_access <= 1'b1;
+      reset_edges <= '0;
+    end else if (!tms) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
     end
   end
 
-  assign test_mode = test_mode_bit && core_access;
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      core_access <= 1'b0;
+    end else if (tms && reset_edges == 3'd4) begin
+      core_access <= 1'b1;
+    end
+  end
 
   assign commit_state = state == RunTestIdle || state == CaptureDr || state == CaptureIr;
 
@@ -168,34 +177,37 @@ module smb_tap #(
   // An MBIST start waits in start_pending until the TAP goes on from Update-DR to Run-Test/Idle or a
   // capture state. A TMS reset passes Update-DR on its way from a DR state and goes on to
   // Test-Logic-Reset, which drops the start.
-  always_ff @(negedge tck) begin
-    if (state == TestLogicReset) begin
-      test_mode_bit <= 1'b0;
-      start_pending <= 1'b0;
-    end else if (state == UpdateDr) begin
-      if (instruction == ScanSetup) begin
-        test_mode_bit <= data_shift[0];
-      end
-      if (instruction == MbistCtrl && data_shift[0]) begin
-        start_pending <= 1'b1;
-      end
-    end else if (commit_state) begin
-      start_pending <= 1'b0;
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      test_mode <= 1'b0;
+    end else if (state == TestLogicReset) begin
+      test_mode <= 1'b0;
+    end else if (state == UpdateDr && instruction == ScanSetup && core_access) begin
+      test_mode <= data_shift[0];
     end
   end
 
-  // The two signals that cross to the core take their reset values from rst_n as well, so that the core
-  // sees the TAP in reset until it has passed Test-Logic-Reset.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (state == TestLogicReset || commit_state) begin
+      start_pending <= 1'b0;
+    end else if (state == UpdateDr && instruction == MbistCtrl && data_shift[0] && core_access) begin
+      start_pending <= 1'b1;
+    end
+  end
+
   always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start_toggle <= 1'b0;
     end else if (state == TestLogicReset) begin
       mbist_start_toggle <= 1'b0;
-    end else if (commit_state && start_pending && core_access) begin
+    end else if (commit_state && start_pending) begin
       mbist_start_toggle <= !mbist_start_toggle;
     end
   end
 
+  // the core sees the TAP in reset until a TMS reset has given the access back
   always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       logic_reset <= 1'b1;

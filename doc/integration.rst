@@ -344,9 +344,9 @@ What each reset clears and leaves, and the reset-to-ready time, are in the
 Interface manual, Resets.
 
 Functional operation needs no TAP reset and no order between the resets.
-MBIST and scan work only after the TAP has passed Test-Logic-Reset with
-``rst_n`` high, so a TMS reset must follow every release of ``rst_n``
-before they are used (Interface manual, TAP).
+MBIST and scan work only after a TMS reset made with ``rst_n`` high, so a
+TMS reset must follow every release of ``rst_n`` before they are used
+(Interface manual, TAP).
 
 Power
 -----

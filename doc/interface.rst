@@ -516,7 +516,8 @@ Resets
        sticky fail bits and read pipeline, request steering counters
        (READS_p, DROPPED_PARTITION), the MBIST sequencer and done, the core
        side of every crossing, and at once, with ``tck`` idle too, the TAP's
-       core access (see TAP) and its MBIST start toggle
+       core access (see TAP), SCAN_SETUP, an MBIST start not yet taken and
+       the MBIST start toggle
      - stored rows (unreachable after the sweep), the last MBIST result
        (pass and fail bits), ring registers, the TAP controller, instruction
        and data registers, so the JTAG chain keeps working
@@ -559,8 +560,8 @@ command that the other side has answered without error:
 - A CLEAR written while the core is in reset, or while an earlier CLEAR is
   still on its way to the core (at most 4 ``ring_clk`` cycles after the
   edge that takes it), gets an error response and has no effect.
-- An MBIST start shifted in while the core is in reset, or before the TAP
-  has passed Test-Logic-Reset since ``rst_n`` was last low, is ignored, and
+- An MBIST start shifted in while the core is in reset, or before a TMS
+  reset with ``rst_n`` high since ``rst_n`` was last low, is ignored, and
   MBIST_STATUS then still shows done low.
 - A reset of the ring or of the TAP never starts a clear or an MBIST run.
 
@@ -712,13 +713,16 @@ number 0x5B0D in bits 27:12, manufacturer identity 0x000 in bits 11:1 (to be
 assigned at chip integration) and 1 in bit 0.
 
 The TAP acts on the core only while it holds core access. A low ``rst_n``
-takes core access away at once, with ``tck`` idle too. It returns at a
-rising ``tck`` edge at which the TAP is in Test-Logic-Reset and ``rst_n`` is
-high. Without core access ``test_mode`` is 0, no MBIST run can start, and
-the core sees the TAP as in reset. SCAN_SETUP and MBIST_CTRL therefore act
-on the core only after the TAP has passed Test-Logic-Reset since ``rst_n``
-was last low. An update of either made without core access has no effect.
-Functional operation needs no TAP reset.
+takes core access away at once, with ``tck`` idle too, and clears
+SCAN_SETUP and a marked MBIST start. Core access returns at the fifth
+consecutive rising ``tck`` edge with ``tms`` high after ``rst_n`` has risen,
+which a TMS reset made with ``rst_n`` high provides. A TMS reset made while
+``rst_n`` is low resets the TAP but gives no core access. Without core
+access ``test_mode`` is 0, no MBIST run can start, and the core sees the TAP
+as in reset. SCAN_SETUP and MBIST_CTRL therefore act on the core only after
+a TMS reset with ``rst_n`` high since ``rst_n`` was last low. An update of
+either made without core access has no effect. Functional operation needs no
+TAP reset.
 
 MBIST_STATUS captures bit 0 done, taken through two ``tck`` flip-flops, and
 bit 1 pass (done and no fail bit set). Bits 2+6p+m hold the fail bit of
@@ -775,10 +779,9 @@ and ring flip-flop along 32 chains from ``scan_in`` to ``scan_out``, with
 ``clk`` and ``ring_clk`` driven from one 100 MHz source. The TAP's
 flip-flops are not scanned.
 
-Test mode is entered by writing SCAN_SETUP with bit 0 set after the TAP has
-passed Test-Logic-Reset with ``rst_n`` high (see TAP). A low ``rst_n`` ends
-test mode at once, and SCAN_SETUP must then be written again after a
-Test-Logic-Reset. ``rst_n`` therefore acts through its synchronizer in test
+Test mode is entered by writing SCAN_SETUP with bit 0 set after a TMS reset
+with ``rst_n`` high (see TAP). A low ``rst_n`` ends test mode at once, and
+SCAN_SETUP must then be written again after another such TMS reset. ``rst_n`` therefore acts through its synchronizer in test
 mode too. ``ring_rst_n`` bypasses its synchronizer in test mode, so the tester
 controls the ring reset directly. With ``scan_enable`` low the block works as
 in functional operation, with the same reset rules and reset-to-ready time,

@@ -92,8 +92,9 @@ handshake or toggle.
      - 5.0 ns
      - ``test_mode`` 0, ``scan_enable`` 0, MBIST select 1
 
-``test_mode`` is bit 0 of the TAP's SCAN_SETUP register, gated by the TAP's
-core access flag (Interface manual, TAP). It leaves the TAP through the kit
+``test_mode`` is bit 0 of the TAP's SCAN_SETUP register, which ``rst_n``
+clears and which is written only while the TAP holds core access (Interface
+manual, TAP). It leaves the TAP through the kit
 buffer ``u_test_mode_buf``, and the MBIST select leaves the sequencer through
 ``u_mbist_select_buf``, so each mode's constraints hold them by case analysis
 on the buffers' output pins. In the partition both are ports. ``scan_enable``
@@ -112,12 +113,15 @@ reset can act through it. A low ``rst_n`` clears ``test_mode`` at once, so it
 always passes its synchronizer (Interface manual, Scan).
 
 The TAP has neither TRST nor a power-on reset, and its controller and
-registers are reset through TMS alone. Three of its flip-flops are reset
-asynchronously by ``rst_n`` so that no power-up state of the TAP reaches the
-core: the core access flag, which gates ``test_mode`` and the MBIST start,
-the MBIST start toggle, and the TAP reset flag that crosses to the core.
-Only Test-Logic-Reset sets the core access flag again, and the reset flag
-stays set until then. These are the block's only asynchronous resets, and
+registers are reset through TMS alone. The TAP registers that act on the
+core are reset asynchronously by ``rst_n`` so that no power-up state of the
+TAP reaches the core: the core access flag and the count of ``tms``-high
+edges that sets it, ``test_mode``, the marked MBIST start, the MBIST start
+toggle, and the TAP reset flag that crosses to the core. Only a TMS reset
+with ``rst_n`` high sets the core access flag again (Interface manual, TAP),
+and the reset flag stays set until then. The count rests on ``tms`` alone,
+so the flag stays known in a four-state simulation that starts from an
+unknown TAP state. These are the block's only asynchronous resets, and
 the TAP's flip-flops are not scanned.
 
 After ``rst_n`` each partition writes a zero descriptor with good parity to

@@ -69,7 +69,7 @@ output_pct = [0, 30]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous core reset, released through u_core_reset. It also clears the TAP's core access flag and start toggle and sets its reset flag at once, so that no power-up state of the TAP reaches the core"
+reason = "asynchronous core reset, released through u_core_reset. It also clears, at once, every TAP register that acts on the core (core access and its edge count, test_mode, the marked start, the start toggle) and sets the TAP's reset flag, so that no power-up state of the TAP reaches the core"
 
 [[crossing]]
 scheme = "reset"
@@ -132,7 +132,7 @@ reason = "a segment that ends on ring_clk flops enters its partition's chain thr
 [[crossing]]
 scheme = "static"
 from = ["u_test_mode_buf.Y"]
-reason = "test_mode is SCAN_SETUP bit 0 gated by the TAP's core access flag, which rst_n clears at once and only Test-Logic-Reset sets. It is 0 from the first rst_n on in functional use, changes only when a tester writes SCAN_SETUP, passes Test-Logic-Reset or lowers rst_n, and every mode holds it by case analysis"
+reason = "test_mode is SCAN_SETUP bit 0, which rst_n clears at once and which is written only with core access, given back only by a TMS reset made while rst_n is high. It is 0 from the first rst_n on in functional use, changes only when a tester writes SCAN_SETUP, resets the TAP or lowers rst_n, and every mode holds it by case analysis"
 
 [[inserted]]
 hold = { scan_enable = 0, "smb_partition/scan_in*" = 0 }

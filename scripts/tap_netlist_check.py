@@ -14,7 +14,8 @@ FLOP = re.compile(r"^\s*DFF\w+\s+\\(\S+?)\$_\w+_\s*\((.*?)\);", re.S | re.M)
 OUTPUT_PIN = re.compile(r"\.(Q|QN)\(([^)]*)\)")
 
 # the RTL and the netlist share all inputs. neither starts from a known state, and the outputs are compared
-# from the first falling tck edge after five rising edges that sampled tms high.
+# from the first falling tck edge after rst_n has been low and five rising edges have then sampled tms high
+# with rst_n high, which is what clears the registers that act on the core.
 WRAPPER = """\
 module tap_after_reset (
   input logic        tck,
@@ -37,12 +38,15 @@ module tap_after_reset (
   logic tck_last = 1'b0;
   logic tms_last = 1'b0;
   logic [2:0] high_edges = 3'd0;
+  logic cleared = 1'b0;
   logic settled = 1'b0;
   always @($global_clock) begin
     tck_last <= tck;
     tms_last <= tms;
+    if (!rst_n) cleared <= 1'b1;
     if (!settled) begin
-      if (tck && !tck_last) high_edges <= tms_last ? (high_edges == 3'd5 ? 3'd5 : high_edges + 3'd1) : 3'd0;
+      if (!rst_n || !cleared) high_edges <= 3'd0;
+      else if (tck && !tck_last) high_edges <= tms_last ? (high_edges == 3'd5 ? 3'd5 : high_edges + 3'd1) : 3'd0;
       if (!tck && tck_last && high_edges == 3'd5) settled <= 1'b1;
     end
   end

@@ -773,6 +773,14 @@ module smb_tb;
     end
   end
 
+  // consecutive rising tck edges with tms high since rst_n last rose
+  int tms_high_after_release = 0;
+
+  always @(posedge tck or negedge rst_n) begin
+    if (!rst_n) tms_high_after_release = 0;
+    else tms_high_after_release = tms ? tms_high_after_release + 1 : 0;
+  end
+
   // load driver
   typedef struct packed {
     logic bubble;
@@ -1221,7 +1229,8 @@ module smb_tb;
     end
   endtask
 
-  // random state on every input, then all three resets at their minimum lengths
+  // random state on every input, then all three resets, with tms held high across the release of rst_n
+  // because only the five tms-high edges after the release give the TAP core access
   task automatic power_on();
     logic out;
     rst_n = 1'b0;
@@ -1241,7 +1250,7 @@ module smb_tb;
     rst_n = 1'b1;
     load_driver_on = 1;
     read_driver_on = 1;
-    tap_clock(0, 0, out);
+    tap_reset();
     wait_ready();
     note($sformatf("ready %0d cycles after rst_n", ready_time));
   endtask
@@ -2384,6 +2393,7 @@ module smb_tb;
     logic [3:0] ir;
     logic [127:0] out;
     bit error;
+    int overlap_edges;
     logic [N-1:0] readers = 8'b0000_1011;
 
     power_on();
@@ -2487,12 +2497,14 @@ module smb_tb;
       begin
         logic bit_out;
         repeat (5) tap_clock(1, 0, bit_out);
+        wait (rst_n && tms_high_after_release >= 4);
       end
     join
     quiet_inputs();
     ring_busy = 0;
     load_driver_on = 1;
     read_driver_on = 1;
+    overlap_edges = tms_high_after_release;
     begin
       logic bit_out;
       tap_clock(0, 0, bit_out);
@@ -2501,6 +2513,16 @@ module smb_tb;
     if (out[31:0] != IDCODE) fail($sformatf("IDCODE after all resets reads %h", out[31:0]));
     wait_ready();
     note($sformatf("all resets: ready %0d cycles after rst_n", ready_time));
+
+    // the TMS reset spans the release of rst_n and ends one edge short of core access, because only the
+    // tms-high edges after the release count
+    note($sformatf("all resets: %0d tms-high tck edges after rst_n rose", overlap_edges));
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd1, out);
+    tap_data(1, 128'd0, out);
+    if (out[0] != (overlap_edges >= 5)) begin
+      fail($sformatf("SCAN_SETUP reads back %b after a TMS reset with %0d tms-high edges after rst_n rose", out[0], overlap_edges));
+    end
     check_register(REG_SCRATCH, 0, "SCRATCH after all resets");
     read_all('1);
     for (int p = 0; p < N; p++) check_partition_registers(p);
@@ -2730,7 +2752,7 @@ module smb_tb;
     end
     read_all('1);
 
-    // rst_n in each tck cycle after an MBIST start. A start needs a Test-Logic-Reset since the last
+    // rst_n in each tck cycle after an MBIST start. A start needs a TMS reset with rst_n high since the last
     // rst_n, and a run that began before rst_n must have dropped load_ready.
     for (int k = 0; k < 5; k++) begin
       int falls = 0;
@@ -2926,7 +2948,7 @@ module smb_tb;
     tap_clock(0, 0, bit_out);
     expect_no_run(400, "after a TMS reset from Shift-DR of MBIST_CTRL with bit 0 set");
 
-    // after rst_n neither SCAN_SETUP nor MBIST_CTRL acts until a Test-Logic-Reset
+    // after rst_n neither SCAN_SETUP nor MBIST_CTRL acts until a TMS reset with rst_n high
     pulse_rst_n();
     wait_ready();
     tap_instruction(IR_SCAN_SETUP, ir);
@@ -2947,6 +2969,34 @@ module smb_tb;
     wait_ready();
     tap_data(1, 128'd0, out);
     if (out[0] != 1'b0) fail("SCAN_SETUP still reads 1 after rst_n");
+
+    // a TMS reset made while rst_n is low gives no core access
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) tap_clock(1, 0, bit_out);
+    @(negedge tck);
+    tms = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge tck);
+    wait_ready();
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd1, out);
+    tap_data(1, 128'd0, out);
+    if (out[0] != 1'b0) fail("SCAN_SETUP reads back 1 when written after a TMS reset made while rst_n was low");
+    tap_mbist_start(VIA_IDLE);
+    expect_no_run(400, "after an MBIST start that followed a TMS reset made while rst_n was low");
+    read_mbist_status(status);
+    if (status != '0) fail($sformatf("MBIST_STATUS reads %h after a start that followed a TMS reset made while rst_n was low", status));
+
+    // a further TMS reset with rst_n high gives it
+    tap_reset();
+    tap_instruction(IR_SCAN_SETUP, ir);
+    tap_data(1, 128'd1, out);
+    tap_data(1, 128'd0, out);
+    if (out[0] != 1'b1) fail("SCAN_SETUP does not read back 1 after a TMS reset with rst_n high that followed one made while rst_n was low");
+    mbist_run(cycles_seen, status);
+    if (status != 50'b11) fail($sformatf("MBIST_STATUS reads %h after a start that followed a TMS reset with rst_n high", status));
 
     // a start goes on through Run-Test/Idle, Capture-DR or Capture-IR
     tap_reset();

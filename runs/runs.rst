@@ -520,3 +520,23 @@ view and are estimates.
      - 0 router violations, sign-off DRC 0
      - n/a
      - 5,177
+   * - build of the repaired TAP, partition (tap_power_up.rst)
+     - partition
+     - sign-off, SIGNOFF FAIL (bench, and the checks that use it, on the bench of 4bcef0d); every layout and timing check passes
+     - +37.9
+     - 0
+     - +9.8
+     - n/a
+     - sign-off DRC, LVS and routing pass
+     - n/a
+     - 2,819
+   * - build of the repaired TAP (f501954), top (tap_power_up.rst)
+     - top
+     - global route; detailed route running
+     - -0.7
+     - -0.9
+     - +12.9
+     - 0
+     - n/a
+     - n/a
+     - n/a

@@ -263,3 +263,15 @@ recorded here with that reason.
      - a trial clock tree of the top put the read pointer's fan-out into the
        partitions' load pins 74.0 ps short at SS (run record Load bus pair
        stage). The bench passes on the changed RTL
+   * - 38fde04, ca78ce6, ba104e1
+     - every TAP register that acts on the core takes ``rst_n`` as an
+       asynchronous reset, core access returns only with a TMS reset made
+       while ``rst_n`` is high, an MBIST start runs only when the TAP goes
+       on from Update-DR to Run-Test/Idle or a capture state, and the
+       sequencer keeps pass and the fail bits until done rises again
+       (``smb_tap``, ``smb_mbist_sequencer``, ``smb_top``)
+     - the TAP's power-up state reached the core (a TMS reset from a
+       power-up Pause-DR started an MBIST run, and ``test_mode`` could power
+       up set), and MBIST_STATUS read done without pass around a core reset
+       (run record TAP power-up state). The bench, with its new ``powerup``
+       run, passes on ba104e1 with MBIST in 2,658 cycles from the start edge

@@ -1,0 +1,183 @@
+TAP power-up state
+==================
+
+The TAP has no TRST and no power-on reset, and until 5729efc whatever its
+registers held at power-up acted on the core. Three faults were seen at the
+block's ports.
+
+- A TMS reset from a power-up Pause-DR with MBIST_CTRL in the instruction
+  register and 1 in the data register passed Update-DR and started an MBIST
+  run, which erased every stored block. The same path exists from Shift-DR,
+  Exit1-DR and Exit2-DR, so the rules "An MBIST run starts at the Update-DR
+  of MBIST_CTRL with bit 0 set" and "A reset of the ring or of the TAP never
+  starts a clear or an MBIST run" disagreed.
+- With ``tck`` idle since power-up, ``test_mode`` could power up at 1, and
+  both resets then bypassed their synchronizers in normal use.
+- MBIST_STATUS read 0x1 (done, no pass, no fail bit) for up to two ``tck``
+  periods after ``rst_n`` fell, because the sequencer cleared done, pass and
+  the fail bits in one cycle while the TAP's synchronized done was still
+  high.
+
+Fix
+---
+
+The repair is in ``smb_tap`` and ``smb_mbist_sequencer`` (ba104e1, after a
+first version in 38fde04 and ca78ce6).
+
+- Every TAP register that acts on the core takes ``rst_n`` as an
+  asynchronous reset, so it is cleared with ``tck`` idle too: a core access
+  flag, the count of ``tms``-high edges that sets it, ``test_mode``, a
+  marked MBIST start and the start toggle. The TAP reset flag that crosses
+  to the core is set by it.
+- Core access comes back only at the fifth consecutive rising ``tck`` edge
+  with ``tms`` high after ``rst_n`` has risen. ``test_mode`` and a start are
+  written only with core access.
+- An Update-DR of MBIST_CTRL with bit 0 set marks a start, and the toggle
+  moves at the falling edge in the Run-Test/Idle, Capture-DR or Capture-IR
+  state that follows. The TMS reset path from Update-DR through
+  Select-DR-Scan and Select-IR-Scan ends in Test-Logic-Reset, which drops
+  the mark, so no TMS reset starts a run.
+- The sequencer keeps pass and the fail bits through a reset and a start.
+  They change only as done rises, after done has been low for a whole run,
+  so they are stable whenever the TAP's synchronized done is high.
+
+The first version, ca78ce6, set the access flag at any rising ``tck`` edge
+in Test-Logic-Reset and gated ``test_mode`` with it. Two faults of it were
+found before its layout was used. A TAP that powered up in Test-Logic-Reset
+with ``test_mode`` and a start already set got access at its first rising
+edge, before a falling edge in Test-Logic-Reset had cleared them (seen in a
+simulation of the TAP alone). And the flag was set from the decoded TAP
+state, which a four-state simulation of a netlist keeps unknown until the
+TMS reset ends, so ``test_mode`` went unknown in the reset orders that
+release the resets before the TAP is reset (seen in the gate-level four-state
+run below). The top's placement of ca78ce6 was stopped, and the top was laid
+out again from ba104e1.
+
+Checks
+------
+
+Each check below was run on the RTL before the repair (5729efc), on the
+first version (ca78ce6) and on the repair (ba104e1), with the bench of
+a1d039f unless the row says otherwise. The bench runs are quick Verilator
+builds of the bench outside sign-off, and the last rows are sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 5729efc
+     - ca78ce6
+     - ba104e1
+   * - bench run ``powerup`` (TAP states left by power-up with ``tck``
+       idle, ``test_mode`` set at power-up, MBIST_STATUS captured from 10 ns
+       before to 60 ns after a core reset, the start and core access rules)
+     - fails, 550 errors: a TMS reset from Pause-DR, Shift-DR, Exit1-DR and
+       Exit2-DR starts a run and erases all 128 stored blocks, ``load_ready``
+       falls 2 cycles sooner and the ring node takes the word at the second
+       ``ring_clk`` edge with ``test_mode`` from power-up, MBIST_STATUS reads
+       0x1 at 10 to 40 ns after the fall
+     - fails, 3 errors: SCAN_SETUP reads back 1 and a start runs after a
+       TMS reset made while ``rst_n`` was low
+     - pass
+   * - bench run ``resets``
+     - not run
+     - fails, 1 error: SCAN_SETUP reads back 1 after four ``tms``-high edges
+       after the release
+     - pass
+   * - bench run ``crossings`` (bench of 4bcef0d)
+     - fails: a TMS reset straight from Update-DR starts a run, and four
+       starts come before the edge that should start them
+     - pass
+     - pass
+   * - four-state, RTL, reset orders tap-first, beside, resets-first,
+       tck-idle
+     - pass, pass, FAIL, FAIL (``test_mode`` unknown at the ``rst_n``
+       release)
+     - pass in all four
+     - pass in all four
+   * - four-state, gate-level stand-in of the top (Yosys, kit cells, flops as
+       primitives, partition RTL)
+     - pass, FAIL, FAIL, FAIL
+     - pass, FAIL, FAIL, pass (``test_mode`` unknown at the ``ring_rst_n``
+       release, then ``load_ready``)
+     - pass in all four
+   * - reference model unit tests, two new
+     - both fail
+     - n/a
+     - pass
+   * - TAP netlist check (the TAP synthesized by flow/synth.tcl, register
+       proof and outputs after ``rst_n`` and a TMS reset)
+     - n/a
+     - 74 flip-flops, 75 points proved, 0 differ; outputs equal
+     - 77 flip-flops, 77 points proved, 0 differ; outputs equal
+   * - sign-off ``--only lock,design,bench,coverage`` on the top
+     - n/a
+     - 4 passed, lines 100%, branches 100%
+     - 4 passed, 12 runs, lines 100% (838), branches 100% (345), MBIST
+       2,658 cycles from the start edge
+   * - sign-off ``--only mutants`` on the top
+     - n/a
+     - 30 of 30, 19 of 20 in control
+     - 30 of 30, 20 of 20 in control
+
+MBIST now counts from the falling ``tck`` edge that starts the run, one
+``tck`` period after Update-DR, so the bench's figure moved from 2,648 to
+2,658 cycles with no change in the sequencer's run.
+
+The first version of the TAP netlist check's output comparison began after
+a TMS reset from any start. On ba104e1 it failed on ``logic_reset``: from a
+start with the edge count at 5 to 7, a value that ``rst_n`` clears and no
+use reaches, the RTL's count wrapped while the synthesized count did not.
+The comparison now begins after ``rst_n`` has been low and a TMS reset has
+followed it, as every use of the TAP needs (e17f8e9).
+
+Sign-off configuration
+----------------------
+
+Three crossing reasons of signoff/smb_top.toml rested on the faults. The
+static entry for ``u_test_mode_buf.Y`` said that ``test_mode`` is set before
+a test and held, the qualified entry for ``mbist_fail*`` and
+``mbist_pass*`` said that they are stable while done is high, and the
+test-mode reset entry said that the tester drives both resets past their
+synchronizers. Each now states what the repaired RTL does (b6a0078). The
+four-state check resets the TAP first no longer and runs four reset orders
+(4d2e8a1). The crossing check of sign-off has not yet judged the new
+netlist, whose TAP holds the block's only flops with an asynchronous reset,
+so whether it accepts ``rst_n`` at those flops under the listed reset scheme
+is open until the top's sign-off runs.
+
+Layout
+------
+
+The build folder was empty at the start of this work. The partition was
+laid out from 5729efc (its RTL and flow are the same in every commit of
+this record), and ``make signoff`` was then started at 9af771e. Its top
+placement was stopped for the change to ba104e1, and the top was laid out
+again from f501954, which also sets 12 route threads. The partition rebuilt
+with the same results as the signed-off partition of 7307bd7. Its sign-off
+in that run passed every layout, timing and netlist check (setup +37.9 ps,
+hold +9.8 ps, DRC, LVS, routing, equivalence, crossings) and failed bench,
+coverage, mutants, gate simulation, power and IR, because the bench's
+``mbist`` run failed on ba104e1, which reached the checkout during that
+sign-off. a1d039f fixed the bench. The run wrote the partition's figures to
+runs/signoff.csv, and that change was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top stage
+     - wall time
+     - result
+   * - synthesis, floorplan, placement, scan
+     - 284 s
+     -
+   * - clock tree, tree balance
+     - 640 s
+     -
+   * - global route
+     - 416 s
+     - no overflow, setup -0.7 ps at SS (TNS -0.9 ps), hold +12.9 ps at FF
+       and +21.0 ps at SS, 17 slew violations repaired with 31 buffers
+   * - detailed route (12 threads)
+     - running
+     - 14,076 violations after the first pass

@@ -11,29 +11,31 @@ integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 
 ![routed partition](runs/partition_grid/smb_partition_final.png)
 
-The block is **not signed off**, because no single `make signoff` from a
-clean checkout has yet finished on the present flow. Both levels pass on one
-layout. The partition gave SIGNOFF PASS with `--record` (28 checks; setup
-+37.9 ps, hold +9.8 ps, static drop 0.222%), again from clean clones of
-808d3be and 547abeb (runs/clean_build.rst). On the routed top of 547abeb,
-the flow's first ECO pass of 52813a2 and its second of eb175bd, with the
-partition's views written by eb175bd, gave **SIGNOFF PASS on smb_top** with
-`--record` (29 checks; setup +7.6 ps, hold +3.3 ps, DRC, LVS and routing
-clean, static drop 1.40%), and every own check passes on that layout: flat
-timing (setup +8.6 ps, hold +4.4 ps at FF, core skew 88.8 ps at SS and 79.1
-ps at FF), scan shift, four-state, the netlist bench, SLVT share and IR at
-1.25 times both workloads (runs/partition_input_edges.rst). Flat timing
-had failed on the earlier layouts at setup into partition 7's `rst_n`,
-because the partition's views held one setup figure per pin, timed at a 15
-ps edge, where the top delivers edges of 120 to 660 ps to most partition
-pins. The views now table each margin by that edge, so the top's timing
-reads the reset path within 1.0 ps of flat timing (eb175bd). `make
-signoff RELEASE=1` from a clean clone of a383316 started at 05:02 UTC on
-2026-12-28, was resumed in the same build folder at 81c0752 after its
-partition sign-off refused `--record` with `--release`, and takes longer
-than one session (runs/release_1_0.rst). That run and the edges over the
-kit's 320 ps limit at 222 partition input pins, which no check judges,
-stand in signoff/pending.
+The block is **not signed off**. The RTL changed at ba104e1. The TAP, which
+has neither TRST nor a power-on reset, let its power-up state act on the
+core (a TMS reset could start an MBIST run that erased every stored block,
+and `test_mode` could power up set and bypass the reset synchronizers in
+normal use), and MBIST_STATUS could read done without pass around a core
+reset. Every TAP register that acts on the core now takes `rst_n`, core
+access returns only with a TMS reset made while `rst_n` is high, no TMS
+reset starts a run, and the MBIST result changes only as done rises
+(runs/tap_power_up.rst). The bench, the four-state check in four reset
+orders, the reference model and a gate-level stand-in pass on that RTL. Its
+layout was started from an empty build folder at f501954 on 2026-12-28 and
+has not finished, so no level of the present RTL has been signed off. The
+partition's RTL did not change, and its layout rebuilt from that run has
+the same timing, DRC, LVS and routing results as before.
+
+The last layout that passed at both levels was built from the RTL before
+that change: the partition of 7307bd7 (SIGNOFF PASS, 28 checks; setup +37.9
+ps, hold +9.8 ps, static drop 0.222%), and on the routed top of 547abeb the
+first ECO pass of 52813a2 and the second of eb175bd (SIGNOFF PASS on
+smb_top, 29 checks; setup +7.6 ps, hold +3.3 ps, static drop 1.40%), with
+every own check passing (runs/partition_input_edges.rst). The layout
+figures of the table below come from those runs and describe that RTL,
+whose TAP had the faults above. The release run of a383316 was lost with
+the machine's build folder before its top had routed, and was withdrawn
+(runs/release_1_0.rst).
 
 ![routed top with the partitions' cells, first ECO pass of 52813a2 and second of eb175bd on the routed top of 547abeb](runs/clean_build/smb_top_final_eb175bd.png)
 
@@ -51,9 +53,10 @@ estimates.
 |---|---|---|---|---|
 | read latency, every partition | at most 8 cycles, identical | 8, identical on all 8 | bench `workload`, RTL | 4c5abc4 |
 | read bandwidth | 32 bytes per cycle per partition | 32.0 | bench `workload`, RTL | 4c5abc4 |
-| MBIST March C-, all 48 macros | at most 3,000 cycles | 2,648 | bench `mbist`, RTL | 4c5abc4 |
+| MBIST March C-, all 48 macros | at most 3,000 cycles | 2,658, from the falling `tck` edge that starts the run (2,648 from Update-DR on 4c5abc4) | bench `mbist`, RTL | a1d039f |
 | mutants, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equivalent by SBY | partition sign-off | 7307bd7 |
-| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; the survivor proved equivalent by SBY | `--only mutants`, CI run | 4c5abc4 |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `--only mutants` | a1d039f |
+| TAP power-up state: no power-up state reaches the core, no TMS reset starts a run, MBIST_STATUS never mixes two results | pass | bench `powerup` pass (550 errors on 5729efc); four-state check pass in four reset orders on the RTL and on a gate-level stand-in | bench, scripts/four_state_sim.py (runs/tap_power_up.rst) | ba104e1, a1d039f |
 | coverage (lines, branches) | 90% | 100%, 100% with two exclusions | partition sign-off | 7307bd7 |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (runs/partition_grid.rst), again from clean clones (runs/clean_build.rst) | partition sign-off, `--record` | 7307bd7, 808d3be, 547abeb |
 | partition die area | at most 18,750 um2 | 18,732 um2 (216.0 x 86.72 um) | partition sign-off, goals | 7307bd7 |
@@ -94,7 +97,7 @@ estimates.
 Closed: the specification (doc/) with the outline re-derived for the
 specification's die area, the reference model, the RTL of both levels
 (frozen at b10392b, with the changes since listed in runs/verification.rst),
-the self-checking testbench with its eleven runs, coverage and both mutant
+the self-checking testbench with its twelve runs, coverage and both mutant
 draws answered, constraints for the four modes at both levels, scan
 stitching, the partition from synthesis through an ECO stage to its GDS,
 hand-off views and SIGNOFF PASS, the ECO stage itself at both levels, `make handoff` with its
@@ -102,22 +105,23 @@ manifest and checks, the top's timing model (within 0.9 ps of flat timing),
 the top's electrical, grid, power and ir checks and the own IR check at
 1.25 times both workloads, the partition's views with setup and hold tabled
 by the edge at each input, sign-off and every own check of both levels on
-one layout (eb175bd, flat timing included), and the integration notes
+one layout of the RTL before ba104e1 (eb175bd, flat timing included), and the integration notes
 (doc/integration.rst).
 
 Open (the first two with their rows in signoff/pending):
 
-- A whole `make signoff` from a clean checkout: the clean build of 547abeb
-  took longer than a session (top route 8,357 s, ECO 7,847 s) and was
-  resumed once, and the layout that passes at both levels was built by
-  stages run on a copy of that build. The release run (`make signoff
-  RELEASE=1` from a clean clone of a383316, resumed at 81c0752) started on
-  2026-12-28 and has not finished.
-- Edges over the kit's 320 ps limit at 222 partition input pins (worst
-  660.2 ps, `load_bytes` of partitions 0 and 1), which no check judges
-  because the partition's views carry no transition limit
-  (runs/partition_input_edges.rst). A limit on the views' pins changes
-  every top stage.
+- Layout and sign-off of the present RTL (ba104e1 and later). `make
+  signoff` from an empty build folder at f501954 rebuilt the partition and
+  is laying out the top (runs/tap_power_up.rst). No single `make signoff`
+  from a clean checkout has yet finished on the present flow: the clean
+  build of 547abeb took longer than a session and was resumed once, and the
+  release run of a383316 was lost with the machine's build folder.
+- Edges over the kit's 320 ps limit at partition input pins, 222 of them on
+  the layout of eb175bd (worst 660.2 ps, `load_bytes` of partitions 0 and
+  1; runs/partition_input_edges.rst). Since 6454992 the partition's views
+  give every input pin a 320 ps limit, so the top's repairs and sign-off's
+  electrical check hold these edges, which takes effect with the layout
+  above.
 - The top's timing model keeps one setup and hold figure per input, timed
   at the driving cell's edge, because a table of edges would take most of a
   session at 15 to 22 minutes a corner. The partition's views carry the

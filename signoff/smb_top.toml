@@ -65,6 +65,16 @@ input_pct = [0, 30]
 output_pct = [0, 30]
 
 # resets
+# The TAP registers that act on the core take rst_n at their asynchronous pins, because tck may be idle
+# while rst_n is low. Each release meets a D input equal to the reset value, except the first bit of the
+# TAP's edge count when a tms-high edge meets it, which then counts that edge or not: core access then
+# comes one edge sooner or later, and either is safe.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["mbist_start_toggle", "tap_logic_reset", "test_mode_tap", "u_tap.core_access", "u_tap.reset_edges*", "u_tap.start_pending"]
+reason = "asynchronous clear of the TAP registers that act on the core, whose releases meet D inputs at their reset values (the edge count's first bit aside, where either value is safe), so none needs a synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

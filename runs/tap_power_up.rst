@@ -141,10 +141,26 @@ a test and held, the qualified entry for ``mbist_fail*`` and
 test-mode reset entry said that the tester drives both resets past their
 synchronizers. Each now states what the repaired RTL does (b6a0078). The
 four-state check resets the TAP first no longer and runs four reset orders
-(4d2e8a1). The crossing check of sign-off has not yet judged the new
-netlist, whose TAP holds the block's only flops with an asynchronous reset,
-so whether it accepts ``rst_n`` at those flops under the listed reset scheme
-is open until the top's sign-off runs.
+(4d2e8a1). The TAP now holds the block's only flops with an asynchronous reset. A
+crossings run (``signoff run --only crossings``) on the top's tree-balanced
+database of f501954, copied into a scratch clone outside the build as its
+final database, failed the reset scheme for them::
+
+    FAIL  crossings    19 of 20 items passed, 50 s
+          fail reset/rst_n: rst_n to mbist_start_toggle: stage 1 of 2 (mbist_start_toggle) must feed one
+          flip-flop of its own clock and nothing else, ...
+
+The scheme takes every flop that the raw reset reaches for a synchronizer's
+first stage. These flops take ``rst_n`` at their asynchronous pins because
+``tck`` may be idle, and each release meets a D input at its reset value,
+the first bit of the edge count aside, where either value is safe. An entry
+of scheme other for exactly these registers, ahead of the reset entry
+(a64964d), gave ``PASS crossings 21 of 21 items`` in the same run. The
+check on the final netlist is part of the top's sign-off, which has not
+run.
+
+CI (``.ci/run`` in a clean clone of cc52a80 with an empty HOME) passed in
+10 min 35 s, the four-state check of the RTL in its four orders included.
 
 Layout
 ------

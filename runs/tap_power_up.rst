@@ -126,10 +126,15 @@ MBIST now counts from the falling ``tck`` edge that starts the run, one
 
 The first version of the TAP netlist check's output comparison began after
 a TMS reset from any start. On ba104e1 it failed on ``logic_reset``: from a
-start with the edge count at 5 to 7, a value that ``rst_n`` clears and no
-use reaches, the RTL's count wrapped while the synthesized count did not.
+start with the edge count at 7, a value that ``rst_n`` clears and no use
+reaches, the RTL's count wrapped to 0 at the first ``tms``-high edge, while
+the netlist's ``logic_reset`` fell at the first falling edge, as if its
+access had been given at once. The netlist's count was not traced further.
 The comparison now begins after ``rst_n`` has been low and a TMS reset has
-followed it, as every use of the TAP needs (e17f8e9).
+followed it, as every use of the TAP needs (e17f8e9). Sign-off's ``rtl``
+and ``equiv`` checks compare the final netlist with the RTL and
+synthesized netlist from matching start states, and have not yet judged
+this count, so a difference from such a start is a risk for them.
 
 Sign-off configuration
 ----------------------

@@ -201,5 +201,36 @@ runs/signoff.csv, and that change was not kept.
      - no overflow, setup -0.7 ps at SS (TNS -0.9 ps), hold +12.9 ps at FF
        and +21.0 ps at SS, 17 slew violations repaired with 31 buffers
    * - detailed route (12 threads)
-     - running
-     - 14,076 violations after the first pass
+     - 2,063 s
+     - 0 violations after 14,076 in the first pass and 2,535 in the second,
+       0 antenna violations
+   * - ECO stage, first pass (12 threads)
+     - 1,628 s
+     - setup at SS -6.8 ps before, +2.1 ps after; hold -29.0 ps at SS and
+       -12.8 ps at FF before, +3.7 ps at both after; 9 clock repeaters,
+       18 cells added, 41 nets rerouted, 0 router violations, no DRT-1231
+       restart; clock pins over 60 ps at TT 4 before, 0 after
+   * - ECO stage, second pass
+     - 89 s
+     - nothing to repair (setup +2.1 ps at SS, hold +1.8 ps at SS and +3.7
+       ps at FF on the extraction of the first pass)
+   * - final
+     - 98 s
+     - GDS, netlist, SPEF
+
+The ECO report of the first pass::
+
+    stage   corner setup WNS  setup TNS  hold WNS   hold TNS  slew pins  cap pins
+    before  ss          -6.8      -11.2     -29.0      -45.9          0         0
+    before  ff         231.7        0.0     -12.8      -22.0          0         0
+    after   ss           2.1        0.0       3.7        0.0          0         0
+    after   ff         233.5        0.0       3.7        0.0          0         0
+
+The top reached its final database 70 minutes after its detailed route
+started, against 8,357 s of route and 7,847 to 10,401 s of ECO on the clean
+build of 547abeb with 8 threads. The first pass of this ECO stage had no
+DRT-1231 restart.
+
+.. image:: tap_power_up/smb_top_final_f501954.png
+   :alt: routed top of f501954 with the partitions' cells
+   :width: 30%

@@ -114,7 +114,7 @@ def top_ports(netlist, module):
 def write_bench(path, ports, chain_count, cycles):
     driven = {"clk": "shift_clock", "ring_clk": "shift_clock", "tck": "tck", "tms": "tms", "tdi": "tdi",
               "scan_enable": "scan_enable", "scan_in": "scan_in", "scan_out": "scan_out", "tdo": "tdo",
-              "rst_n": "1'b1", "ring_rst_n": "1'b1"}
+              "rst_n": "reset_n", "ring_rst_n": "1'b1"}
     lines = [
         "`timescale 1ns/10ps",
         f"module {BENCH_TOP};",
@@ -125,6 +125,7 @@ def write_bench(path, ports, chain_count, cycles):
         "  reg shift_clock = 1'b0;",
         "  reg tck = 1'b0;",
         "  reg tms = 1'b1;",
+        "  reg reset_n = 1'b0;",
         "  reg tdi = 1'b0;",
         "  reg scan_enable = 1'b0;",
         "  reg [CHAINS-1:0] scan_in = '0;",
@@ -159,6 +160,12 @@ def write_bench(path, ports, chain_count, cycles):
         "  initial begin",
         '    $readmemb("pattern.txt", pattern);',
         '    results = $fopen("scan_out.txt", "w");',
+        "",
+        "    // rst_n low once clears the TAP registers that act on the core, and only a TMS reset after its",
+        "    // release gives the TAP core access, so that SCAN_SETUP reaches test_mode",
+        f"    #{TCK_PERIOD};",
+        "    reset_n = 1'b1;",
+        f"    #{TCK_PERIOD};",
         "",
         "    // test-logic reset, then SCAN_SETUP into the instruction register",
         "    repeat (6) tap_step(1, 0);",

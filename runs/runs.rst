@@ -522,7 +522,7 @@ view and are estimates.
      - 5,177
    * - build of the repaired TAP, partition (tap_power_up.rst)
      - partition
-     - sign-off, SIGNOFF FAIL (bench, and the checks that use it, on the bench of 4bcef0d); every layout and timing check passes
+     - sign-off, SIGNOFF PASS (a first sign-off during the RTL change failed bench and the checks that use it)
      - +37.9
      - 0
      - +9.8
@@ -532,11 +532,11 @@ view and are estimates.
      - 2,819
    * - build of the repaired TAP (f501954), top (tap_power_up.rst)
      - top
-     - global route; detailed route running
-     - -0.7
-     - -0.9
-     - +12.9
+     - final, SIGNOFF PASS on both levels, every own check (scan shift after its bench fix)
+     - +2.0
      - 0
-     - n/a
-     - n/a
-     - n/a
+     - +3.9
+     - 0 at global route
+     - 0 router violations, sign-off DRC 0
+     - 33,547 placed
+     - 5,164

@@ -1,5 +1,5 @@
 name,figure,value
-smb_partition,bench_mbist_cycles,2648
+smb_partition,bench_mbist_cycles,2658
 smb_partition,bench_read_bytes_per_cycle_per_partition,32
 smb_partition,bench_read_latency_cycles,8
 smb_partition,cell_area_um2,2819.31
@@ -9,24 +9,24 @@ smb_partition,excepted_endpoints,0
 smb_partition,exceptions,9
 smb_partition,hold_slack_ns,0.009765
 smb_partition,period_ns,1
-smb_partition,power_mw,44.4731
+smb_partition,power_mw,44.4741
 smb_partition,setup_slack_ns,0.03788
 smb_partition,synth_cells,15570
 smb_partition,timed_endpoints,29005
 smb_partition,wire_length_um,180940
-smb_top,bench_mbist_cycles,2648
+smb_top,bench_mbist_cycles,2658
 smb_top,bench_read_bytes_per_cycle_per_partition,32
 smb_top,bench_read_latency_cycles,8
-smb_top,cell_area_um2,5177.45
+smb_top,cell_area_um2,5164.5
 smb_top,core_area_um2,173728
 smb_top,die_area_um2,173829
-smb_top,excepted_endpoints,4726
+smb_top,excepted_endpoints,4778
 smb_top,exceptions,19
-smb_top,hold_slack_ns,0.003341
+smb_top,hold_slack_ns,0.002029
 smb_top,max_delays_ns,1
 smb_top,period_ns,1
-smb_top,power_mw,364.749
-smb_top,setup_slack_ns,0.007564
-smb_top,synth_cells,20011
-smb_top,timed_endpoints,76504
-smb_top,wire_length_um,557069
+smb_top,power_mw,364.592
+smb_top,setup_slack_ns,0.002042
+smb_top,synth_cells,20034
+smb_top,timed_endpoints,76552
+smb_top,wire_length_um,555632

@@ -231,6 +231,60 @@ started, against 8,357 s of route and 7,847 to 10,401 s of ECO on the clean
 build of 547abeb with 8 threads. The first pass of this ECO stage had no
 DRT-1231 restart.
 
+Sign-off
+--------
+
+``make signoff`` then ran both sign-offs with ``--record``, the own checks
+and ``make handoff`` on this layout (verdict lines in
+tap_power_up/signoff_f501954.txt, flat timing in
+tap_power_up/flat_timing_f501954.txt). The top's sign-off used the
+configuration of a64964d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition sign-off
+     - SIGNOFF PASS, 28 checks; setup +37.9 ps, hold +9.8 ps
+   * - top sign-off
+     - SIGNOFF PASS, 29 checks; setup +2.0 ps and hold +2.0 ps at SS in
+       every mode, hold +3.9 ps at FF, crossings 21 of 21, DRC 0, LVS and
+       routing pass, static drop 1.40%, clock pin slew 55.0 ps at TT, worst
+       slew 278.6 ps against 320 ps, MBIST 2,658 cycles in the bench
+   * - flat timing over both levels
+     - PASS; setup 0.0 ps at SS (2.7 ps across the boundary), hold +1.6 ps
+       at SS and +3.9 ps at FF, core skew 94.7 ps at SS and 73.6 ps at FF,
+       SRAM advance 55.9 to 83.8 ps at SS
+   * - four-state, final netlists, four reset orders
+     - PASS in all four
+   * - netlist bench
+     - PASS; MBIST 2,658 cycles, latency 8, 32 bytes per cycle
+   * - SLVT share
+     - PASS; 0.10% of the partition's cells, 0.04% of the top's
+   * - IR at 1.25 times each workload
+     - PASS; MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20%
+       and 1.49%
+   * - scan shift
+     - FAIL in the run: "SCAN_SETUP reads back x, not 1", with all 32
+       chains shifting correctly. Its bench held ``rst_n`` high from the
+       start, so the TAP registers that only ``rst_n`` clears stayed unknown.
+       With ``rst_n`` low once before the TMS reset (32cb0e0), the same
+       command on the same netlists, run by hand: PASS, 32 chains of 888 to
+       889 flops, SCAN_SETUP reads back 1
+   * - hand-off views
+     - 40 files with their manifest
+   * - partition input pins, OpenSTA at SS in func mode on the final top
+     - 0 of 2,712 over 320 ps, worst 245.1 ps at partition 7's
+       ``load_bitmap[20]`` (222 over and 660.2 ps worst on eb175bd, before
+       the views carried a limit)
+
+The make ended with exit status 2 because of the scan shift check, so this
+is not yet the single clean ``make signoff`` that the release needs: the
+partition was laid out before ``make signoff`` started, the checkout moved
+from 5729efc to 3028880 during the run (RTL of the top only, records and
+sign-off configuration), and the scan check passed only in its rerun.
+
 .. image:: tap_power_up/smb_top_final_f501954.png
    :alt: routed top of f501954 with the partitions' cells
    :width: 30%

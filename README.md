@@ -11,43 +11,34 @@ integration and test. ASAP7, 1.0 GHz at SS 0.63 V 100 C.
 
 ![routed partition](runs/partition_grid/smb_partition_final.png)
 
-The block is **not signed off**. The RTL changed at ba104e1. The TAP, which
-has neither TRST nor a power-on reset, let its power-up state act on the
-core (a TMS reset could start an MBIST run that erased every stored block,
-and `test_mode` could power up set and bypass the reset synchronizers in
-normal use), and MBIST_STATUS could read done without pass around a core
-reset. Every TAP register that acts on the core now takes `rst_n`, core
-access returns only with a TMS reset made while `rst_n` is high, no TMS
-reset starts a run, and the MBIST result changes only as done rises
-(runs/tap_power_up.rst). The bench, the four-state check in four reset
-orders, the reference model and a gate-level stand-in pass on that RTL. Its
-layout was started from an empty build folder at f501954 on 2026-12-28 and
-has not finished, so no level of the present RTL has been signed off. The
-partition's RTL did not change, and its layout rebuilt from that run has
-the same timing, DRC, LVS and routing results as before.
+Both levels of the present RTL give **SIGNOFF PASS** on one layout, built
+at f501954 in a build folder that was empty at the start: the partition
+with 28 checks (setup +37.9 ps, hold +9.8 ps, static drop 0.222%) and
+`smb_top` with 29 checks (setup +2.0 ps, hold +2.0 ps, DRC, LVS and routing
+clean, static drop 1.40%). Flat timing over both levels, the four-state
+check in four reset orders, the netlist bench, the SLVT share, IR at 1.25
+times both workloads and the scan shift check pass on that layout
+(runs/tap_power_up.rst). The block is not yet released: the scan shift
+check failed in the run on a fault of its own bench and passed when run
+again on the same netlists after the fix (32cb0e0), so the single clean
+`make signoff` that a release needs is still open in signoff/pending.
 
-The last layout that passed at both levels was built from the RTL before
-that change: the partition of 7307bd7 (SIGNOFF PASS, 28 checks; setup +37.9
-ps, hold +9.8 ps, static drop 0.222%), and on the routed top of 547abeb the
-first ECO pass of 52813a2 and the second of eb175bd (SIGNOFF PASS on
-smb_top, 29 checks; setup +7.6 ps, hold +3.3 ps, static drop 1.40%), with
-every own check passing (runs/partition_input_edges.rst). The layout
-figures of the table below come from those runs and describe that RTL,
-whose TAP had the faults above. The release run of a383316 was lost with
-the machine's build folder before its top had routed, and was withdrawn
-(runs/release_1_0.rst).
+The RTL changed at ba104e1. The TAP, which has neither TRST nor a power-on
+reset, let its power-up state act on the core (a TMS reset could start an
+MBIST run that erased every stored block, and `test_mode` could power up
+set and bypass the reset synchronizers in normal use), and MBIST_STATUS
+could read done without pass around a core reset. Every TAP register that
+acts on the core now takes `rst_n`, core access returns only with a TMS
+reset made while `rst_n` is high, no TMS reset starts a run, and the MBIST
+result changes only as done rises.
 
-![routed top with the partitions' cells, first ECO pass of 52813a2 and second of eb175bd on the routed top of 547abeb](runs/clean_build/smb_top_final_eb175bd.png)
+![routed top of f501954 with the partitions' cells](runs/tap_power_up/smb_top_final_f501954.png)
 
 ## Targets and results
 
-Figures come from the run and commit that each row names: the partition's
-from runs/partition_grid.rst, the top's from the layout of eb175bd
-(runs/partition_input_edges.rst), the clean build of 547abeb and its
-sign-off (runs/clean_build.rst), older ones from the rebuilt top
-(runs/top_rebuild.rst) and the closure pass (runs/closure.rst). Figures that
-involve the SRAM macros rest on their typical-only timing view and are
-estimates.
+Figures come from the run and commit that each row names, most of them from
+the build of f501954 (runs/tap_power_up.rst). Figures that involve the SRAM
+macros rest on their typical-only timing view and are estimates.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
@@ -57,71 +48,60 @@ estimates.
 | mutants, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equivalent by SBY | partition sign-off | 7307bd7 |
 | mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `--only mutants` | a1d039f |
 | TAP power-up state: no power-up state reaches the core, no TMS reset starts a run, MBIST_STATUS never mixes two results | pass | bench `powerup` pass (550 errors on 5729efc); four-state check pass in four reset orders on the RTL and on a gate-level stand-in | bench, scripts/four_state_sim.py (runs/tap_power_up.rst) | ba104e1, a1d039f |
-| coverage (lines, branches) | 90% | 100%, 100% with two exclusions | partition sign-off | 7307bd7 |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (runs/partition_grid.rst), again from clean clones (runs/clean_build.rst) | partition sign-off, `--record` | 7307bd7, 808d3be, 547abeb |
-| partition die area | at most 18,750 um2 | 18,732 um2 (216.0 x 86.72 um) | partition sign-off, goals | 7307bd7 |
-| partition utilization, final | 52.5% to 53.5% | 53.31% | floorplan check, stage final | 7307bd7 |
-| plain channels | at most 12 um | 11.79 um | floorplan check, stage final | 7307bd7 |
-| partition setup, every mode, SS | 0 | +37.9 ps | partition sign-off | 7307bd7 |
-| partition hold, every mode and corner | 0 | +9.8 ps (FF) | partition sign-off | 7307bd7 |
-| partition clock skew, clock pin slew at TT | 100 ps, 60 ps | 61.3 ps, 54.2 ps | partition sign-off | 7307bd7 |
-| partition static IR drop, MBIST workload | 0.4% | 0.222% (0.474% before the grid change) | partition sign-off | 7307bd7 |
-| partition power, MBIST workload | estimate | 44.5 mW, macros 38.0 mW | partition sign-off | 7307bd7 |
-| partition DRC, LVS, routing | clean | 0 violations, pass, 0 router violations | partition sign-off | 7307bd7 |
-| partition ECO | no misses left | hold at FF +4.6 to +9.8 ps (SS -3.0 to +11.9 ps) with 6 cells, 0 router violations | partition ECO stage | 7307bd7 |
-| top die area | at most 175,000 um2 | 173,829 um2 (250.56 x 693.76 um) | top floorplan | 4c5abc4 |
-| scan chains | 32, at most 1,200, within 5% | 888 to 889 (0.11%), 53 lockup latches at the top | top scan stage report | 4c5abc4 |
-| top setup and hold at global route, flow constraints | 0 | +6.1 ps at SS, +15.0 ps at FF, no overflow | top global route, clean build | 547abeb |
-| top slew at global route | 320 ps | no pin over | top global route, clean build | 547abeb |
-| core skew over both levels | 100 ps | eb175bd: 88.8 ps at SS, 79.1 ps at FF. 547abeb: 87.2 ps at SS, 80.0 ps at FF. 1f3f11f: 131.2 ps at SS (a repeated sink at 702.6 ps), 89.4 ps at FF | scripts/flat_timing.py | eb175bd; 547abeb; 1f3f11f |
-| top routing | clean | 0 router violations, 8,357 s with 8 threads on a shared machine | top detailed route, clean build | 547abeb |
-| top setup and hold, routed and extracted, flow constraints | 0 | -2.1 ps at SS, hold +3.2 ps at FF before the ECO; +7.5 ps and +3.3 ps after (the ECO stage read its constraints before the extraction, see top sign-off) | top ECO stage, clean build | 547abeb |
-| top ECO | no misses left | 1 resize, no hold cell, one DRT-1231 restart; 67 router markers (Metal Spacing of clock nets against the rails on M1 and M2), sign-off routing and DRC pass; 9 clock pins over 60 ps left | top ECO stage, clean build | 547abeb |
-| top sign-off | SIGNOFF PASS | eb175bd views and second ECO pass on the first pass of 52813a2 (routed top of 547abeb): **SIGNOFF PASS**, 29 passed, `--record`. 52813a2, first ECO pass alone: SIGNOFF PASS, 29 passed, `--record` (scalar views). 547abeb: SIGNOFF FAIL, 26 passed, slack and clocks open | top sign-off, `--record` | eb175bd (checkout a383316); 52813a2; 547abeb |
-| top setup and hold, every mode | 0 | eb175bd: setup +7.6 ps at SS (reset path into partition 7, tabled views), hold +3.3 ps at FF. 52813a2, first ECO pass alone: setup +20.8 ps, hold +2.3 ps (scalar views). 547abeb: setup +7.5 ps, hold -12.8 ps at FF on scan_in[3] and scan_in[27] | top sign-off | eb175bd; 52813a2; 547abeb |
-| top static IR drop, MBIST workload | 2.0% | 1.40% VSS, 0.72% VDD, 364.7 mW | top sign-off | eb175bd; 547abeb |
-| top clock pin slew at TT | 60 ps | eb175bd: 54.0 ps, 0 of 6,422 pins over. 547abeb: 114.7 ps on 8 of 6,422 pins | top sign-off | eb175bd; 547abeb |
-| top electrical | clean | every slew, capacitance and fanout item passes; all 64 scan ports buffered | top sign-off, clean build | 547abeb |
-| top DRC, LVS, routing, macros, levels, mutants | clean, pass, pass, pass, pass, 26 of 30 | pass (3 of 3 items), pass, pass, pass, pass, pass | top sign-off, clean build | 547abeb |
-| flat timing over both levels | 0, skew 100 ps | eb175bd: **PASS**, setup +8.6 ps at SS, hold +16.2 ps at SS and +4.4 ps at FF, every mode. 52813a2 and 420bcf8: FAIL, not judged (wire12510/Y without parasitics), setup -4.8 ps into partition 7's rst_n. 547abeb FAIL: setup -1.4 ps, hold -14.2 ps at SS | scripts/flat_timing.py | eb175bd (checkout a383316); 52813a2; 547abeb |
-| SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py, clean build | 547abeb |
-| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | pass: MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20% and 1.49% | scripts/ir_drop.py | eb175bd; 547abeb |
-| scan shift, four-state, netlist bench, SLVT share | pass | pass (32 chains of 888 to 889), pass, pass (MBIST 2,628 cycles, latency 8, 32 bytes per cycle), pass (0.05%) | own checks | eb175bd; 547abeb |
-| hand-off views with manifest | built | 40 files, checks pass | `make handoff` in `make signoff`, clean build | 547abeb |
-| top timing model against flat timing | within a few ps | eb175bd layout: 0.9 ps largest at any port, insertion within 0.4 ps. 547abeb layout: 1.1 ps, with the model timed from both netlists (27.4 ps on read_valid[3] with the build's own views) | correlation commands of `make correlate-model` on views written by flow/top_model.tcl from the final layout (runs/handoff.rst) | eb175bd (checkout a383316); 1f3f11f (layout of 547abeb) |
-| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 18 min 22 s | `.ci/run` | b92a75a |
-| `make signoff` from a clean clone | both levels, every own check | 547abeb: partition SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks open); own checks pass but flat timing; resumed once at a session boundary. a383316 with `RELEASE=1`, resumed at 81c0752: partition rebuilt to the signed-off database and SIGNOFF PASS under the release bars (29 checks); top in detailed route, not finished | runs/clean_build.rst, runs/release_1_0.rst | 547abeb; a383316, 81c0752 |
+| coverage (lines, branches) | 90% | 100%, 100% at both levels, two exclusions | partition and top sign-off | f501954 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (the layout of 7307bd7, rebuilt to the same results) | partition sign-off, `--record` | f501954; 7307bd7 |
+| partition die area | at most 18,750 um2 | 18,732 um2 (216.0 x 86.72 um) | partition sign-off, goals | f501954 |
+| partition utilization, final | 52.5% to 53.5% | 53.31% | floorplan check, stage final | f501954 |
+| plain channels | at most 12 um | 11.79 um | floorplan check, stage final | f501954 |
+| partition setup, every mode, SS | 0 | +37.9 ps | partition sign-off | f501954 |
+| partition hold, every mode and corner | 0 | +9.8 ps (FF) | partition sign-off | f501954 |
+| partition clock skew, clock pin slew at TT | 100 ps, 60 ps | 61.3 ps, 54.2 ps | partition sign-off | f501954 |
+| partition static IR drop, MBIST workload | 0.4% | 0.222% | partition sign-off | f501954 |
+| partition power, MBIST workload | estimate | 44.5 mW, macros 38.0 mW | partition sign-off | f501954 |
+| partition DRC, LVS, routing | clean | 0 violations, pass, 0 router violations | partition sign-off | f501954 |
+| top die area | at most 175,000 um2 | 173,829 um2 (250.56 x 693.76 um) | top sign-off | f501954 |
+| scan chains | 32, at most 1,200, within 5% | 888 to 889 (0.11%) | top scan stage, scan shift check | f501954 |
+| top setup and hold at global route, flow constraints | 0 | setup -0.7 ps at SS (TNS -0.9 ps), hold +12.9 ps at FF, no overflow | top global route | f501954 |
+| top routing | clean | 0 violations, 2,063 s with 12 threads | top detailed route | f501954 |
+| top ECO | no misses left | first pass: setup -6.8 ps to +2.1 ps at SS, hold -29.0 ps to +3.7 ps, 9 clock repeaters, 18 cells, 41 nets rerouted, 0 router violations, no DRT-1231 restart; second pass: nothing to repair | top ECO stage | f501954 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | top sign-off, `--record` | f501954 |
+| top setup and hold, every mode | 0 | setup +2.0 ps at SS, hold +2.0 ps at SS and +3.9 ps at FF | top sign-off | f501954 |
+| top static IR drop, MBIST workload | 2.0% | 1.40%, 364.6 mW | top sign-off | f501954 |
+| top clock pin slew at TT, clock skew | 60 ps, 100 ps | 55.0 ps, 77.5 ps | top sign-off | f501954 |
+| top electrical | clean | every slew, capacitance and fanout item passes, worst slew 278.6 ps | top sign-off | f501954 |
+| partition input pins against the kit's 320 ps limit | 320 ps | 0 of 2,712 over, worst 245.1 ps (partition 7, `load_bitmap[20]`); 222 over and 660.2 ps worst on eb175bd | OpenSTA at SS, func (runs/tap_power_up.rst) | f501954 |
+| top DRC, LVS, routing, crossings, mutants | clean, pass, pass, pass, 26 of 30 | 0, pass, pass, 21 of 21, 30 of 30 (19 of 20 in control) | top sign-off | f501954 |
+| flat timing over both levels | 0, skew 100 ps | **PASS**, setup 0.0 ps at SS, hold +1.6 ps at SS and +3.9 ps at FF, core skew 94.7 ps at SS and 73.6 ps at FF | scripts/flat_timing.py | f501954 |
+| SRAM clock advance at SS | 50 to 95 ps | 55.9 to 83.8 ps | scripts/flat_timing.py | f501954 |
+| own IR at 1.25 times each workload | 2.5% top, 3.0% sum | pass: MBIST 1.56% top and 1.85% summed (VSS), mixed workload 1.20% and 1.49% | scripts/ir_drop.py | f501954 |
+| four-state, netlist bench, SLVT share | pass | pass in four reset orders; pass (MBIST 2,658 cycles, latency 8, 32 bytes per cycle); pass (0.10% and 0.04%) | own checks | f501954 |
+| scan shift through every chain | pass | failed in the run on its own bench (`rst_n` never low, so SCAN_SETUP read back x); pass on the same netlists with the bench of 32cb0e0 | scripts/scan_shift_sim.py | f501954 |
+| hand-off views with manifest | built | 40 files, checks pass | `make handoff` in `make signoff` | f501954 |
+| top timing model against flat timing | within a few ps | eb175bd layout: 0.9 ps largest at any port, insertion within 0.4 ps | `make correlate-model` (runs/handoff.rst) | eb175bd (checkout a383316) |
+| CI (`make ci`, clean clone, empty HOME) | passes, under 180 min | pass in 10 min 35 s | `.ci/run` | cc52a80 |
+| `make signoff` from a clean clone | both levels, every own check | f501954: both levels SIGNOFF PASS and every own check but scan shift, whose bench was then fixed and which passed when run again on the same netlists; the make exited with status 2, the partition was laid out before it started and the checkout moved during it (runs/tap_power_up.rst) | `make signoff` | f501954 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/) with the outline re-derived for the
 specification's die area, the reference model, the RTL of both levels
-(frozen at b10392b, with the changes since listed in runs/verification.rst),
-the self-checking testbench with its twelve runs, coverage and both mutant
-draws answered, constraints for the four modes at both levels, scan
-stitching, the partition from synthesis through an ECO stage to its GDS,
-hand-off views and SIGNOFF PASS, the ECO stage itself at both levels, `make handoff` with its
-manifest and checks, the top's timing model (within 0.9 ps of flat timing),
-the top's electrical, grid, power and ir checks and the own IR check at
-1.25 times both workloads, the partition's views with setup and hold tabled
-by the edge at each input, sign-off and every own check of both levels on
-one layout of the RTL before ba104e1 (eb175bd, flat timing included), and the integration notes
-(doc/integration.rst).
+(frozen at b10392b, with the changes since listed in runs/verification.rst,
+the TAP repair of ba104e1 last), the self-checking testbench with its twelve
+runs, coverage and both mutant draws answered, constraints for the four
+modes at both levels, scan stitching, both levels from synthesis through
+the ECO stage to GDS, SIGNOFF PASS at both levels and every own check on
+the layout of f501954 (the scan check after its bench fix), `make handoff`
+with its manifest and checks, the partition's views with setup and hold
+tabled by the edge at each input and a 320 ps limit on each input pin, and
+the integration notes (doc/integration.rst).
 
-Open (the first two with their rows in signoff/pending):
+Open (the first with its row in signoff/pending):
 
-- Layout and sign-off of the present RTL (ba104e1 and later). `make
-  signoff` from an empty build folder at f501954 rebuilt the partition and
-  is laying out the top (runs/tap_power_up.rst). No single `make signoff`
-  from a clean checkout has yet finished on the present flow: the clean
-  build of 547abeb took longer than a session and was resumed once, and the
-  release run of a383316 was lost with the machine's build folder.
-- Edges over the kit's 320 ps limit at partition input pins, 222 of them on
-  the layout of eb175bd (worst 660.2 ps, `load_bytes` of partitions 0 and
-  1; runs/partition_input_edges.rst). Since 6454992 the partition's views
-  give every input pin a 320 ps limit, so the top's repairs and sign-off's
-  electrical check hold these edges, which takes effect with the layout
-  above.
+- A single clean `make signoff`: the run of f501954 exited with status 2 on
+  the scan check's own bench, the partition had been laid out before it
+  started, and the checkout moved during it (runs/tap_power_up.rst).
+- The top's timing model of f501954 has not been compared with flat timing
+  of that layout. On eb175bd the two agreed within 0.9 ps (runs/handoff.rst).
 - The top's timing model keeps one setup and hold figure per input, timed
   at the driving cell's edge, because a table of edges would take most of a
   session at 15 to 22 minutes a corner. The partition's views carry the

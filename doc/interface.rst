@@ -781,13 +781,12 @@ flip-flops are not scanned.
 
 Test mode is entered by writing SCAN_SETUP with bit 0 set after a TMS reset
 with ``rst_n`` high (see TAP). A low ``rst_n`` ends test mode at once, and
-SCAN_SETUP must then be written again after another such TMS reset. ``rst_n`` therefore acts through its synchronizer in test
-mode too. ``ring_rst_n`` bypasses its synchronizer in test mode, so the tester
-controls the ring reset directly. With ``scan_enable`` low the block works as
-in functional operation, with the same reset rules and reset-to-ready time,
-except that the ring reset acts two ``ring_clk`` cycles sooner. The first ring
-word that the node takes after ``ring_rst_n`` rises is then the one at the
-second rising ``ring_clk`` edge with ``ring_rst_n`` high. Every macro's chip
+SCAN_SETUP must then be written again after another such TMS reset. Both
+resets act through their synchronizers in test mode too, so ``test_mode``
+never chooses how a reset is released, whatever value the TAP holds from
+power-up. With ``scan_enable`` low the block works as in functional
+operation, with the same reset rules, reset-to-ready time and first ring
+word after ``ring_rst_n`` rises (see Resets). Every macro's chip
 enable is held low while ``test_mode`` and ``scan_enable`` are both high, so
 shifting never writes the macros. ``rst_n`` and ``ring_rst_n`` are held high
 while shifting.

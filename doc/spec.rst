@@ -108,9 +108,10 @@ through a synchronous reset pipeline, one register for each pair of
 partitions, into each partition's ``rst_n``. Every core flip-flop uses a
 synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
 one, and only control state is reset. ``ring_rst_n`` is synchronized in the
-ring node. Both synchronizers have a bypass for test mode, but only the ring
-reset can act through it. A low ``rst_n`` clears ``test_mode`` at once, so it
-always passes its synchronizer (Interface manual, Scan).
+ring node. Neither synchronizer has a bypass: each reset is released through
+its synchronizer in every mode, so no value that the TAP holds from power-up
+chooses how a reset is released (Interface manual, Scan). In the core
+``test_mode`` acts only on the macro enables, together with ``scan_enable``.
 
 The TAP has neither TRST nor a power-on reset, and its controller and
 registers are reset through TMS alone. The TAP registers that act on the

@@ -41,6 +41,7 @@ ORDERS = {
     "beside": (),
     "resets-first": (),
     "tck-idle": ("tdo",),
+    "ring-first": ("tdo",),
 }
 
 
@@ -195,7 +196,7 @@ def judge(label, order, returncode, run_log, seconds, timeout):
                        ", expected: " + (" ".join(ORDERS[order]) or "none"))
     if returncode != 0 or not passed or cycles is None:
         return verdict(label, False, f"vvp exited with {returncode} and no pass line, see {run_log}")
-    detail = f"every control output known over {cycles.group(1)} clk cycles, test_mode known at the reset releases"
+    detail = f"every control output known over {cycles.group(1)} clk cycles, test_mode known at the rst_n release"
     for name, reason in unjudged.items():
         detail += f", {name} not judged ({reason})"
     return verdict(label, True, f"{detail} ({seconds:.0f} s)")

@@ -78,20 +78,12 @@ reason = "asynchronous clear of the TAP registers that act on the core, whose re
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "asynchronous core reset, released through u_core_reset. It also clears, at once, every TAP register that acts on the core (core access and its edge count, test_mode, the marked start, the start toggle) and sets the TAP's reset flag, so that no power-up state of the TAP reaches the core"
+reason = "asynchronous core reset, released through u_core_reset in every mode. It also clears, at once, every TAP register that acts on the core (core access and its edge count, test_mode, the marked start, the start toggle) and sets the TAP's reset flag, so that no power-up state of the TAP reaches the core"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func", "mbist"]
-reason = "asynchronous ring reset, released through u_ring_reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
-reason = "with test_mode set the tester drives ring_rst_n straight past its synchronizer, in step with its own clock. rst_n stays high in test mode, because a low rst_n clears test_mode at once"
+reason = "asynchronous ring reset, released through u_ring_reset in every mode"
 
 # ring to core
 [[crossing]]
@@ -142,7 +134,7 @@ reason = "a segment that ends on ring_clk flops enters its partition's chain thr
 [[crossing]]
 scheme = "static"
 from = ["u_test_mode_buf.Y"]
-reason = "test_mode is SCAN_SETUP bit 0, which rst_n clears at once and which is written only with core access, given back only by a TMS reset made while rst_n is high. It is 0 from the first rst_n on in functional use, changes only when a tester writes SCAN_SETUP, resets the TAP or lowers rst_n, and every mode holds it by case analysis"
+reason = "test_mode is SCAN_SETUP bit 0. Its only loads outside the TAP are the partitions' macro enables, where it acts together with scan_enable, which is 0 in functional use; no reset synchronizer takes it. Its value, the TAP's power-up value before rst_n is first low included, therefore acts on no flop or macro in functional use, in any order of the resets. It changes only when a tester writes SCAN_SETUP, resets the TAP or lowers rst_n, and every mode holds it by case analysis"
 
 [[inserted]]
 hold = { scan_enable = 0, "smb_partition/scan_in*" = 0 }

@@ -2902,11 +2902,13 @@ module smb_tb;
       if (status != '0) fail($sformatf("MBIST_STATUS reads %h %s", status, when));
     end
 
-    // test_mode set at power-up, with tck stopped from then on
+    // test_mode set at power-up, with tck stopped from then on. The ring reset comes first, before any low
+    // rst_n, and the node takes the word at the fourth rising edge as in functional mode
     tap_reset();
     tap_instruction(IR_SCAN_SETUP, ir);
     tap_data(1, 128'd1, out);
     stop_tck();
+    ring_reset_under_requests(" released before rst_n, with test_mode set at power-up");
     power_up_resets();
     timed_rst_n(fall);
     if (fall != functional_fall) fail($sformatf("load_ready fell %0d cycles after rst_n with test_mode set at power-up, expected %0d as in functional mode", fall, functional_fall));

@@ -16,11 +16,6 @@ set_multicycle_path 9 -hold -from [get_ports scan_enable] -to [get_clocks clk]
 set_multicycle_path 2 -setup -from [get_ports scan_enable] -to [get_clocks ring_clk]
 set_multicycle_path 1 -hold -end -from [get_ports scan_enable] -to [get_clocks ring_clk]
 
-# with test_mode free, the TAP's test_mode bit also reaches the ring reset bypass. It is static, so
-# it gets the same 1.0 ns bound as the other crossings and no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]
-
 # check_setup lists inputs without an input delay, even those under a set_max_delay. The asynchronous resets
 # get a zero input delay here so that the flow's check passes, and their 1.0 ns bound still applies
 set_input_delay 0 -clock clk [get_ports rst_n]

@@ -1,7 +1,6 @@
 module smb_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic reset
 );
 
@@ -15,9 +14,9 @@ module smb_reset_sync (
     .q   (rst_n_sync)
   );
 
-  // the tester drives reset straight through in test mode
+  // every release passes the synchronizer, in test mode too, so no TAP state chooses how a reset is released
   always_ff @(posedge clk) begin
-    reset <= test_mode ? !rst_n : !rst_n_sync;
+    reset <= !rst_n_sync;
   end
 
 endmodule

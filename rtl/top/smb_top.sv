@@ -123,17 +123,15 @@ module smb_top #(
 
   // resets
   smb_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk   (clk),
+    .rst_n (rst_n),
+    .reset (core_reset)
   );
 
   smb_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .reset (ring_reset)
   );
 
   always_ff @(posedge clk) begin

@@ -216,23 +216,15 @@ module smb_top_x_tb;
     end
   end
 
-  // test_mode picks the raw or the synchronized reset and must be known while the two differ. it is read
-  // at the kit buffer, which keeps its instance name in the netlists for case analysis
+  // rst_n clears test_mode, which must be known from the release of rst_n on. it is read at the kit buffer,
+  // which keeps its instance name in the netlists for case analysis. Before the first low rst_n it holds the
+  // TAP's power-up value, which no reset release may depend on: the ring-first order checks the outputs then
   initial begin
     @(negedge rst_n);
     @(posedge rst_n);
     repeat (SYNC_STAGES) begin
       @(posedge clk);
       sample(OUT_TEST_MODE, $isunknown(dut.u_test_mode_buf.Y), $sformatf("%b at the rst_n release", dut.u_test_mode_buf.Y));
-    end
-  end
-
-  initial begin
-    @(negedge ring_rst_n);
-    @(posedge ring_rst_n);
-    repeat (SYNC_STAGES) begin
-      @(posedge ring_clk);
-      sample(OUT_TEST_MODE, $isunknown(dut.u_test_mode_buf.Y), $sformatf("%b at the ring_rst_n release", dut.u_test_mode_buf.Y));
     end
   end
 
@@ -338,21 +330,33 @@ module smb_top_x_tb;
   realtime release_time = 0;
   realtime tap_reset_time = 0;
 
+  task automatic reset_core();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_ring();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // ring-first releases the ring reset before rst_n has ever been low, and applies rst_n after it
   task automatic reset_core_and_ring();
-    fork
-      begin
-        @(negedge clk);
-        rst_n = 1'b0;
-        repeat (RESET_CYCLES) @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        @(negedge ring_clk);
-        ring_rst_n = 1'b0;
-        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-      end
-    join
+    if (order == "ring-first") begin
+      reset_ring();
+      repeat (4 * RING_RESET_CYCLES) @(negedge ring_clk);
+      reset_core();
+    end
+    else begin
+      fork
+        reset_core();
+        reset_ring();
+      join
+    end
     release_time = $realtime;
     resets_released = 1;
   endtask
@@ -382,11 +386,13 @@ module smb_top_x_tb;
   //   beside        tms reset alongside both resets, Test-Logic-Reset after both releases
   //   resets-first  tck idle until both resets are released, then the tms reset
   //   tck-idle      tck never runs and the tap is never reset
+  //   ring-first    tck never runs, ring_rst_n is applied and released before rst_n has been low, then rst_n
   initial begin
     void'($value$plusargs("order=%s", order));
     tck_runs = order == "tap-first" || order == "beside";
 
-    if (order != "tap-first" && order != "beside" && order != "resets-first" && order != "tck-idle") begin
+    if (order != "tap-first" && order != "beside" && order != "resets-first" && order != "tck-idle" &&
+        order != "ring-first") begin
       order_fail($sformatf("unknown reset order '%s'", order));
       finish_run();
     end
@@ -440,7 +446,7 @@ module smb_top_x_tb;
         $display("XSIM CHECKED %s samples %0d unknown %0d (only while valid)", output_name(id), samples[id], unknowns[id]);
       end
       else if (id == OUT_TEST_MODE) begin
-        $display("XSIM CHECKED %s samples %0d unknown %0d (at the reset releases)", output_name(id), samples[id], unknowns[id]);
+        $display("XSIM CHECKED %s samples %0d unknown %0d (at the rst_n release)", output_name(id), samples[id], unknowns[id]);
       end
       else begin
         $display("XSIM CHECKED %s samples %0d unknown %0d", output_name(id), samples[id], unknowns[id]);

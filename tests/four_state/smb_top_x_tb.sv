@@ -22,6 +22,7 @@ module smb_top_x_tb;
   localparam logic [8:0] LOAD_INDEX = 9'd37;
   localparam logic [255:0] LOAD_BLOCK = 256'h00A5_0000_3C00_0081_0000_7E00_0012_0000_0000_00FF_4400_0000_0009_0000_5500_C300;
   localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_SCRATCH = 8'h04;
   localparam logic [31:0] IDCODE = 32'h15B0_D001;
 
   // clocks
@@ -337,11 +338,25 @@ module smb_top_x_tb;
     rst_n = 1'b1;
   endtask
 
+  // in the ring-first order a SCRATCH read for this node is presented at every rising ring_clk edge from the
+  // third before the release to the ninth after it, so that a release that is not synchronized shows at
+  // ring_out_valid
   task automatic reset_ring();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+    for (int edge_count = 0; edge_count < RING_RESET_CYCLES; edge_count++) begin
+      if (order == "ring-first" && edge_count == RING_RESET_CYCLES - 3) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = {1'b1, 5'd0, 1'b0, 1'b0, REG_SCRATCH, 32'd0};
+      end
+      @(negedge ring_clk);
+    end
     ring_rst_n = 1'b1;
+    if (order == "ring-first") begin
+      repeat (9) @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+    end
   endtask
 
   // ring-first releases the ring reset before rst_n has ever been low, and applies rst_n after it

@@ -540,3 +540,23 @@ view and are estimates.
      - 0 router violations, sign-off DRC 0
      - 33,547 placed
      - 5,164
+   * - clean make signoff of 9fed1ae, partition (ring_reset_power_up.rst)
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +9.8
+     - n/a
+     - sign-off DRC, LVS and routing pass
+     - 21,290 placed
+     - 2,819
+   * - clean make signoff of 9fed1ae, top (ring_reset_power_up.rst)
+     - top
+     - final, SIGNOFF PASS on both levels, every own check, make exit status 0
+     - +2.0
+     - 0
+     - +4.9
+     - 0 at global route
+     - 0 router violations, sign-off DRC 0
+     - 33,545 placed
+     - 5,168

@@ -17,16 +17,16 @@ smb_partition,wire_length_um,180940
 smb_top,bench_mbist_cycles,2658
 smb_top,bench_read_bytes_per_cycle_per_partition,32
 smb_top,bench_read_latency_cycles,8
-smb_top,cell_area_um2,5164.5
+smb_top,cell_area_um2,5167.88
 smb_top,core_area_um2,173728
 smb_top,die_area_um2,173829
-smb_top,excepted_endpoints,4778
+smb_top,excepted_endpoints,4774
 smb_top,exceptions,19
-smb_top,hold_slack_ns,0.002029
+smb_top,hold_slack_ns,0.004879
 smb_top,max_delays_ns,1
 smb_top,period_ns,1
-smb_top,power_mw,364.592
-smb_top,setup_slack_ns,0.002042
-smb_top,synth_cells,20034
+smb_top,power_mw,364.54
+smb_top,setup_slack_ns,0.001969
+smb_top,synth_cells,20072
 smb_top,timed_endpoints,76552
-smb_top,wire_length_um,555632
+smb_top,wire_length_um,557029

@@ -275,3 +275,14 @@ recorded here with that reason.
        up set), and MBIST_STATUS read done without pass around a core reset
        (run record TAP power-up state). The bench, with its new ``powerup``
        run, passes on ba104e1 with MBIST in 2,658 cycles from the start edge
+   * - f15eebb
+     - the reset synchronizers have no test-mode bypass, so both resets are
+       released through their synchronizers in every mode
+       (``smb_reset_sync``, ``smb_top``)
+     - with ``tck`` idle and ``rst_n`` not yet low since power-up,
+       ``test_mode`` held its power-up value and could bypass the ring
+       reset's synchronizer, so the node took the ring words at the second
+       and third edges after the release (run record Ring reset before the
+       first core reset). The bench's ``powerup`` run, which now applies the
+       ring reset first, fails with 3 errors before the change and passes
+       after it
